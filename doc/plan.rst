@@ -1,0 +1,509 @@
+================
+Hauyne-DPC plan
+================
+
+Hauyne-DPC is the defect patch capture buffer of one sensor tap. It stores the incoming difference image in a 24-line ring,
+extracts runs of pixels above a threshold, links them into 8-connected regions, and sends a 16 x 16 pixel patch around the
+centroid of every region of at most 8 lines. It is one flat block in IHP SG13G2 with 16 SRAM macros and about 31,000
+instances (planning estimate), clocked at 117.6 MHz (8.5 ns). The chip carries four copies.
+
+What you see at the ports and registers is specified in the Hauyne-DPC port interface. This plan adds the internal
+structure, the floorplan, the clocking and the derivations of the main sizes and margins. Figures marked as planning
+estimates come from hand calculation on the kit's data sheets and Liberty files. They are replaced by the values at RTL
+freeze, each with the run that made it.
+
+Design
+======
+
+Data flow
+---------
+
+The pixel input writes each line into one slot of the ring as it arrives. Four line times later the run extractor reads the
+line back, thresholds it and forms runs, which go through a run FIFO to the run linker. The linker compares each run with
+the runs of the previous line, assigns, merges or allocates labels, and sends record operations to the region store. When a
+line is linked, the close unit finds the regions that got no run on it, computes their centroids and queues at most 15 patch
+requests. In line time y+7 the crop engine reads the window of each request from the ring and sends the patch.
+
+Line schedule
+-------------
+
+A line takes at least 512 cycles, because the source sends at most one of its 256 beats every other cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Stage
+     - Works on
+     - During line time
+   * - Ring write
+     - Line t
+     - t
+   * - Run extractor and run linker
+     - Line y, read back from the ring
+     - From y+4 at the earliest, finished by the end of y+6
+   * - Close unit
+     - Regions whose bottom row is y-1
+     - Right after line y is linked, by the end of y+6
+   * - Crop engine
+     - Batch y
+     - y+7 only
+
+The extractor and linker take one line after another as fast as they can inside the lag window from y+4 to the end of y+6,
+so a heavy line borrows time from light ones. If linking of line y is still unfinished at the end of line time y+6, the
+front drops the remaining runs (LINK_DROP) and presents the end-of-line token at once, so the batch goes out as it stands.
+
+A region is at most 8 lines tall, so its bottom row is y-1, its top at least y-8, and its centroid row cy lies in y-8 to y-1.
+The window rows cy-8 to cy+7 therefore lie in y-16 to y+6. In line time y+7 the newest of these rows is complete, and the
+oldest (slot of y-16) is overwritten only in line time y+8. Every crop therefore has the whole line time y+7 as its deadline.
+
+Ring
+----
+
+The ring has 24 slots in 12 banks. Slot s is in bank s mod 12 and half s div 12, at address half x 256 + word. Lines t and
+t-12 share a bank, in different halves. The slot, bank and half of the line being written come from their own counters
+(modulo 24, 12 and 2), never from the 16-bit line number, because 65,536 is not a multiple of 24 (65,536 mod 24 = 16). Each
+slot keeps a tag with the line number of the line it holds and a valid bit, both cleared by reset and after a BIST. Line
+differences are taken modulo 65,536.
+
+For row R of batch y, the crop engine takes d = R - Y (Y the line number of line y) as a signed 16-bit number. If d lies in
+-16 to 6, it reads slot (slot of y + d) mod 24 and checks the tag. An invalid slot gives zeros without a count (a row before
+the first line), a tag other than R gives zeros and one STALE count, and a d outside -16 to 6 is stale as well. Without
+LINE_NUMBER writes, d always lies in the range and the tag always matches.
+
+Each bank has one port. The write of the input line has priority, then the crop engine, then the extractor. The line being
+written in line time t is never read in that line time. The crop reads rows up to y+6 while y+7 is written, and the extractor
+reads line y in line times y+4 to y+6, while the written lines are y+4 to y+6 in other slots. A read therefore never meets a
+write at one address, and no bypass is needed.
+
+The pixel input also keeps one occupancy bit for each 32-pixel group (64 bits a line, for the 8 lines between writing and
+extraction), computed with the line's threshold, which is latched at line start and kept with the slot. The extractor reads
+only the occupied groups and forms runs with start, end and peak. The pixel count and x sum of a run follow from start and
+end.
+
+Run linker and labels
+---------------------
+
+The linker walks the current and the previous line's runs in x order, one touching pair or one run a cycle. In one cycle it
+looks up the root of the previous run's label, decides assign, merge or new label, and writes the label table. A merge
+replaces every table entry equal to the losing root with the winning root in the same cycle, so a lookup is always one step.
+This one-cycle loop is the longest path of the block (planning estimate 5.5 ns at 128 labels and 6.5 ns at 192, against
+8.5 ns).
+
+A label whose region closes in batch y returns to the free pool once the close unit has read its record, before the linking
+of line y+1 allocates. A merge loser of line y can still stand in both run buffers, so it returns to the pool only when the
+linking of line y+1 has finished, and until then the table maps it to the winner. Held losers count against ``LABELS``.
+
+The top row of each region is kept as an age in flops beside the label table. A run added at an age of 8 or more (a 9th
+line) sets the region's oversized flag. A merge ORs the two flags, takes the larger age, and sets the flag if the merged
+height exceeds 8 lines. The close unit tests the flag, so an 8-line region still gets its patch.
+
+Region store and close unit
+---------------------------
+
+The region store applies the record operations (add run, merge) in order, with forwarding so that no read meets a write of
+the same address. Every record operation of line y is applied before the close unit reads any record for batch y. The close
+unit then scans the labels whose regions got no run on line y, counts oversized closures, divides xsum and ysum by count for
+the first 15 others (``dpc_divider``), counts the rest in BATCH_DROP, and writes the requests to the crop queue.
+
+Crop engine
+-----------
+
+A window row of 16 pixels starting at cx-8 spans 3 words unless cx-8 is a multiple of 8, so a patch reads up to 48 words for
+32 output beats. Consecutive rows sit in consecutive banks, so the crop engine issues reads to up to three banks a cycle and
+keeps two rows read ahead, which also covers a bank held by a write. A window can hold both lines of one bank (rows r and
+r+12), so one bank sees up to 6 crop reads a patch. The header beat needs no ring data and is presented while the first rows
+are read.
+
+Layouts
+=======
+
+Record
+------
+
+A record is 64 bits, the low word in ``u_store.rec[0]`` and the high word in ``u_store.rec[1]``, at address = label. Only a
+region of at most 8 lines is ever reported, so each field is sized for that case. An oversized region's sums are not used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 52 24
+
+   * - Field
+     - Bits
+     - Largest value (region of 8 lines x 2,048 pixels)
+     - Fits
+   * - count
+     - 15
+     - 8 x 2,048 = 16,384
+     - below 32,768
+   * - xsum
+     - 24
+     - 8 x (0 + 1 + ... + 2,047) = 8 x 2,096,128 = 16,769,024
+     - below 16,777,216
+   * - ysum
+     - 16
+     - 2,048 x (0 + 1 + ... + 7) = 57,344
+     - below 65,536
+   * - peak
+     - 8
+     - 255
+     - 8 bits
+   * - spare
+     - 1
+     -
+     -
+
+A merge of two regions with different top rows adds count x (age difference, at most 7) to the ysum of the younger region,
+a 15 x 3-bit product.
+
+Run word
+--------
+
+Each run buffer word holds one run: start (11 bits, 0 to 2047), end (11 bits, 0 to 2047) and label (8 bits, up to 191 at
+``LABELS`` = 192). The remaining 2 bits are 0.
+
+Crop queue
+----------
+
+Addresses 192 to 255 of the record macros hold the crop queue, 64 entries of 64 bits (cx 11, cy 16, count 15, peak 8,
+height 4, sequence 8, 62 bits). Because extraction of line y starts no earlier than line time y+4, during line time s the
+queue can hold only batches s-7 (being sent), s-6, s-5 and s-4, four batches of at most 15, 60 entries. At the start of line
+time s+1 the crop engine takes off what is left of batch s-7 at one a cycle (LATE), and the close unit may then wait on the
+full queue for at most 15 cycles before writing batch s-3. ``LABELS`` stays at or below 192, so the record addresses never
+reach the queue.
+
+Budgets
+=======
+
+SRAM ports
+----------
+
+The table gives the uses of each port in one line time of 512 cycles at the full input rate, for the worst legal line
+(128 runs, 255 touching pairs, 127 merges).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 48 18
+
+   * - Port
+     - Uses a line time
+     - Worst case
+   * - Ring bank holding lines t and t-12
+     - 256 writes + up to 90 crop reads (15 patches x 6)
+     - 346
+   * - Ring bank being extracted
+     - Up to 256 extractor reads + 90 crop reads
+     - 346
+   * - Other ring banks
+     - Up to 90 crop reads
+     - 90
+   * - Run buffer being written
+     - Up to 128 run writes
+     - 128
+   * - Run buffer being read
+     - Up to 128 run reads
+     - 128
+   * - Record read port (A)
+     - 15 queue reads + 15 closures + 128 adds + 127 merges x 2 reads
+     - 412
+   * - Record write port (B)
+     - 128 run writes + 127 merge writes + 15 queue writes
+     - 270
+
+Both record macros are read and written at one address in the same cycle, so the table counts cycles, not macros. The
+record read port serves crop queue reads first, then the close unit, then record operations, because only the crop has a
+hard deadline.
+
+Linker and extractor
+--------------------
+
+The linker needs at most 255 pair steps plus 128 run steps, 383 cycles a line. The extractor reads only occupied groups,
+at most 256 words, and feeds the linker through a 64-entry run FIFO. It can start the next line while the linker drains the
+FIFO, so a line whose 64 groups are all occupied and whose 128 runs all touch does not add extraction and linking in series
+(about 560 cycles with a 16-entry FIFO). In steady state the slower of the two sets the rate, about 383 cycles plus the close
+unit's 15 record reads and a few cycles of pipeline fill, so about 420 of 512 cycles (planning estimate).
+
+Crop batch
+----------
+
+A batch of 15 patches takes 15 x 33 + 8 = 503 cycles of the 512 in its line time. The crop engine sees the line start up to
+2 cycles late, which leaves 7 cycles. At 48 reads a patch the ring delivers up to 1.5 reads a cycle.
+
+The first output beat of a request leaves within 8 cycles: 1 cycle to take the request from the queue register, 1 to form the
+addresses of the first row, 2 for the SRAM read and capture, 1 to align the 16 pixels from three words, and 1 to register
+the output, 6 cycles, with the header presented meanwhile. The remaining 2 cycles absorb one bank held by a write.
+
+Labels
+------
+
+A region holds its label from its top line until the close unit reads it, so about h+1 line walks for a region h lines tall,
+and a merge loser is held one line more. Sustaining 15 patches a line therefore needs about 15 x (h+1) labels plus the held
+losers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``LABELS``
+     - Tallest region at 15 patches a line
+     - Labels left for held losers
+   * - 96
+     - 5 lines (15 x 6 = 90)
+     - 6
+   * - 128
+     - 7 lines (15 x 8 = 120)
+     - 8
+   * - 192
+     - 8 lines (15 x 9 = 135)
+     - 57
+
+The default of 128 sustains the full rate for regions up to about 7 lines. Beyond the envelope the extra new regions count in
+LABEL_DROP, which shows where it ends. The sustained workload stays inside it.
+
+Units
+=====
+
+One module per file, under ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Module
+     - Function
+   * - Pixel input
+     - ``dpc_pixel_in``
+     - AXI4-Stream slave, line counter and sequence, write beat register, line threshold latch, occupancy bits
+   * - Ring
+     - ``dpc_ring``, 12 x ``dpc_ring_bank``
+     - Slot counters and tags, address mapping, port arbitration for each bank, read capture at each macro
+   * - Run extractor
+     - ``dpc_run_extract``
+     - Reads the occupied groups of line y, thresholds 8 pixels a cycle, forms runs, 64-entry run FIFO, RUN_DROP and
+       LINK_DROP
+   * - Run linker
+     - ``dpc_run_link``, ``dpc_label_table``
+     - One-cycle label loop, ping-pong run buffers, label allocation, ages and flags
+   * - Region store
+     - ``dpc_region_store``
+     - In-order record operations with forwarding, crop queue storage
+   * - Close unit
+     - ``dpc_close``, ``dpc_divider``
+     - Closure scan, oversized check, centroid division, batch limit of 15, queue write
+   * - Crop engine
+     - ``dpc_crop``
+     - Window reads, alignment, header beat, AXI4-Stream master, LATE and STALE
+   * - Control
+     - ``dpc_axil_regs``
+     - AXI4-Lite slave on ``clk_axil``, configuration registers, 32-bit saturating counters
+   * - Memory BIST
+     - ``dpc_mbist``
+     - Datapath hold, March C- on all 16 macros at ``clk_core`` speed, at most 4 ring macros at once
+   * - Test access port
+     - ``dpc_tap``
+     - IEEE 1149.1 controller with BYPASS, IDCODE, MBIST_CTRL and MBIST_STATUS
+   * - Wrappers
+     - ``dpc_sram_ring``, ``dpc_sram_run``, ``dpc_sram_rec``, ``dpc_clock_gate``, ``dpc_clock_mux``, ``dpc_sync``,
+       ``dpc_reset_sync``
+     - Kit macros with read capture and BIST compare, ``sg13g2_slgcp_1``, test clock mux, two-flop synchronizer, reset
+       synchronizer
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 12 32
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_ring.bank[0..11]``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - Ring slots s and s+12 of bank s
+   * - ``u_link.runbuf[0..1]``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - Ping-pong runs of the previous and current line
+   * - ``u_store.rec[0..1]``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - Low and high record words, crop queue at 192 to 255
+
+The macros cover 2.093 mm2. A_DLY is tied high and the bit masks are driven for full-word writes. An SRAM's clock-to-output
+is up to 6.48 ns at the slow corner, so every read is captured by a register next to the macro pins and used in the next
+cycle (read data in cycle n+2). The capture register is clocked through a clock gate enabled by the read.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+``clk_core`` and ``clk_axil`` each pass a ``dpc_clock_mux`` that selects ``clk_test`` when ``test_mode`` is 1, giving the
+internal clocks ``clk`` and ``clk_lite``. The TAP runs on ``clk_test`` directly. ``clk_axil`` is phase aligned 2:1 with
+``clk_core`` at the block boundary, so the paths between ``clk`` and ``clk_lite`` are timed as synchronous paths and need no
+synchronizer. Its tree is balanced to the ``clk_core`` insertion delay. ``clk_test`` is asynchronous, and every crossing
+between it and ``clk`` (BIST start, abort, status) passes a ``dpc_sync``.
+
+The ``clk_core`` tree starts at the inner corner of the outline, which is about equally far from the three outer corners.
+Each macro's clock pins and its 64 capture registers hang on one subtree of their own, with a fanout of at most 8 at every
+stage. ``clk_axil`` and ``clk_test`` enter at the west end of the corridor, and ``clk_test`` runs on a buffered route along
+the corridor to the clock muxes at the ``clk_core`` root. The project's own skew script measures insertion delay (at most
+3.0 ns) and skew (at most 0.6 ns) for every clock in every mode at both corners over all sinks, macro clock pins included.
+
+Resets
+------
+
+Each of ``rst_core_n`` and ``rst_axil_n`` passes a ``dpc_reset_sync`` in its own domain. Its output ``rst_n`` asserts at once
+and releases one edge after a two-flop synchronous copy ``rst_sync_n``, so the core leaves reset three edges after the pin.
+In ``test_mode`` both outputs take the raw pin.
+
+Registers that one synchronous domain reads from the other must never change at an edge that the reading domain does not
+expect, which an asynchronous clear would allow. Every core register that feeds ``clk_lite`` (counters, LINE_NUMBER
+readback, LABEL_PEAK, STATUS) therefore has no asynchronous reset and clears through its D input from ``rst_sync_n``. The
+same holds the other way: THRESHOLD and the other configuration registers that feed ``clk`` clear from the synchronous copy
+of ``rst_axil_n``. The BIST enable register in each SRAM wrapper also clears from ``rst_sync_n``, so that a ``rst_core_n``
+during a BIST drops the memory enables (asynchronously) at least one cycle before A_BIST_EN changes, as the macro data sheet
+requires.
+
+``dp_clear`` from the memory BIST clears the whole datapath synchronously. It is held high while BIST owns the macros and for
+one cycle after, and every datapath unit treats it exactly like its reset.
+
+The reset lengths and their reasons are given in the port interface.
+
+Test
+====
+
+Scan
+----
+
+Full scan with 8 chains, stitched by placement after global placement. With ``test_mode`` at 1, every functional register
+runs on ``clk_test``, so shift has one clock. ``scan_en`` drives the test enable of every clock gate. The TAP registers are
+not scanned. The project's scan script simulates a shift through every chain of the final netlist.
+
+Memory BIST
+-----------
+
+BIST is started and read through the TAP and must pass in simulation of the final netlist. The sequence is:
+
+1. The start crosses from ``clk_test`` into ``clk`` through a synchronizer.
+2. ``bist_hold`` stops the pixel input (``pix_tready`` low) and lets the crop engine finish the patch in progress, then the
+   output stops. The controller waits for ``crop_idle``.
+3. ``dp_clear`` rises and every SRAM functional port falls quiet.
+4. The wrappers raise A_BIST_EN with A_MEN and A_BIST_MEN low in the cycle before and after the change.
+5. March C- runs in three groups: ring banks 0 to 3 with the two run buffers and the two record macros beside them, then
+   banks 4 to 7, then banks 8 to 11. It runs once with a solid and once with a checkerboard background, one operation a
+   cycle, so a ring group takes 2 x 10 x 512 = 10,240 cycles and the 256-word macros finish inside group 0. That is about
+   30,700 cycles in all (planning estimate, within the 40,000 of the specification).
+6. A_BIST_EN falls with the enables quiet around the change, and the fail bits are final.
+7. ``dp_clear`` stays high for one more cycle, and the datapath restarts with ring tags, labels and queue cleared, so no
+   March data can reach a patch. Counters and configuration are kept.
+
+An abort by ``rst_test_n`` lets the controller finish its current operation and continue from step 6. Testing at most four
+ring macros at once keeps BIST power below that of the power-virus workload.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle W x H with its north-east quarter (W/2 x H/2) removed for the sensor deserializer, which owns that
+corner. RTL freeze fixes the outline at 52% utilization of the L-shaped core (cells and macros over the area of the L). Until
+then the trial synthesis sizes it.
+
+H follows from the ring column. Twelve macros of 191.34 um make 2,296 um. The six channels need about 100 um each at the
+mouth for about 240 nets (128 read bits, 64 write data bits shared by the pair, address, enables, BIST, clock and scan), and
+the corridor at mid-height needs about 70 um for the 132 west-edge signals. That gives 2,296 + 600 + 70 = 2,966 um, so H is
+about 3.0 mm.
+
+The macros cover 2.093 mm2 and the cells about 0.7 mm2 (planning estimate), so the L is about 2.8 / 0.52 = 5.4 mm2 and its
+bounding box 5.4 / 0.75 = 7.2 mm2. With H = 3.0 mm that gives W of about 2.4 mm, and leaves about 400 um of logic east of the
+784 um column in the upper arm.
+
+::
+
+   y=H +---------------+
+       | R R | upper   |
+       | R R | arm     |        notch (deserializer)
+       | R R |         |
+   H/2 |---corridor----+ clk_core     pix_ pins            |
+       | R R |  extractor, crop, linker, region store,     |
+       | R R |  close, run buffers and record macros       |
+       | R R |                                             |
+   y=0 +------------------ patch_ pins ---------------------+
+      x=0                                                  x=W
+
+Macro placement
+---------------
+
+The 12 ring macros form one column along the west edge, in six facing pairs. The lower macro of a pair is flipped (MX) so
+that both pin edges face a shared horizontal channel, which holds the capture registers and opens to the east. The read
+buses leave east along the channels and never cross a macro, so Metal5 over the macros is left to the grid. The BIST data
+pins of each macro are driven from two nets (even and odd bits) and its BIST bit mask is tied high, so no 64-bit BIST bus
+enters a channel.
+
+At a 0.42 um pitch a 100 um channel has about 238 tracks on each of Metal3 and Metal5, so the 240 nets take about half of
+them, with room for straps and the capture registers' own wiring. The 70 um corridor has about 166 tracks a layer for its
+132 signals. The crop engine and extractor sit at the channel mouths near mid-height, which keeps the longest read bus near
+H/2. The linker, region store and close unit with their four macros fill the south-east part, with the macro pins facing the
+logic. The write path runs from the pixel pins at the inner corner west to a spine along the column.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Side
+   * - ``pix_*``
+     - Inner north-facing edge below the notch
+   * - ``patch_*``
+     - South
+   * - ``axil_*``, ``tap_*``, ``scan_*``, ``test_mode``
+     - West, at the corridor
+   * - ``clk_core``
+     - Inner edge at the notch corner
+   * - ``clk_axil``, ``clk_test``, ``rst_*``
+     - West, at the corridor
+
+Power
+=====
+
+VDD and VSS straps run on Metal5 (horizontal) and TopMetal1 (vertical), and the Metal5 straps cross every macro's Metal4
+supply pins. TopMetal2 belongs to the chip. Supply enters at six taps per rail from the chip's TopMetal2 ring, as block pins
+on TopMetal1: three on the south edge centred at W/6, W/2 and 5W/6, and three on a TopMetal1 strap along the west edge
+centred at H/6, H/2 and 5H/6. These six points per rail are the sources for the drop analysis.
+
+Along the strap directions, the points farthest from a tap are the east end of the lower arm (about 1.9 mm from the tap at
+5W/6) and the north-east end of the upper arm (about 1.7 mm from the tap at 5H/6, with its six ring macros fed from the west
+over Metal5 or from the south over 3 mm of TopMetal1). The inner corner with the pixel input is nearer (about 1.2 mm).
+Strap density at the arm ends follows the drop map.
+
+The specification allows a 2% static drop per rail at 1.25 times the power-virus power. A static drop scales with current,
+so the limit at the simulated power is 2% / 1.25 = 1.6%.
+
+A hand estimate sets the starting grid (planning estimate). The macros' typical-corner Liberty gives about 80 pJ a ring write
+and 69 pJ a ring read, which at the port budgets above comes to about 30 mW for the 16 macros. With the logic and clock tree
+the block draws about 50 mW, or 7.7 mA/mm2 over the L at 1.2 V. A strap fed from one end over a length L with cover w/p
+drops J x R x (p/w) x L^2 / 2. At 20% cover this gives about 1.5 mV over 1.9 mm of TopMetal1 (0.021 ohm/sq) and about
+2.9 mV over 1.2 mm of Metal5 (0.103 ohm/sq), well inside 1.6% (19 mV at 1.2 V) before the via and spreading resistance near
+the taps.
+
+Sizing
+======
+
+``LABELS`` moves size most. It sets the label table (``LABELS`` x 8 flops, with an 8-bit compare and a write mux a label for
+the one-cycle merge), the ages and flags beside it, and the record addresses used. Each label costs about 45 cells, so the
+table is about 5,800 cells at 128, 4,300 at 96 and 8,600 at 192 (planning estimate). Its range is 96 to 192, and it is set
+after the first synthesis to bring the count nearest 31,000 instances. The chosen value then fixes the label envelope above
+and the loop delay, which grows by about 1 ns from 128 to 192 labels.
+
+The utilization target, the outline and the channel widths are derived above. The values at RTL freeze (instance count,
+cell area, ``LABELS``, W and H) are added here with the run that measured them.
