@@ -1,0 +1,823 @@
+// Crop engine
+
+module dpc_crop (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             dp_clear,
+    input  logic             bist_hold,
+    input  logic             scan_en,
+
+    // line schedule
+    input  logic             line_start,
+    input  logic [7:0]       line_seq,
+    input  logic [15:0]      line_number,
+    input  logic [4:0]       line_slot,
+
+    // patch requests
+    input  logic             req_valid,
+    output logic             req_ready,
+    input  logic [7:0]       req_seq,
+    input  logic [10:0]      req_cx,
+    input  logic [15:0]      req_cy,
+    input  logic [14:0]      req_count,
+    input  logic [7:0]       req_peak,
+    input  logic [3:0]       req_height,
+
+    // ring read lanes, lane k serves banks k, k+3, k+6 and k+9
+    output logic [2:0]       crop_rd_req,
+    output logic [2:0][3:0]  crop_rd_bank,
+    output logic [2:0][8:0]  crop_rd_addr,
+    input  logic [2:0]       crop_rd_grant,
+    input  logic [2:0][63:0] crop_rd_data,
+    output logic [4:0]       crop_tag_slot,
+    input  logic             crop_tag_valid,
+    input  logic [15:0]      crop_tag_line,
+
+    // patch stream
+    output logic [63:0]      patch_tdata,
+    output logic             patch_tvalid,
+    input  logic             patch_tready,
+    output logic             patch_tlast,
+    output logic             patch_tuser,
+
+    // status and counter events
+    output logic             crop_idle,
+    output logic             ev_patch,
+    output logic             ev_late,
+    output logic             ev_stale
+);
+
+    // Take the next request when the patch on the output has this many
+    // beats issued, so that its header follows the last beat directly and
+    // still leaves 7 cycles after the take.
+    localparam logic [5:0] TAKE_BEAT = 6'd28;
+
+    // request classification
+    logic [7:0]  batch_distance;
+    logic        started;
+    logic        request_current;
+    logic        request_old;
+    logic        take_window;
+    logic        take_patch;
+    logic        take_late;
+    logic        abort;
+    logic        abort_id;
+
+    // patch descriptors, two in flight
+    logic [1:0]  desc_valid;
+    logic [1:0]  desc_aborted;
+    logic [1:0]  desc_headed;
+    logic [10:0] desc_cx [2];
+    logic [15:0] desc_cy [2];
+    logic [14:0] desc_count [2];
+    logic [7:0]  desc_peak [2];
+    logic [3:0]  desc_height [2];
+    logic        take_id;
+
+    // row generator
+    logic        row_valid;
+    logic        row_id;
+    logic [3:0]  row_index;
+    logic [15:0] row_distance;
+    logic [15:0] row_line;
+    logic [2:0]  row_need;
+    logic [7:0]  row_first_word;
+    logic [4:0]  row_write_slot;
+    logic        row_in_range;
+    logic [5:0]  row_slot_sum;
+    logic [4:0]  row_slot;
+    logic [3:0]  row_bank;
+    logic        row_half;
+    logic [1:0]  row_lane;
+    logic [2:0]  dispatch_buffer;
+    logic        dispatch;
+
+    // row buffers, two per lane, buffer 2*lane + j
+    logic [5:0]  buf_valid;
+    logic [2:0]  buf_need [6];
+    logic [2:0]  buf_issued [6];
+    logic [2:0]  buf_arrived [6];
+    logic [5:0]  buf_issued_late;
+    logic [3:0]  buf_bank [6];
+    logic [5:0]  buf_half;
+    logic [7:0]  buf_next_word [6];
+    logic [1:0]  buf_next_index [6];
+    logic [4:0]  buf_slot [6];
+    logic [5:0]  buf_meta;
+    logic [5:0]  buf_in_range;
+    logic [5:0]  buf_tag_valid;
+    logic [5:0]  buf_mismatch;
+    logic [5:0]  buf_overwritten;
+    logic [63:0] buf_word [6][3];
+    logic [5:0]  buf_all_issued;
+    logic [5:0]  buf_passed;
+    logic [2:0]  alloc_pointer;
+    logic [2:0]  read_pointer;
+
+    // lanes
+    logic [2:0]  lane_buffer [3];
+    logic [2:0]  lane_last;
+    logic [2:0]  lane_flip;
+    logic [2:0]  lane_grant;
+    logic [2:0]  return1_valid;
+    logic [2:0]  return1_buffer [3];
+    logic [1:0]  return1_index [3];
+    logic [2:0]  return2_valid;
+    logic [2:0]  return2_buffer [3];
+    logic [1:0]  return2_index [3];
+
+    // tag check
+    logic        tag1_valid;
+    logic [2:0]  tag1_buffer;
+    logic [15:0] tag1_line;
+    logic        tag1_in_range;
+    logic        tag2_valid;
+    logic [2:0]  tag2_buffer;
+    logic [15:0] tag2_line;
+    logic        tag2_in_range;
+    logic        tag2_tag_valid;
+    logic [15:0] tag2_tag_line;
+
+    // row order
+    logic [2:0]  order_buffer [8];
+    logic [7:0]  order_id;
+    logic [2:0]  order_write;
+    logic [2:0]  order_read;
+    logic [3:0]  order_count;
+
+    // beat generator
+    logic        beat_id;
+    logic        beat_header;
+    logic [3:0]  beat_row;
+    logic        beat_half;
+    logic [5:0]  beats_issued;
+    logic [2:0]  head;
+    logic        head_here;
+    logic        current_valid;
+    logic        current_aborted;
+    logic        header_ready;
+    logic        data_ready;
+    logic [2:0]  data_required;
+    logic        row_zero;
+    logic        row_stale;
+    logic        x_free;
+    logic        issue_header;
+    logic        issue_data;
+    logic        skip_row;
+    logic        skip_done;
+    logic        release_row;
+    logic        finish;
+    logic [63:0] header_word;
+    logic [63:0] low_word;
+    logic [63:0] high_word;
+    logic [1:0]  low_index;
+    logic [1:0]  high_index;
+
+    // alignment stage and output slice
+    logic        x_valid;
+    logic [63:0] x_low;
+    logic [63:0] x_high;
+    logic [2:0]  x_shift;
+    logic        x_user;
+    logic        x_last;
+    logic        x_move;
+    logic [127:0] x_pair;
+    logic [63:0] aligned;
+    logic        skid_valid;
+    logic [63:0] skid_data;
+    logic        skid_user;
+    logic        skid_last;
+    logic        main_load;
+    logic        skid_load;
+
+    // gated clocks of the payload registers
+    logic [1:0]  desc_clk;
+    logic [5:0][2:0] word_clk;
+    logic        x_clk;
+    logic        main_clk;
+    logic        skid_clk;
+
+    // classify the head request against the batch of this line time
+    assign batch_distance  = line_seq - 8'd7 - req_seq;
+    assign request_current = batch_distance == 8'd0;
+    assign request_old     = (batch_distance != 8'd0) && !batch_distance[7];
+    assign take_window     = (desc_valid == 2'b00)
+                          || ((desc_valid[beat_id] != desc_valid[!beat_id]) && desc_valid[beat_id]
+                              && !beat_header && (beats_issued >= TAKE_BEAT));
+    assign take_late  = req_valid && started && request_old && !bist_hold && !line_start;
+    assign take_patch = req_valid && started && request_current && !bist_hold && !line_start
+                     && take_window && !row_valid;
+    assign req_ready  = take_late || take_patch;
+
+    // A patch whose header has not been issued when its line time ends is
+    // dropped. Only the newest patch can be in that state.
+    assign abort    = line_start && ((desc_valid[beat_id] && !desc_headed[beat_id] && !desc_aborted[beat_id])
+                                  || (desc_valid[!beat_id] && !desc_aborted[!beat_id]));
+    assign abort_id = (desc_valid[beat_id] && !desc_headed[beat_id]) ? beat_id : !beat_id;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            started <= 1'b0;
+            ev_late <= 1'b0;
+        end else if (dp_clear) begin
+            started <= 1'b0;
+            ev_late <= 1'b0;
+        end else begin
+            if (line_start) begin
+                started <= 1'b1;
+            end
+            ev_late <= take_late || abort;
+        end
+    end
+
+    // Hold the descriptors. Payloads of descriptors, row buffers and the
+    // output stages are qualified by valid bits, so dp_clear clears only
+    // those.
+    for (genvar p = 0; p < 2; p++) begin : descriptor
+        logic [10:0] cx;
+        logic [15:0] cy;
+        logic [14:0] count;
+        logic [7:0]  peak;
+        logic [3:0]  height;
+
+        dpc_clock_gate u_desc_gate (
+            .clk         (clk),
+            .enable      (take_patch && (take_id == 1'(p))),
+            .test_enable (scan_en),
+            .gated_clk   (desc_clk[p])
+        );
+
+        always_ff @(posedge desc_clk[p] or negedge rst_n) begin
+            if (!rst_n) begin
+                cx     <= '0;
+                cy     <= '0;
+                count  <= '0;
+                peak   <= '0;
+                height <= '0;
+            end else begin
+                cx     <= req_cx;
+                cy     <= req_cy;
+                count  <= req_count;
+                peak   <= req_peak;
+                height <= req_height;
+            end
+        end
+
+        assign desc_cx[p]     = cx;
+        assign desc_cy[p]     = cy;
+        assign desc_count[p]  = count;
+        assign desc_peak[p]   = peak;
+        assign desc_height[p] = height;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            take_id      <= 1'b0;
+            desc_valid   <= '0;
+            desc_aborted <= '0;
+            desc_headed  <= '0;
+        end else if (dp_clear) begin
+            take_id      <= 1'b0;
+            desc_valid   <= '0;
+            desc_aborted <= '0;
+            desc_headed  <= '0;
+        end else begin
+            if (take_patch) begin
+                take_id               <= !take_id;
+                desc_valid[take_id]   <= 1'b1;
+                desc_aborted[take_id] <= 1'b0;
+                desc_headed[take_id]  <= 1'b0;
+            end
+            if (abort) begin
+                desc_aborted[abort_id] <= 1'b1;
+            end
+            if (issue_header) begin
+                desc_headed[beat_id] <= 1'b1;
+            end
+            if (finish) begin
+                desc_valid[beat_id] <= 1'b0;
+            end
+        end
+    end
+
+    // Map each window row to its ring slot. Row distance d counts back from
+    // the line being written, and only d = 1..23 can still be in the ring.
+    assign row_in_range = (row_distance[15:5] == 11'd0) && (row_distance[4:0] != 5'd0)
+                       && (row_distance[4:0] <= 5'd23);
+    assign row_slot_sum = {1'b0, row_write_slot} - {1'b0, row_distance[4:0]};
+    assign row_slot     = row_slot_sum[5] ? 5'(row_slot_sum + 6'd24) : row_slot_sum[4:0];
+    assign row_half     = row_slot >= 5'd12;
+    assign row_bank     = row_half ? 4'(row_slot - 5'd12) : row_slot[3:0];
+
+    always_comb begin
+        case (row_bank)
+            4'd0, 4'd3, 4'd6, 4'd9:  row_lane = 2'd0;
+            4'd1, 4'd4, 4'd7, 4'd10: row_lane = 2'd1;
+            default:                 row_lane = 2'd2;
+        endcase
+    end
+
+    assign dispatch_buffer = {row_lane, alloc_pointer[row_lane]};
+    assign dispatch        = row_valid && !buf_valid[dispatch_buffer];
+
+    // generate rows, one a cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_valid      <= 1'b0;
+            row_id         <= 1'b0;
+            row_index      <= '0;
+            row_distance   <= '0;
+            row_line       <= '0;
+            row_need       <= '0;
+            row_first_word <= '0;
+            row_write_slot <= '0;
+        end else if (dp_clear) begin
+            row_valid      <= 1'b0;
+            row_id         <= 1'b0;
+            row_index      <= '0;
+            row_distance   <= '0;
+            row_line       <= '0;
+            row_need       <= '0;
+            row_first_word <= '0;
+            row_write_slot <= '0;
+        end else if (take_patch) begin
+            row_valid      <= 1'b1;
+            row_id         <= take_id;
+            row_index      <= '0;
+            row_distance   <= line_number - req_cy + 16'd8;
+            row_line       <= req_cy - 16'd8;
+            row_need       <= {(req_cx[2:0] != 3'd0) && (req_cx[10:3] != 8'd255), 1'b1, req_cx[10:3] != 8'd0};
+            row_first_word <= (req_cx[10:3] == 8'd0) ? 8'd0 : req_cx[10:3] - 8'd1;
+            row_write_slot <= line_slot;
+        end else if (abort && (abort_id == row_id)) begin
+            row_valid <= 1'b0;
+        end else if (dispatch) begin
+            row_index    <= row_index + 4'd1;
+            row_distance <= row_distance - 16'd1;
+            row_line     <= row_line + 16'd1;
+            if (row_index == 4'd15) begin
+                row_valid <= 1'b0;
+            end
+        end
+    end
+
+    // allocate buffers in turn within each lane
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            alloc_pointer <= '0;
+        end else if (dp_clear) begin
+            alloc_pointer <= '0;
+        end else if (dispatch) begin
+            alloc_pointer[row_lane] <= !alloc_pointer[row_lane];
+        end
+    end
+
+    // record the row order for the beat generator
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            order_write <= '0;
+            order_read  <= '0;
+            order_count <= '0;
+            order_id    <= '0;
+            for (int e = 0; e < 8; e++) begin
+                order_buffer[e] <= '0;
+            end
+        end else if (dp_clear) begin
+            order_write <= '0;
+            order_read  <= '0;
+            order_count <= '0;
+            order_id    <= '0;
+            for (int e = 0; e < 8; e++) begin
+                order_buffer[e] <= '0;
+            end
+        end else begin
+            if (dispatch) begin
+                order_buffer[order_write] <= dispatch_buffer;
+                order_id[order_write]     <= row_id;
+                order_write               <= order_write + 3'd1;
+            end
+            if (release_row) begin
+                order_read <= order_read + 3'd1;
+            end
+            order_count <= order_count + 4'(dispatch) - 4'(release_row);
+        end
+    end
+
+    // drive the lane reads from the buffer being read
+    always_comb begin
+        for (int b = 0; b < 6; b++) begin
+            buf_all_issued[b] = buf_issued[b] == 3'b111;
+        end
+        for (int k = 0; k < 3; k++) begin
+            lane_buffer[k]  = {2'(k), read_pointer[k]};
+            crop_rd_req[k]  = buf_valid[lane_buffer[k]] && !buf_all_issued[lane_buffer[k]];
+            crop_rd_bank[k] = buf_bank[lane_buffer[k]];
+            crop_rd_addr[k] = {buf_half[lane_buffer[k]], buf_next_word[lane_buffer[k]]};
+            lane_grant[k]   = crop_rd_req[k] && crop_rd_grant[k];
+            lane_last[k]    = (buf_issued[lane_buffer[k]] | (3'b001 << buf_next_index[lane_buffer[k]])) == 3'b111;
+            lane_flip[k]    = (lane_grant[k] && lane_last[k])
+                           || (buf_valid[lane_buffer[k]] && buf_all_issued[lane_buffer[k]]
+                               && !buf_passed[lane_buffer[k]]);
+        end
+    end
+
+    // move each lane to its next row
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer <= '0;
+        end else if (dp_clear) begin
+            read_pointer <= '0;
+        end else begin
+            for (int k = 0; k < 3; k++) begin
+                if (lane_flip[k]) begin
+                    read_pointer[k] <= !read_pointer[k];
+                end
+            end
+        end
+    end
+
+    // follow granted reads to their data
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            return1_valid <= '0;
+            return2_valid <= '0;
+            for (int k = 0; k < 3; k++) begin
+                return1_buffer[k] <= '0;
+                return1_index[k]  <= '0;
+                return2_buffer[k] <= '0;
+                return2_index[k]  <= '0;
+            end
+        end else if (dp_clear) begin
+            return1_valid <= '0;
+            return2_valid <= '0;
+            for (int k = 0; k < 3; k++) begin
+                return1_buffer[k] <= '0;
+                return1_index[k]  <= '0;
+                return2_buffer[k] <= '0;
+                return2_index[k]  <= '0;
+            end
+        end else begin
+            return1_valid <= lane_grant;
+            return2_valid <= return1_valid;
+            for (int k = 0; k < 3; k++) begin
+                return1_buffer[k] <= lane_buffer[k];
+                return1_index[k]  <= buf_next_index[lane_buffer[k]];
+                return2_buffer[k] <= return1_buffer[k];
+                return2_index[k]  <= return1_index[k];
+            end
+        end
+    end
+
+    // look up the slot tag of each dispatched row
+    assign crop_tag_slot = buf_slot[tag1_buffer];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag1_valid     <= 1'b0;
+            tag1_buffer    <= '0;
+            tag1_line      <= '0;
+            tag1_in_range  <= 1'b0;
+            tag2_valid     <= 1'b0;
+            tag2_buffer    <= '0;
+            tag2_line      <= '0;
+            tag2_in_range  <= 1'b0;
+            tag2_tag_valid <= 1'b0;
+            tag2_tag_line  <= '0;
+        end else if (dp_clear) begin
+            tag1_valid     <= 1'b0;
+            tag1_buffer    <= '0;
+            tag1_line      <= '0;
+            tag1_in_range  <= 1'b0;
+            tag2_valid     <= 1'b0;
+            tag2_buffer    <= '0;
+            tag2_line      <= '0;
+            tag2_in_range  <= 1'b0;
+            tag2_tag_valid <= 1'b0;
+            tag2_tag_line  <= '0;
+        end else begin
+            tag1_valid     <= dispatch;
+            tag1_buffer    <= dispatch_buffer;
+            tag1_line      <= row_line;
+            tag1_in_range  <= row_in_range;
+            tag2_valid     <= tag1_valid;
+            tag2_buffer    <= tag1_buffer;
+            tag2_line      <= tag1_line;
+            tag2_in_range  <= tag1_in_range;
+            tag2_tag_valid <= crop_tag_valid;
+            tag2_tag_line  <= crop_tag_line;
+        end
+    end
+
+    // keep the row buffers
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buf_valid       <= '0;
+            buf_half        <= '0;
+            buf_issued_late <= '0;
+            buf_meta        <= '0;
+            buf_in_range    <= '0;
+            buf_tag_valid   <= '0;
+            buf_mismatch    <= '0;
+            buf_overwritten <= '0;
+            buf_passed      <= '0;
+            for (int b = 0; b < 6; b++) begin
+                buf_need[b]       <= '0;
+                buf_issued[b]     <= '0;
+                buf_arrived[b]    <= '0;
+                buf_bank[b]       <= '0;
+                buf_next_word[b]  <= '0;
+                buf_next_index[b] <= '0;
+                buf_slot[b]       <= '0;
+            end
+        end else if (dp_clear) begin
+            buf_valid       <= '0;
+            buf_half        <= '0;
+            buf_issued_late <= '0;
+            buf_meta        <= '0;
+            buf_in_range    <= '0;
+            buf_tag_valid   <= '0;
+            buf_mismatch    <= '0;
+            buf_overwritten <= '0;
+            buf_passed      <= '0;
+            for (int b = 0; b < 6; b++) begin
+                buf_need[b]       <= '0;
+                buf_issued[b]     <= '0;
+                buf_arrived[b]    <= '0;
+                buf_bank[b]       <= '0;
+                buf_next_word[b]  <= '0;
+                buf_next_index[b] <= '0;
+                buf_slot[b]       <= '0;
+            end
+        end else begin
+            for (int b = 0; b < 6; b++) begin
+                buf_issued_late[b] <= buf_all_issued[b];
+
+                // A line start on this slot before the last read of the row
+                // may have replaced part of it, so the row goes out stale.
+                if (line_start && (line_slot == buf_slot[b]) && buf_valid[b] && !buf_all_issued[b]) begin
+                    buf_overwritten[b] <= 1'b1;
+                end
+
+                if (release_row && (head == 3'(b))) begin
+                    buf_valid[b] <= 1'b0;
+                end
+            end
+
+            if (dispatch) begin
+                buf_valid[dispatch_buffer]       <= 1'b1;
+                buf_need[dispatch_buffer]        <= row_in_range ? row_need : 3'b000;
+                buf_issued[dispatch_buffer]      <= row_in_range ? ~row_need : 3'b111;
+                buf_arrived[dispatch_buffer]     <= row_in_range ? ~row_need : 3'b111;
+                buf_issued_late[dispatch_buffer] <= !row_in_range;
+                buf_bank[dispatch_buffer]        <= row_bank;
+                buf_half[dispatch_buffer]        <= row_half;
+                buf_next_word[dispatch_buffer]   <= row_first_word;
+                buf_next_index[dispatch_buffer]  <= row_need[0] ? 2'd0 : 2'd1;
+                buf_slot[dispatch_buffer]        <= row_slot;
+                buf_meta[dispatch_buffer]        <= 1'b0;
+                buf_overwritten[dispatch_buffer] <= 1'b0;
+                buf_passed[dispatch_buffer]      <= 1'b0;
+            end
+
+            for (int k = 0; k < 3; k++) begin
+                if (lane_flip[k]) begin
+                    buf_passed[lane_buffer[k]] <= 1'b1;
+                end
+                if (lane_grant[k]) begin
+                    buf_issued[lane_buffer[k]][buf_next_index[lane_buffer[k]]] <= 1'b1;
+                    buf_next_word[lane_buffer[k]]  <= buf_next_word[lane_buffer[k]] + 8'd1;
+                    buf_next_index[lane_buffer[k]] <= buf_next_index[lane_buffer[k]] + 2'd1;
+                end
+                if (return2_valid[k]) begin
+                    buf_arrived[return2_buffer[k]][return2_index[k]] <= 1'b1;
+                end
+            end
+
+            if (tag2_valid) begin
+                buf_meta[tag2_buffer]      <= 1'b1;
+                buf_in_range[tag2_buffer]  <= tag2_in_range;
+                buf_tag_valid[tag2_buffer] <= tag2_tag_valid;
+                buf_mismatch[tag2_buffer]  <= tag2_tag_line != tag2_line;
+            end
+        end
+    end
+
+    // store returned words, lane k into buffers 2k and 2k+1
+    for (genvar b = 0; b < 6; b++) begin : row_buffer
+        for (genvar j = 0; j < 3; j++) begin : word
+            logic [63:0] data;
+
+            dpc_clock_gate u_word_gate (
+                .clk         (clk),
+                .enable      (return2_valid[b / 2] && (return2_buffer[b / 2] == 3'(b))
+                              && (return2_index[b / 2] == 2'(j))),
+                .test_enable (scan_en),
+                .gated_clk   (word_clk[b][j])
+            );
+
+            always_ff @(posedge word_clk[b][j] or negedge rst_n) begin
+                if (!rst_n) begin
+                    data <= '0;
+                end else begin
+                    data <= crop_rd_data[b / 2];
+                end
+            end
+
+            assign buf_word[b][j] = data;
+        end
+    end
+
+    // judge the row at the head of the order
+    assign head            = order_buffer[order_read];
+    assign head_here       = (order_count != 4'd0) && (order_id[order_read] == beat_id);
+    assign current_valid   = desc_valid[beat_id];
+    assign current_aborted = desc_aborted[beat_id];
+    assign row_zero        = !buf_in_range[head] || !buf_tag_valid[head] || buf_mismatch[head]
+                          || buf_overwritten[head];
+    assign row_stale       = !buf_in_range[head]
+                          || (buf_tag_valid[head] && (buf_mismatch[head] || buf_overwritten[head]));
+
+    // The header goes out once the first data beat is sure to follow it:
+    // the row's last read was granted a cycle ago, or two cycles ago when
+    // that read is the middle word.
+    assign header_ready  = buf_meta[head] && buf_all_issued[head]
+                        && (buf_need[head][2] || buf_issued_late[head]);
+    assign data_required = beat_half ? 3'b111 : 3'b011;
+    assign data_ready    = buf_meta[head] && ((buf_arrived[head] & data_required) == data_required);
+
+    assign x_free       = !x_valid || x_move;
+    assign issue_header = x_free && current_valid && !current_aborted && beat_header && head_here && header_ready;
+    assign issue_data   = x_free && current_valid && !current_aborted && !beat_header && head_here && data_ready;
+    assign skip_row     = current_valid && current_aborted && head_here && buf_meta[head]
+                       && (buf_arrived[head] == 3'b111);
+    assign skip_done    = current_valid && current_aborted && !head_here && !(row_valid && (row_id == beat_id));
+    assign release_row  = (issue_data && beat_half) || skip_row;
+    assign finish       = (issue_data && beat_half && (beat_row == 4'd15)) || skip_done;
+
+    assign header_word = {4'd0, desc_height[beat_id], desc_peak[beat_id], 1'b0, desc_count[beat_id],
+                          desc_cy[beat_id], 5'd0, desc_cx[beat_id]};
+    assign low_index   = {1'b0, beat_half};
+    assign high_index  = {1'b0, beat_half} + 2'd1;
+    assign low_word    = (row_zero || !buf_need[head][low_index]) ? 64'd0 : buf_word[head][low_index];
+    assign high_word   = (row_zero || !buf_need[head][high_index]) ? 64'd0 : buf_word[head][high_index];
+
+    // step through header and data beats
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_id      <= 1'b0;
+            beat_header  <= 1'b1;
+            beat_row     <= '0;
+            beat_half    <= 1'b0;
+            beats_issued <= '0;
+            ev_stale     <= 1'b0;
+        end else if (dp_clear) begin
+            beat_id      <= 1'b0;
+            beat_header  <= 1'b1;
+            beat_row     <= '0;
+            beat_half    <= 1'b0;
+            beats_issued <= '0;
+            ev_stale     <= 1'b0;
+        end else begin
+            ev_stale <= issue_data && !beat_half && row_stale;
+            if (finish) begin
+                beat_id      <= !beat_id;
+                beat_header  <= 1'b1;
+                beat_row     <= '0;
+                beat_half    <= 1'b0;
+                beats_issued <= '0;
+            end else if (issue_header) begin
+                beat_header  <= 1'b0;
+                beats_issued <= 6'd1;
+            end else if (issue_data) begin
+                beat_half    <= !beat_half;
+                beats_issued <= beats_issued + 6'd1;
+                if (beat_half) begin
+                    beat_row <= beat_row + 4'd1;
+                end
+            end
+        end
+    end
+
+    // load the alignment stage
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x_valid <= 1'b0;
+        end else if (dp_clear) begin
+            x_valid <= 1'b0;
+        end else if (issue_header || issue_data) begin
+            x_valid <= 1'b1;
+        end else if (x_move) begin
+            x_valid <= 1'b0;
+        end
+    end
+
+    dpc_clock_gate u_x_gate (
+        .clk         (clk),
+        .enable      (issue_header || issue_data),
+        .test_enable (scan_en),
+        .gated_clk   (x_clk)
+    );
+
+    always_ff @(posedge x_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x_low   <= '0;
+            x_high  <= '0;
+            x_shift <= '0;
+            x_user  <= 1'b0;
+            x_last  <= 1'b0;
+        end else if (issue_header) begin
+            x_low   <= header_word;
+            x_high  <= '0;
+            x_shift <= '0;
+            x_user  <= 1'b1;
+            x_last  <= 1'b0;
+        end else begin
+            x_low   <= low_word;
+            x_high  <= high_word;
+            x_shift <= desc_cx[beat_id][2:0];
+            x_user  <= 1'b0;
+            x_last  <= beat_half && (beat_row == 4'd15);
+        end
+    end
+
+    // shift the 16 pixels into place
+    assign x_pair  = {x_high, x_low};
+    assign aligned = x_pair[{1'b0, x_shift, 3'b000} +: 64];
+    assign x_move  = x_valid && !skid_valid;
+
+    // Register the stream through a skid buffer, so that the late
+    // patch_tready reaches only the output registers.
+    assign main_load = (!patch_tvalid || patch_tready) && (skid_valid || x_move);
+    assign skid_load = patch_tvalid && !patch_tready && x_move;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            patch_tvalid <= 1'b0;
+            skid_valid   <= 1'b0;
+        end else if (dp_clear) begin
+            patch_tvalid <= 1'b0;
+            skid_valid   <= 1'b0;
+        end else if (!patch_tvalid || patch_tready) begin
+            patch_tvalid <= skid_valid || x_move;
+            skid_valid   <= 1'b0;
+        end else if (x_move) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    dpc_clock_gate u_main_gate (
+        .clk         (clk),
+        .enable      (main_load),
+        .test_enable (scan_en),
+        .gated_clk   (main_clk)
+    );
+
+    always_ff @(posedge main_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            patch_tdata <= '0;
+            patch_tuser <= 1'b0;
+            patch_tlast <= 1'b0;
+        end else if (skid_valid) begin
+            patch_tdata <= skid_data;
+            patch_tuser <= skid_user;
+            patch_tlast <= skid_last;
+        end else begin
+            patch_tdata <= aligned;
+            patch_tuser <= x_user;
+            patch_tlast <= x_last;
+        end
+    end
+
+    dpc_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_data <= '0;
+            skid_user <= 1'b0;
+            skid_last <= 1'b0;
+        end else begin
+            skid_data <= aligned;
+            skid_user <= x_user;
+            skid_last <= x_last;
+        end
+    end
+
+    // count patches whose last beat was taken
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ev_patch <= 1'b0;
+        end else if (dp_clear) begin
+            ev_patch <= 1'b0;
+        end else begin
+            ev_patch <= patch_tvalid && patch_tready && patch_tlast;
+        end
+    end
+
+    assign crop_idle = (desc_valid == 2'b00) && !x_valid && !patch_tvalid && !skid_valid;
+
+endmodule
