@@ -1,7 +1,7 @@
 // Hauyne-DPC defect patch capture buffer
 
 module dpc #(
-    parameter int LABELS = 128
+    parameter int LABELS = 96
 ) (
     // clocks and resets
     input  logic        clk_core,

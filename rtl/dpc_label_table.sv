@@ -388,6 +388,7 @@ module dpc_label_table #(
     logic [8:0] in_use_count;
     logic [7:0] merges_line;
     logic [7:0] merges_last;
+    logic       merge_counted;
 
     assign in_use = open | hold_line | hold_last;
 
@@ -396,20 +397,25 @@ module dpc_label_table #(
             in_use_count  <= 9'd0;
             merges_line   <= 8'd0;
             merges_last   <= 8'd0;
+            merge_counted <= 1'b0;
             labels_in_use <= 9'd0;
         end else if (dp_clear) begin
             in_use_count  <= 9'd0;
             merges_line   <= 8'd0;
             merges_last   <= 8'd0;
+            merge_counted <= 1'b0;
             labels_in_use <= 9'd0;
         end else begin
             in_use_count <= in_use_count + 9'(alloc_take) - 9'(close_release)
                           - (link_line_end ? 9'(merges_last) : 9'd0);
+
+            // Count a merge one cycle late, to keep the counter off the lookup loop.
+            merge_counted <= merge && !link_line_end;
             if (link_line_end) begin
                 labels_in_use <= in_use_count;
-                merges_last   <= merges_line;
+                merges_last   <= merges_line + 8'(merge_counted);
                 merges_line   <= 8'd0;
-            end else if (merge) begin
+            end else if (merge_counted) begin
                 merges_line <= merges_line + 8'd1;
             end
         end
