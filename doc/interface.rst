@@ -4,7 +4,7 @@ Hauyne-DPC port interface
 
 Hauyne-DPC takes the difference image of one sensor tap as a stream of 2,048-pixel lines, finds the 8-connected regions of
 pixels above a threshold, and sends a 16 x 16 pixel patch around the centroid of each region of at most 8 lines to the DMA
-engine. The top module is ``dpc``. Its one parameter, ``LABELS`` (default 128, range 96 to 192), sets how many regions can
+engine. The top module is ``dpc``. Its one parameter, ``LABELS`` (default 96, range 96 to 192), sets how many regions can
 be open at once.
 
 This document specifies what you see at the ports and registers. A testbench that drives only the ports can be written from
@@ -262,8 +262,9 @@ Pixel input
 
 A beat is accepted in a ``clk_core`` cycle in which ``pix_tvalid`` and ``pix_tready`` are both high. A line is 2,048 pixels
 in 256 beats. Pixel x = 8k + i of a line is ``pix_tdata[8i+7:8i]`` of beat k (k = 0 to 255), and ``pix_tuser`` is high on
-beat 0 only. The source sends at most one beat every other cycle. The block keeps ``pix_tready`` high except in the cases
-below, and need not accept beats faster than that.
+beat 0 only. The source sends at most one beat every other cycle. The block need not accept beats faster than that, so
+``pix_tready`` may fall for one cycle after each accepted beat. A beat presented after a cycle without a transfer is
+accepted at once, except in the cases below.
 
 ``pix_tready`` is low while ``rst_core_n`` is asserted, for a few cycles after its release, and while BIST holds the
 datapath. Beats before the first beat with ``pix_tuser`` high after a reset or a BIST are accepted and discarded, and so are

@@ -257,8 +257,10 @@ losers.
      - 8 lines (15 x 9 = 135)
      - 57
 
-The default of 128 sustains the full rate for regions up to about 7 lines. Beyond the envelope the extra new regions count in
-LABEL_DROP, which shows where it ends. The sustained workload stays inside it.
+``LABELS`` is 96 (see Sizing), which sustains the full rate for regions up to 5 lines. Beyond the envelope the extra new
+regions count in LABEL_DROP, which shows where it ends. The sustained workload stays inside it. The testbench's sustained run
+measured the envelope at 96: 5-line regions at 15 patches a line peak at 90 labels in use with no drop, and 6-line regions
+reach all 96 with 85 label drops.
 
 Units
 =====
@@ -505,5 +507,10 @@ table is about 5,800 cells at 128, 4,300 at 96 and 8,600 at 192 (planning estima
 after the first synthesis to bring the count nearest 31,000 instances. The chosen value then fixes the label envelope above
 and the loop delay, which grows by about 1 ns from 128 to 192 labels.
 
+The first synthesis of the whole RTL (flat, slow corner) gave 57,865 logic cells at 128 labels and 53,349 at 96, with the
+buffers that ABC adds left out. The label table costs about 113 cells a label in that netlist, and the rest of the design came
+out far above the planning figures, mostly in the run FIFO, the crop engine's row buffers and the label table's flags. The
+smallest allowed value is therefore the one nearest 31,000 instances, and ``LABELS`` is 96.
+
 The utilization target, the outline and the channel widths are derived above. The values at RTL freeze (instance count,
-cell area, ``LABELS``, W and H) are added here with the run that measured them.
+cell area, W and H) are added here with the run that measured them.
