@@ -87,6 +87,12 @@ module dpc_label_table #(
     logic [LABELS-1:0] in_use;
     logic [255:0]      open_wide;
     logic [7:0]        effective_root [LABELS];
+    logic [LABELS-1:0] lookup_onehot;
+    logic [LABELS-1:0] flag_onehot;
+    logic [LABELS-1:0] other_onehot;
+    logic [LABELS-1:0] head_onehot;
+    logic [LABELS-1:0] root_bit [8];
+    logic [LABELS-1:0] top_bit [4];
     logic [255:0]      in_use_wide;
 
     // lowest set bit of 16 as {found, index}
@@ -128,13 +134,18 @@ module dpc_label_table #(
     // Look up the root in one step. A merge decided in the last cycle is written into the
     // table in this cycle, so its loser is replaced here on the way out. The entry compares
     // of that write select the winner, which keeps a compare off the lookup path.
+    // Each bit is a reduction over the decoded label, so it maps to a balanced tree.
     always_comb begin
-        stored_root = 8'd0;
-        bypass      = 1'b0;
         for (int i = 0; i < LABELS; i++) begin
-            stored_root = stored_root | (root[i] & {8{lookup_label == 8'(i)}});
-            bypass      = bypass | (pending_match[i] && (lookup_label == 8'(i)));
+            lookup_onehot[i] = lookup_label == 8'(i);
         end
+        for (int b = 0; b < 8; b++) begin
+            for (int i = 0; i < LABELS; i++) begin
+                root_bit[b][i] = root[i][b];
+            end
+            stored_root[b] = |(root_bit[b] & lookup_onehot);
+        end
+        bypass      = |(pending_match & lookup_onehot);
         lookup_root = bypass ? pending_winner : stored_root;
     end
 
@@ -242,14 +253,21 @@ module dpc_label_table #(
     // Keep the top line of each region as a line index modulo 16 and derive ages from it.
     // An age of 16 or more wraps, but such a region is already oversized and its age unused.
     always_comb begin
-        stored_top       = 4'd0;
-        stored_other_top = 4'd0;
-        stored_other_ov  = 1'b0;
         for (int i = 0; i < LABELS; i++) begin
-            stored_top       = stored_top | (top[i] & {4{flag_label == 8'(i)}});
-            stored_other_top = stored_other_top | (top[i] & {4{flag_other == 8'(i)}});
-            stored_other_ov  = stored_other_ov | (oversized[i] && (flag_other == 8'(i)));
+            flag_onehot[i]  = flag_label == 8'(i);
+            other_onehot[i] = flag_other == 8'(i);
+            head_onehot[i]  = close_label == 8'(i);
         end
+        for (int b = 0; b < 4; b++) begin
+            for (int i = 0; i < LABELS; i++) begin
+                top_bit[b][i] = top[i][b];
+            end
+            stored_top[b]       = |(top_bit[b] & flag_onehot);
+            stored_other_top[b] = |(top_bit[b] & other_onehot);
+            close_top[b]        = |(top_bit[b] & head_onehot);
+        end
+        stored_other_ov = |(oversized & other_onehot);
+        close_oversized = |(oversized & head_onehot);
     end
 
     // take the update still on its way into the table
@@ -366,16 +384,6 @@ module dpc_label_table #(
                 close_valid <= close_found[8];
                 close_label <= close_found[7:0];
             end
-        end
-    end
-
-    // read the head region's top and flag from the registered label
-    always_comb begin
-        close_top       = 4'd0;
-        close_oversized = 1'b0;
-        for (int i = 0; i < LABELS; i++) begin
-            close_top       = close_top | (top[i] & {4{close_label == 8'(i)}});
-            close_oversized = close_oversized | (oversized[i] && (close_label == 8'(i)));
         end
     end
 
