@@ -167,10 +167,11 @@ module dpc #(
     logic [7:0]  line_seq;
     logic [15:0] line_number;
     logic [4:0]  line_slot;
+    logic [15:0] batch_number;
     logic [8:0]  labels_in_use;
     logic        ev_line;
     logic        ev_patch;
-    logic        ev_run_drop;
+    logic [2:0]  ev_run_drop;
     logic        ev_label_drop;
     logic        ev_batch_drop;
     logic        ev_oversized;
@@ -251,6 +252,7 @@ module dpc #(
         .line_seq        (line_seq),
         .line_number     (line_number),
         .line_slot       (line_slot),
+        .batch_number    (batch_number),
         .ev_line         (ev_line),
         .wr_valid        (wr_valid),
         .wr_bank         (wr_bank),
@@ -570,8 +572,8 @@ module dpc #(
         .scan_en        (scan_en),
         .line_start     (line_start),
         .line_seq       (line_seq),
-        .line_number    (line_number),
         .line_slot      (line_slot),
+        .batch_number   (batch_number),
         .req_valid      (req_valid),
         .req_ready      (req_ready),
         .req_seq        (req_seq),

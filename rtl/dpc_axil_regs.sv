@@ -47,7 +47,7 @@ module dpc_axil_regs #(
     // counter events
     input  logic        ev_line,
     input  logic        ev_patch,
-    input  logic        ev_run_drop,
+    input  logic [2:0]  ev_run_drop,
     input  logic        ev_label_drop,
     input  logic        ev_batch_drop,
     input  logic        ev_oversized,
@@ -217,8 +217,8 @@ module dpc_axil_regs #(
     // synchronously from rst_sync_n, and every input from logic that resets
     // asynchronously passes a one-bit capture stage first, so that an
     // rst_core_n assertion never leaves a register with a mixed value.
-    logic [COUNTERS-1:0] events;
-    logic [COUNTERS-1:0] event_captured;
+    logic [2:0]          events [COUNTERS];
+    logic [2:0]          event_captured [COUNTERS];
     logic                clear_seen;
     logic                clear_now;
     logic                line_start_captured;
@@ -230,8 +230,16 @@ module dpc_axil_regs #(
     logic [15:0]         line_readback;
     logic [31:0]         counter [COUNTERS];
 
-    assign events = {ev_link_drop, ev_stale, ev_late, ev_oversized, ev_batch_drop,
-                     ev_label_drop, ev_run_drop, ev_patch, ev_line};
+    // RUN_DROP can count several runs in one cycle, every other counter one.
+    assign events[0] = {2'b00, ev_line};
+    assign events[1] = {2'b00, ev_patch};
+    assign events[2] = ev_run_drop;
+    assign events[3] = {2'b00, ev_label_drop};
+    assign events[4] = {2'b00, ev_batch_drop};
+    assign events[5] = {2'b00, ev_oversized};
+    assign events[6] = {2'b00, ev_late};
+    assign events[7] = {2'b00, ev_stale};
+    assign events[8] = {2'b00, ev_link_drop};
 
     // LABELS is at most 192, so bit 8 of the count is never set.
     assign unused_labels_bit = labels_in_use[8];
@@ -239,7 +247,9 @@ module dpc_axil_regs #(
     // capture the core inputs
     always_ff @(posedge clk) begin
         if (!rst_sync_n) begin
-            event_captured      <= '0;
+            for (int n = 0; n < COUNTERS; n++) begin
+                event_captured[n] <= '0;
+            end
             clear_seen          <= 1'b0;
             clear_now           <= 1'b0;
             line_start_captured <= 1'b0;
@@ -247,7 +257,9 @@ module dpc_axil_regs #(
             bist_hold_captured  <= 1'b0;
             labels_captured     <= '0;
         end else begin
-            event_captured      <= events;
+            for (int n = 0; n < COUNTERS; n++) begin
+                event_captured[n] <= events[n];
+            end
             clear_seen          <= clear_request;
             clear_now           <= clear_request && !clear_seen;
             line_start_captured <= line_start;
@@ -259,11 +271,25 @@ module dpc_axil_regs #(
 
     // count events, saturating
     for (genvar n = 0; n < COUNTERS; n++) begin : count
-        always_ff @(posedge clk) begin
-            if (!rst_sync_n || (clear_now && clear_mask[n])) begin
-                counter[n] <= '0;
-            end else if (event_captured[n] && (counter[n] != 32'hFFFF_FFFF)) begin
-                counter[n] <= counter[n] + 32'd1;
+        if (n == 2) begin : several
+            logic [32:0] sum;
+
+            assign sum = {1'b0, counter[n]} + 33'(event_captured[n]);
+
+            always_ff @(posedge clk) begin
+                if (!rst_sync_n || (clear_now && clear_mask[n])) begin
+                    counter[n] <= '0;
+                end else if (event_captured[n] != 3'd0) begin
+                    counter[n] <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+                end
+            end
+        end else begin : single
+            always_ff @(posedge clk) begin
+                if (!rst_sync_n || (clear_now && clear_mask[n])) begin
+                    counter[n] <= '0;
+                end else if (event_captured[n][0] && (counter[n] != 32'hFFFF_FFFF)) begin
+                    counter[n] <= counter[n] + 32'd1;
+                end
             end
         end
     end

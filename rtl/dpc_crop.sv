@@ -10,8 +10,8 @@ module dpc_crop (
     // line schedule
     input  logic             line_start,
     input  logic [7:0]       line_seq,
-    input  logic [15:0]      line_number,
     input  logic [4:0]       line_slot,
+    input  logic [15:0]      batch_number,
 
     // patch requests
     input  logic             req_valid,
@@ -300,8 +300,10 @@ module dpc_crop (
         end
     end
 
-    // Map each window row to its ring slot. Row distance d counts back from
-    // the line being written, and only d = 1..23 can still be in the ring.
+    // Map each window row to its ring slot. The row distance counts line
+    // starts back from the line being written. The batch line lies 7 back,
+    // so a row R sits 7 - (R - batch_number) back, and only 1..23 can still
+    // be in the ring. The slot tag check then catches a renumbered line.
     assign row_in_range = (row_distance[15:5] == 11'd0) && (row_distance[4:0] != 5'd0)
                        && (row_distance[4:0] <= 5'd23);
     assign row_slot_sum = {1'b0, row_write_slot} - {1'b0, row_distance[4:0]};
@@ -344,7 +346,7 @@ module dpc_crop (
             row_valid      <= 1'b1;
             row_id         <= take_id;
             row_index      <= '0;
-            row_distance   <= line_number - req_cy + 16'd8;
+            row_distance   <= batch_number - req_cy + 16'd15;
             row_line       <= req_cy - 16'd8;
             row_need       <= {(req_cx[2:0] != 3'd0) && (req_cx[10:3] != 8'd255), 1'b1, req_cx[10:3] != 8'd0};
             row_first_word <= (req_cx[10:3] == 8'd0) ? 8'd0 : req_cx[10:3] - 8'd1;
@@ -413,11 +415,19 @@ module dpc_crop (
             crop_rd_req[k]  = buf_valid[lane_buffer[k]] && !buf_all_issued[lane_buffer[k]];
             crop_rd_bank[k] = buf_bank[lane_buffer[k]];
             crop_rd_addr[k] = {buf_half[lane_buffer[k]], buf_next_word[lane_buffer[k]]};
-            lane_grant[k]   = crop_rd_req[k] && crop_rd_grant[k];
-            lane_last[k]    = (buf_issued[lane_buffer[k]] | (3'b001 << buf_next_index[lane_buffer[k]])) == 3'b111;
-            lane_flip[k]    = (lane_grant[k] && lane_last[k])
-                           || (buf_valid[lane_buffer[k]] && buf_all_issued[lane_buffer[k]]
-                               && !buf_passed[lane_buffer[k]]);
+        end
+    end
+
+    // Use the grants in a block of their own. The ring forms them from the
+    // requests above, so one shared block would look like a combinational
+    // loop to the simulator.
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            lane_grant[k] = crop_rd_req[k] && crop_rd_grant[k];
+            lane_last[k]  = (buf_issued[lane_buffer[k]] | (3'b001 << buf_next_index[lane_buffer[k]])) == 3'b111;
+            lane_flip[k]  = (lane_grant[k] && lane_last[k])
+                         || (buf_valid[lane_buffer[k]] && buf_all_issued[lane_buffer[k]]
+                             && !buf_passed[lane_buffer[k]]);
         end
     end
 

@@ -23,6 +23,7 @@ module dpc_pixel_in (
     output logic [7:0]  line_seq,
     output logic [15:0] line_number,
     output logic [4:0]  line_slot,
+    output logic [15:0] batch_number,
     output logic        ev_line,
 
     // ring write
@@ -229,6 +230,19 @@ module dpc_pixel_in (
         assign table_threshold[e] = stored_threshold;
         assign table_number[e]    = stored_number;
         assign table_slot[e]      = stored_slot;
+    end
+
+    // Take the number of the line 7 line starts back, whose batch goes out
+    // in the line time that starts. Its entry is not the one written at
+    // this edge.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            batch_number <= '0;
+        end else if (dp_clear) begin
+            batch_number <= '0;
+        end else if (first_beat) begin
+            batch_number <= table_number[line_seq[2:0] - 3'd6];
+        end
     end
 
     assign info_occupancy = table_occupancy[info_index];

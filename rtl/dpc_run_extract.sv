@@ -36,7 +36,7 @@ module dpc_run_extract (
     output logic [7:0]  run_seq,
 
     // counter events
-    output logic        ev_run_drop,
+    output logic [2:0]  ev_run_drop,
     output logic        ev_link_drop
 );
 
@@ -171,6 +171,8 @@ module dpc_run_extract (
     logic [7:0]  found_peak;
     logic        peel_cut;
     logic [7:0]  peel_distance;
+    logic        limit_reached;
+    logic [2:0]  drop_count;
 
     // emit register and run FIFO
     logic        emit_valid;
@@ -196,6 +198,7 @@ module dpc_run_extract (
     logic [7:0]  load_seq;
     logic [7:0]  accept_seq;
     logic [7:0]  cut_upto;
+    logic        cut_done;
     logic        override;
     logic [2:0]  discard;
     logic        load;
@@ -205,7 +208,6 @@ module dpc_run_extract (
     logic        accept_eol;
     logic [7:0]  deadline_lag;
     logic        cut;
-    logic [7:0]  cut_distance;
     logic [8:0]  link_pending;
     logic [1:0]  link_add;
     logic [1:0]  link_added;
@@ -521,8 +523,10 @@ module dpc_run_extract (
 
     // Peel one run a cycle from the word. A run left open at bit 7 is
     // closed when the next word is not adjacent or starts with a clear pixel.
+    // Past the run limit a whole word goes in one cycle.
     assign peel_distance = cut_upto - peel_seq;
     assign peel_cut      = (peel_distance != 8'd0) && !peel_distance[7];
+    assign limit_reached = run_index == 8'(RUN_LIMIT);
 
     always_comb begin
         for (int i = 0; i < 7; i++) begin
@@ -552,8 +556,10 @@ module dpc_run_extract (
         if (peel_go) begin
             if (peel_eol) begin
                 found     = 1'b1;
-                found_eol = !open;
-                peel_done = !open;
+                found_eol = !open || limit_reached;
+                peel_done = !open || limit_reached;
+            end else if (limit_reached) begin
+                peel_done = 1'b1;
             end else if (open && !continues) begin
                 found = 1'b1;
             end else if (ends_left != 7'd0) begin
@@ -564,6 +570,22 @@ module dpc_run_extract (
                 peel_done   = last_end;
             end else begin
                 peel_done = 1'b1;
+            end
+        end
+    end
+
+    // Count the runs past the limit that end in the word, or that the word
+    // or the end of line closes. That is at most 5 runs a word.
+    always_comb begin
+        drop_count = '0;
+        if (peel_go && limit_reached) begin
+            if (peel_eol) begin
+                drop_count = 3'(open);
+            end else begin
+                drop_count = 3'(open && !continues);
+                for (int i = 0; i < 7; i++) begin
+                    drop_count = drop_count + 3'(ends_left[i]);
+                end
             end
         end
     end
@@ -616,18 +638,21 @@ module dpc_run_extract (
             run_index       <= '0;
         end else begin
             // count runs of the line
-            if (found && !found_eol && (run_index != 8'(RUN_LIMIT))) begin
+            if (found && !found_eol && !limit_reached) begin
                 run_index <= run_index + 8'd1;
             end
 
             if (peel_go && peel_eol) begin
-                if (open) begin
-                    open <= 1'b0;
-                end else begin
+                open <= 1'b0;
+                if (!open || limit_reached) begin
                     peel_seq        <= peel_seq + 8'd1;
                     last_word_valid <= 1'b0;
                     run_index       <= '0;
                 end
+            end else if (peel_go && limit_reached) begin
+                open            <= peel_mask[7];
+                last_word       <= peel_word;
+                last_word_valid <= 1'b1;
             end else if (peel_go && open && !continues) begin
                 open <= 1'b0;
             end else if (peel_go && (ends_left != 7'd0)) begin
@@ -668,17 +693,17 @@ module dpc_run_extract (
     assign emit_push = emit_valid && !run_fifo_full;
     assign emit_free = !emit_valid || !run_fifo_full;
 
-    assign emit_load = found && (found_eol || ((run_index != 8'(RUN_LIMIT)) && !peel_cut));
+    assign emit_load = found && (found_eol || (!limit_reached && !peel_cut));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             emit_valid  <= 1'b0;
-            ev_run_drop <= 1'b0;
+            ev_run_drop <= '0;
         end else if (dp_clear) begin
             emit_valid  <= 1'b0;
-            ev_run_drop <= 1'b0;
+            ev_run_drop <= '0;
         end else begin
-            ev_run_drop <= found && !found_eol && (run_index == 8'(RUN_LIMIT));
+            ev_run_drop <= drop_count;
             if (emit_load) begin
                 emit_valid <= 1'b1;
             end else if (emit_push) begin
@@ -776,9 +801,8 @@ module dpc_run_extract (
     // Cut the oldest unfinished line at the end of line time y+6: its
     // remaining runs are dropped and its end-of-line token goes out next.
     assign deadline_lag = line_seq - accept_seq;
-    assign cut_distance = cut_upto - accept_seq;
     assign cut = line_start && started && (deadline_lag >= 8'd7) && !deadline_lag[7]
-              && ((cut_distance == 8'd0) || cut_distance[7]) && !accept_eol;
+              && !cut_done && !accept_eol;
 
     dpc_clock_gate u_output_gate (
         .clk         (clk),
@@ -812,6 +836,7 @@ module dpc_run_extract (
             load_seq   <= '0;
             accept_seq <= '0;
             cut_upto   <= '0;
+            cut_done   <= 1'b0;
             override   <= 1'b0;
             discard    <= '0;
         end else if (dp_clear) begin
@@ -819,6 +844,7 @@ module dpc_run_extract (
             load_seq   <= '0;
             accept_seq <= '0;
             cut_upto   <= '0;
+            cut_done   <= 1'b0;
             override   <= 1'b0;
             discard    <= '0;
         end else begin
@@ -838,8 +864,18 @@ module dpc_run_extract (
                 accept_seq <= accept_seq + 8'd1;
             end
 
+            // Keep the cut mark on the peel stage while no cut is pending.
+            // A mark left behind would come round as a cut 128 lines later.
             if (cut) begin
                 cut_upto <= accept_seq + 8'd1;
+            end else if (!peel_cut) begin
+                cut_upto <= peel_seq;
+            end
+
+            if (cut) begin
+                cut_done <= 1'b1;
+            end else if (accept_eol) begin
+                cut_done <= 1'b0;
             end
 
             if (cut && (load_seq == accept_seq) && !(load_fifo && head_eol)) begin
@@ -854,7 +890,7 @@ module dpc_run_extract (
     end
 
     // spread link drops to one event a cycle
-    assign link_add     = 2'(discard_pop && !head_eol) + 2'(found && !found_eol && (run_index != 8'(RUN_LIMIT)) && peel_cut);
+    assign link_add     = 2'(discard_pop && !head_eol) + 2'(found && !found_eol && !limit_reached && peel_cut);
     assign ev_link_drop = link_pending != 9'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin

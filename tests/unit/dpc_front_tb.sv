@@ -4,8 +4,10 @@
 
 module dpc_front_tb;
 
-    localparam int LINES    = 46;
-    localparam int REQUESTS = 26;
+    // Send more than 128 lines, so that a stale 8-bit sequence mark would
+    // come round as a new one.
+    localparam int LINES    = 176;
+    localparam int REQUESTS = 27;
     localparam int BATCH    = 17;
 
     logic clk = 1'b0;
@@ -30,6 +32,7 @@ module dpc_front_tb;
     logic [7:0]  line_seq;
     logic [15:0] line_number;
     logic [4:0]  line_slot;
+    logic [15:0] batch_number;
     logic        ev_line;
     logic        wr_valid;
     logic [3:0]  wr_bank;
@@ -64,7 +67,7 @@ module dpc_front_tb;
     logic [7:0]  run_peak;
     logic [15:0] run_line;
     logic [7:0]  run_seq;
-    logic        ev_run_drop;
+    logic [2:0]  ev_run_drop;
     logic        ev_link_drop;
 
     logic        req_valid = 1'b0;
@@ -102,6 +105,7 @@ module dpc_front_tb;
         .line_seq        (line_seq),
         .line_number     (line_number),
         .line_slot       (line_slot),
+        .batch_number    (batch_number),
         .ev_line         (ev_line),
         .wr_valid        (wr_valid),
         .wr_bank         (wr_bank),
@@ -190,8 +194,8 @@ module dpc_front_tb;
         .scan_en        (1'b0),
         .line_start     (line_start),
         .line_seq       (line_seq),
-        .line_number    (line_number),
         .line_slot      (line_slot),
+        .batch_number   (batch_number),
         .req_valid      (req_valid),
         .req_ready      (req_ready),
         .req_seq        (req_seq),
@@ -260,6 +264,7 @@ module dpc_front_tb;
         if ((y == 31) && (x % 14 == 3)) value = 66;
         if ((y == 32) && (x >= 600) && (x < 700) && (x % 2 == 1)) value = 120;
         if ((y == 33) && ((x == 447) || (x == 512))) value = 99;
+        if ((y == 34) && (x >= 512) && (x % 2 == 1)) value = 50 + x % 97;
         return value;
     endfunction
 
@@ -398,7 +403,7 @@ module dpc_front_tb;
     int expected_link_drops = 0;
 
     always @(posedge clk) begin
-        if (ev_run_drop) run_drops++;
+        run_drops += int'(ev_run_drop);
         if (ev_link_drop) link_drops++;
         if (rst_n && run_valid && run_ready) begin
             if ((int'(run_seq) != run_line_index) || (int'(run_line) != line_num(run_line_index))) begin
@@ -446,6 +451,20 @@ module dpc_front_tb;
         end
     end
 
+    // Time the extractor on the line of many runs, from its first read to
+    // its end-of-line token leaving the peel stage.
+    int many_first = -1;
+    int many_last = -1;
+
+    always @(posedge clk) begin
+        if ((line_offset == 0) && ext_rd_req && ext_rd_grant && (u_extract.extract_seq == 8'd34) && (many_first < 0)) begin
+            many_first = cycle;
+        end
+        if ((line_offset == 0) && u_extract.peel_go && u_extract.found_eol && (u_extract.peel_seq == 8'd34)) begin
+            many_last = cycle;
+        end
+    end
+
     // patch requests: seq, cx, cy, earliest line to present, expected late
     int rq_seq [REQUESTS];
     int rq_cx  [REQUESTS];
@@ -454,15 +473,16 @@ module dpc_front_tb;
     int rq_late [REQUESTS];
 
     // A batch of 17 in line time 31: 16 fit, the last is taken and dropped.
+    // The batch of line 15 is sent after the jump of the number test.
     initial begin
-        int seq [9] = '{0,    3,   12,   12,   12,   20,  33,  36,  36};
-        int cx  [9] = '{5,    700, 100,  1024, 2045, 256, 300, 16,  1999};
-        int cy  [9] = '{2,    1,   8,    10,   12,   15,  20,  33,  32};
+        int seq [10] = '{0,    3,   12,   12,   12,   15,  20,  33,  36,  36};
+        int cx  [10] = '{5,    700, 100,  1024, 2045, 900, 256, 300, 16,  1999};
+        int cy  [10] = '{2,    1,   8,    10,   12,   14,  15,  20,  33,  32};
         for (int i = 0; i < REQUESTS; i++) begin
             rq_show[i] = 0;
             rq_late[i] = 0;
         end
-        for (int i = 0; i < 6; i++) begin
+        for (int i = 0; i < 7; i++) begin
             rq_seq[i] = seq[i];
             rq_cx[i]  = cx[i];
             rq_cy[i]  = cy[i];
@@ -470,11 +490,11 @@ module dpc_front_tb;
         rq_show[1] = 11;
         rq_late[1] = 1;
         for (int i = 0; i < BATCH; i++) begin
-            rq_seq[6 + i] = 24;
-            rq_cx[6 + i]  = 60 + 113 * i;
-            rq_cy[6 + i]  = 20 + i % 4;
+            rq_seq[7 + i] = 24;
+            rq_cx[7 + i]  = 60 + 113 * i;
+            rq_cy[7 + i]  = 20 + i % 4;
         end
-        for (int i = 6; i < 9; i++) begin
+        for (int i = 7; i < 10; i++) begin
             rq_seq[BATCH + i] = seq[i];
             rq_cx[BATCH + i]  = cx[i];
             rq_cy[BATCH + i]  = cy[i];
@@ -483,7 +503,6 @@ module dpc_front_tb;
     int rq_next = 0;
     int taken_queue [$];
     int taken_cycle [$];
-    int taken_number [$];
     int taken_index [$];
     int dropped = 0;
 
@@ -506,7 +525,6 @@ module dpc_front_tb;
             if (rq_late[rq_next] == 0) begin
                 taken_queue.push_back(rq_next);
                 taken_cycle.push_back(cycle);
-                taken_number.push_back(int'(line_number));
                 taken_index.push_back(int'(line_seq));
             end
             rq_next++;
@@ -516,7 +534,6 @@ module dpc_front_tb;
     // check patches
     int patch_beat = -1;
     int patch_request = 0;
-    int patch_number = 0;
     int patch_index = 0;
     int patches_done = 0;
     int header_seen = 0;
@@ -528,27 +545,30 @@ module dpc_front_tb;
     int late_seen = 0;
     int patch_events = 0;
 
-    // Row r of a window maps to the slot d lines back from the line being
-    // written, d from line numbers. The slot holds image line index - d.
-    function automatic int row_distance(input int number, input int cy, input int r);
-        return (number - ((line_num(cy) - 8 + r) & 16'hffff)) & 16'hffff;
+    // Row R of a window comes from the line d = R - Y line starts after
+    // the batch line, Y its number, with d a signed 16-bit difference. The
+    // batch line is 7 line starts before the line time of the take.
+    function automatic int row_delta(input int index, input int cy, input int r);
+        int d;
+        d = (((line_num(cy) - 8 + r) & 16'hffff) - line_num(index - 7)) & 16'hffff;
+        return (d >= 32768) ? d - 65536 : d;
     endfunction
 
-    function automatic logic row_stale(input int number, input int index, input int cy, input int r);
+    function automatic logic row_stale(input int index, input int cy, input int r);
         int d;
-        d = row_distance(number, cy, r);
-        if ((d < 1) || (d > 23)) return 1'b1;
-        if (index - d < 0) return 1'b0;
-        return line_num(index - d) != ((line_num(cy) - 8 + r) & 16'hffff);
+        d = row_delta(index, cy, r);
+        if ((d < -16) || (d > 6)) return 1'b1;
+        if (index - 7 + d < 0) return 1'b0;
+        return line_num(index - 7 + d) != ((line_num(cy) - 8 + r) & 16'hffff);
     endfunction
 
-    function automatic int expected_pixel(input int number, input int index, input int cy, input int r, input int x);
-        int d;
-        d = row_distance(number, cy, r);
-        if (row_stale(number, index, cy, r)) return 0;
-        if (index - d < 0) return 0;
+    function automatic int expected_pixel(input int index, input int cy, input int r, input int x);
+        int source;
+        source = index - 7 + row_delta(index, cy, r);
+        if (row_stale(index, cy, r)) return 0;
+        if (source < 0) return 0;
         if ((x < 0) || (x > 2047)) return 0;
-        return pixel(index - d, x);
+        return pixel(source, x);
     endfunction
 
     always @(posedge clk) begin
@@ -578,7 +598,6 @@ module dpc_front_tb;
                 while ((taken_queue.size() > 0)
                        && (patch_tdata[15:0] != {5'd0, 11'(rq_cx[taken_queue[0]])})) begin
                     void'(taken_queue.pop_front());
-                    void'(taken_number.pop_front());
                     void'(taken_index.pop_front());
                     void'(taken_cycle.pop_front());
                     dropped++;
@@ -587,7 +606,6 @@ module dpc_front_tb;
                     fail("patch without a request");
                 end else begin
                     patch_request = taken_queue.pop_front();
-                    patch_number  = taken_number.pop_front();
                     patch_index   = taken_index.pop_front();
                     void'(taken_cycle.pop_front());
                 end
@@ -598,7 +616,7 @@ module dpc_front_tb;
                     fail($sformatf("header of request %0d: %h", patch_request, patch_tdata));
                 end
                 for (int r = 0; r < 16; r++) begin
-                    if (row_stale(patch_number, patch_index, rq_cy[patch_request], r)) expected_stale++;
+                    if (row_stale(patch_index, rq_cy[patch_request], r)) expected_stale++;
                 end
                 patch_beat = 0;
             end else begin
@@ -610,7 +628,7 @@ module dpc_front_tb;
                     int x;
                     int e;
                     x = rq_cx[patch_request] - 8 + 8 * h + j;
-                    e = expected_pixel(patch_number, patch_index, rq_cy[patch_request], r, x);
+                    e = expected_pixel(patch_index, rq_cy[patch_request], r, x);
                     if (int'(patch_tdata[8*j +: 8]) != e) begin
                         fail($sformatf("request %0d row %0d column %0d: %0d, expected %0d",
                                        patch_request, r, x, patch_tdata[8*j +: 8], e));
@@ -621,7 +639,7 @@ module dpc_front_tb;
                 if (patch_beat == 32) begin
                     patch_beat = -1;
                     patches_done++;
-                    $display("patch %0d (request %0d, line %0d) checked", patches_done, patch_request, patch_number);
+                    $display("patch %0d (request %0d, line time %0d) checked", patches_done, patch_request, patch_index);
                 end
             end
         end
@@ -633,6 +651,7 @@ module dpc_front_tb;
         gap_worst = 0;
         $display("runs checked %0d, run drops %0d, link drops %0d", runs_seen, run_drops, link_drops);
         $display("dense line: %0d reads from cycle %0d to %0d", dense_reads, dense_first, dense_last);
+        $display("line of %0d runs: extracted in %0d cycles", exp_count[34], many_last - many_first);
         $display("patches %0d, stale rows %0d (expected %0d), late %0d", patches_done, stale_seen, expected_stale, late_seen);
         $display("worst header latency %0d cycles", worst_latency);
         for (int i = 0; i < header_gap.size(); i++) begin
@@ -672,12 +691,15 @@ module dpc_front_tb;
             if ((header_gap[2] != 33) || (header_gap[3] != 33) || (header_gap[REQUESTS - 3] != 33)) begin
                 fail("back-to-back patches not 33 cycles apart");
             end
-            for (int i = 6; i < 6 + BATCH - 2; i++) begin
-                if (header_gap[i] != 33) fail($sformatf("patch %0d of the batch %0d cycles after the one before", i - 5, header_gap[i]));
+            for (int i = 7; i < 7 + BATCH - 2; i++) begin
+                if (header_gap[i] != 33) fail($sformatf("patch %0d of the batch %0d cycles after the one before", i - 6, header_gap[i]));
             end
         end
         if (!crop_idle) fail("crop engine not idle at the end");
         if (!stall_mode && (dense_last - dense_first > 300)) fail($sformatf("dense line took %0d cycles to read", dense_last - dense_first));
+        if (!stall_mode && !hold_mode && ((many_first < 0) || (many_last - many_first > 450))) begin
+            fail($sformatf("line of %0d runs took %0d cycles to extract", exp_count[34], many_last - many_first));
+        end
     end
 
     // hold the datapath in the middle of the third patch, clear it and restart

@@ -25,7 +25,7 @@ run_one() {
     echo "run $name"
     $OUT/obj/Vdpc_front_tb "$@" >$OUT/$name.log 2>&1
     if grep -q "^BENCH PASS" $OUT/$name.log && ! grep -q "ERROR" $OUT/$name.log; then
-        grep -E "worst header|link drops|stale rows" $OUT/$name.log
+        grep -E "worst header|link drops|stale rows|extracted in" $OUT/$name.log
         echo "$name PASS"
     else
         grep -E "ERROR|BENCH FAIL" $OUT/$name.log | head -10
