@@ -99,7 +99,7 @@ module control_axil_tb;
         .labels_in_use   (labels_in_use),
         .ev_line         (events[0]),
         .ev_patch        (events[1]),
-        .ev_run_drop     (events[2]),
+        .ev_run_drop     ({2'b00, events[2]}),
         .ev_label_drop   (events[3]),
         .ev_batch_drop   (events[4]),
         .ev_oversized    (events[5]),
