@@ -414,13 +414,15 @@ module dpc_label_table #(
             merge_counted <= 1'b0;
             labels_in_use <= 9'd0;
         end else begin
-            in_use_count <= in_use_count + 9'(alloc_take) - 9'(close_release)
+            // Count a taken label one cycle late, from its registered copy, to keep the
+            // counter off the lookup loop.
+            in_use_count <= in_use_count + 9'(alloc_pending) - 9'(close_release)
                           - (link_line_end ? 9'(merges_last) : 9'd0);
 
             // Count a merge one cycle late, to keep the counter off the lookup loop.
             merge_counted <= merge && !link_line_end;
             if (link_line_end) begin
-                labels_in_use <= in_use_count;
+                labels_in_use <= in_use_count + 9'(alloc_pending);
                 merges_last   <= merges_line + 8'(merge_counted);
                 merges_line   <= 8'd0;
             end else if (merge_counted) begin
@@ -468,7 +470,8 @@ module dpc_label_table #(
                 assert (alloc_valid);
             end
             if (link_line_end) begin
-                assert ((in_use_count == count_ones(in_use | taken_onehot)) && !close_release && !alloc_take);
+                assert (((in_use_count + 9'(alloc_pending)) == count_ones(in_use | taken_onehot)) && !close_release
+                        && !alloc_take);
                 assert (9'(merges_last) == count_ones(hold_last));
             end
             if (close_release) begin
