@@ -1,0 +1,132 @@
+# Power grid
+
+set stage grid
+source flow/lib.tcl
+open_stage pins
+set block [ord::get_db_block]
+lassign [outline] die_width die_height margin_x margin_y
+set half_width [expr {$die_width / 2}]
+set half_height [expr {$die_height / 2}]
+
+# supply nets for cells and macros
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*u_macro.*} -pin_pattern {^VDD!$|^VDDARRAY!$} -power
+add_global_connection -net VSS -inst_pattern {.*u_macro.*} -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# cell rails stacked straight up to the vertical TopMetal1 straps
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset -starts_with POWER -extend_to_boundary
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+
+# Metal5 straps across each macro's upright Metal4 supply pins, tied up to TopMetal1
+define_pdn_grid -name macros -macro -cells $sram_macros -orient {R0 R180 MX MY} -voltage_domains CORE \
+    -grid_over_boundary -halo {2 2 2 2}
+add_pdn_stripe -grid macros -layer $macro_strap_layer -width $macro_strap_width -spacing $macro_strap_spacing \
+    -pitch $macro_strap_pitch -offset 2.0 -starts_with POWER
+add_pdn_connect -grid macros -layers [list Metal4 $macro_strap_layer]
+add_pdn_connect -grid macros -layers [list $macro_strap_layer $strap_layer]
+
+# A turned macro has its Metal4 supply pins lying east to west, so the core's
+# TopMetal1 straps cross them and land through a Metal5 via stack.
+define_pdn_grid -name turned_macros -macro -cells $sram_macros -orient {R90 R270 MXR90 MYR90} -voltage_domains CORE \
+    -grid_over_boundary -halo {2 2 2 2}
+add_pdn_connect -grid turned_macros -layers [list Metal4 $strap_layer]
+pdngen
+
+# drop row pieces that no strap of each net crosses, since their rails stay unfed
+set vertical {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer} continue
+            lappend vertical [list $net [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+}
+set dropped 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set fed {}
+    foreach strap $vertical {
+        lassign $strap net x0 x1 y0 y1
+        if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 <= [$box yMin] && $y1 >= [$box yMax]} {
+            lappend fed $net
+        }
+    }
+    if {"VDD" ni $fed || "VSS" ni $fed} {
+        odb::dbRow_destroy $row
+        incr dropped
+    }
+}
+progress "dropped $dropped row pieces that no strap pair crosses"
+
+# insert the grid again without their rails
+pdngen -ripup
+pdngen
+
+# block supply pins at three sites on the south edge and three on the west strap
+proc straps {net layer} {
+    set found {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+            if {[$box xMax] - [$box xMin] > [$box yMax] - [$box yMin]} continue
+            lappend found [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+    return [lsort -integer -index 0 -unique $found]
+}
+
+set sites {}
+foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+    }
+
+    # pdngen pins every strap end at the boundary, so start from none
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+    $bterm setIoType INOUT
+    set layer [[ord::get_db_tech] findLayer $strap_layer]
+    set all [straps $net $strap_layer]
+    foreach fraction {0.1667 0.5 0.8333} {
+        set target [um [expr {$fraction * $die_width}]]
+        set best ""
+        foreach strap $all {
+            lassign $strap x0 x1 y0 y1
+            if {$y0 > 0} continue
+            if {$best eq "" || abs(($x0 + $x1) / 2 - $target) < abs(([lindex $best 0] + [lindex $best 1]) / 2 - $target)} {
+                set best $strap
+            }
+        }
+        lassign $best x0 x1
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer $x0 0 $x1 [um $supply_pin_length]
+        $pin setPlacementStatus FIRM
+        lappend sites [list $net south [format %.2f [dbu [expr {($x0 + $x1) / 2}]]] [format %.2f [expr {$supply_pin_length / 2}]]]
+    }
+    lassign [lindex $all 0] x0 x1
+    foreach fraction {0.1667 0.5 0.8333} {
+        set center [expr {$fraction * $die_height}]
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer $x0 [um [expr {$center - $supply_pin_length / 2}]] $x1 [um [expr {$center + $supply_pin_length / 2}]]
+        $pin setPlacementStatus FIRM
+        lappend sites [list $net west [format %.2f [dbu [expr {($x0 + $x1) / 2}]]] [format %.2f $center]]
+    }
+}
+set channel [open $out_dir/supply_sites.txt w]
+foreach site $sites {
+    puts $channel $site
+    progress "supply pin $site"
+}
+close $channel
+
+save_stage grid

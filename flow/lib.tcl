@@ -1,0 +1,179 @@
+# Flow library
+
+source flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
+set out_dir [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
+set sdc_files constraints/dpc_flow.sdc
+if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+    set sdc_files [expr {$::env(FLOW_SDC) eq "none" ? {} : $::env(FLOW_SDC)}]
+}
+set_thread_count $thread_count
+
+proc progress {message} {
+    puts "flow: $::stage: $message"
+}
+
+proc read_kit {} {
+    global tech_lef cell_lef macro_lefs corner_libs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+    foreach lib $corner_libs(slow) {
+        read_liberty $lib
+    }
+}
+
+proc open_stage {stage} {
+    global out_dir
+    read_kit
+    read_db $out_dir/$stage.odb
+}
+
+proc read_constraints {} {
+    global sdc_files platform_dir
+    foreach sdc $sdc_files {
+        read_sdc $sdc
+    }
+    source $platform_dir/setRC.tcl
+}
+
+proc save_stage {stage} {
+    global out_dir
+    write_db $out_dir/$stage.odb
+    progress "wrote $out_dir/$stage.odb"
+}
+
+proc um {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+proc dbu {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+# Return the macro instances of a master, ordered by the index in their name.
+proc macros_by_index {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        if {![regexp $pattern [$inst getName] -> index]} {
+            error "macro [$inst getName] has no index matching $pattern"
+        }
+        lappend found [list $index $inst]
+    }
+    set ordered {}
+    foreach pair [lsort -integer -index 0 $found] {
+        lappend ordered [lindex $pair 1]
+    }
+    return $ordered
+}
+
+# The floorplan outline as the floorplan stage stored it on the block.
+proc outline {} {
+    set block [ord::get_db_block]
+    set values {}
+    foreach key {width height margin_x margin_y} {
+        set property [odb::dbDoubleProperty_find $block dpc_$key]
+        if {$property eq "NULL"} {
+            error "the block has no dpc_$key property: run the floorplan stage"
+        }
+        lappend values [$property getValue]
+    }
+    return $values
+}
+
+# The ring macros as six facing pairs, lower macro first, bottom to top.
+proc ring_pairs {} {
+    global ring_macro
+    set banks [macros_by_index $ring_macro {bank\\?\[(\d+)\\?\]}]
+    set keyed {}
+    foreach inst $banks {
+        lappend keyed [list [[$inst getBBox] yMin] $inst]
+    }
+    set pairs {}
+    set ordered [lsort -integer -index 0 $keyed]
+    for {set index 0} {$index < [llength $ordered]} {incr index 2} {
+        lappend pairs [list [lindex $ordered $index 1] [lindex $ordered [expr {$index + 1}] 1]]
+    }
+    return $pairs
+}
+
+# The channel between the two macros of a pair, in database units.
+proc channel_box {pair} {
+    lassign $pair lower upper
+    set bottom [$lower getBBox]
+    set top [$upper getBBox]
+    return [list [$bottom xMin] [$bottom yMax] [$bottom xMax] [$top yMin]]
+}
+
+# Registers and tie cells wired to the macros of one pair and to no other
+# macro or port, each with the macro pin it meets: {pair {inst pin_iterm} ...}.
+proc channel_members {} {
+    set pairs [ring_pairs]
+    set pair_of {}
+    set index 0
+    foreach pair $pairs {
+        foreach inst $pair {
+            dict set pair_of [$inst getName] $index
+        }
+        incr index
+    }
+    set members {}
+    set seen {}
+    set index 0
+    foreach pair $pairs {
+        foreach inst $pair {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+                set owners {}
+                set cells {}
+                foreach other [$net getITerms] {
+                    set owner [$other getInst]
+                    if {[dict exists $pair_of [$owner getName]]} {
+                        lappend owners [dict get $pair_of [$owner getName]]
+                    } elseif {[regexp {^sg13g2_(dfrbp|sdfrbp|tie)} [[$owner getMaster] getName]]} {
+                        lappend cells $owner
+                    }
+                }
+                if {[llength [lsort -unique $owners]] != 1} continue
+                foreach cell $cells {
+                    if {[dict exists $seen [$cell getName]]} continue
+                    dict set seen [$cell getName] 1
+                    dict lappend members $index [list $cell $iterm]
+                }
+            }
+        }
+        incr index
+    }
+    return $members
+}
+
+# A register whose output feeds only the data input of one other register (a
+# synchronizer stage, for one) has that register as its follower. Scan data
+# pins do not count, so the answer is the same before and after stitching.
+proc follower {inst} {
+    set output [$inst findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]]} {
+        return ""
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    set load [lindex $loads 0]
+    set next [$load getInst]
+    if {[[$load getMTerm] getName] ne "D" || [$next findITerm SCE] eq "NULL"} {
+        return ""
+    }
+    return $next
+}

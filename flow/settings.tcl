@@ -1,0 +1,85 @@
+# Flow settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set ring_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set run_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set record_macro RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_macros [list $ring_macro $run_macro $record_macro]
+set macro_lefs {}
+foreach macro $sram_macros {
+    lappend macro_lefs $sram_dir/lef/$macro.lef
+}
+set corner_names {slow fast typ}
+set corner_suffix(slow) {slow_1p08V_125C slow_1p08V_125C}
+set corner_suffix(fast) {fast_1p32V_m40C fast_1p32V_m55C}
+set corner_suffix(typ) {typ_1p20V_25C typ_1p20V_25C}
+foreach corner $corner_names {
+    lassign $corner_suffix($corner) cell_suffix macro_suffix
+    set corner_libs($corner) [list $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib]
+    foreach macro $sram_macros {
+        lappend corner_libs($corner) $sram_dir/lib/${macro}_$macro_suffix.lib
+    }
+}
+set thread_count 8
+
+# Synthesis
+set top_module dpc
+set synth_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdf* sg13g2_antennanp sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+
+# Floorplan
+set plan_width 2400.0
+set target_utilization 0.52
+set edge_margin 10.08
+set ring_channel 100.0
+set ring_corridor 70.0
+set ring_pair_gap 3.78
+set run_macro_gap 10.0
+set record_macro_gap 10.0
+set macro_halo 40.0
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set notch_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+
+# Pins
+set pin_layer_horizontal_edge Metal2
+set pin_layers_vertical_edge {Metal3 Metal5}
+set pin_width 0.26
+set pin_depth 1.0
+
+# Power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 4.0
+set strap_spacing 4.0
+set strap_pitch 80.0
+set strap_offset 2.0
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_spacing 2.0
+set macro_strap_pitch 16.0
+set supply_pin_length 10.0
+
+# Placement
+set place_density 0.60
+set scan_chain_count 8
+set scan_cell(sg13g2_dfrbp_1) sg13g2_sdfrbp_1
+set scan_cell(sg13g2_dfrbp_2) sg13g2_sdfrbp_2
+set scan_cell(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
+set scan_cell(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
+set place_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Global route
+set route_adjustment(Metal2) 0.65
+set route_adjustment(Metal3) 0.5
+set route_adjustment(Metal4) 0.15
+set route_adjustment(Metal5) 0.15

@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS, TNS and hold are at the slow corner from the placement
+stage's own estimate (ideal clocks, placement parasitics, the flow's constraints), overflow is the global router's
+total, and area is the cell and macro area that OpenROAD reports. A dash marks a figure that the stage reached does not
+give. The design rows are the full RTL at ``LABELS`` 96 on the plan's outline unless the row says otherwise; the RTL
+moved between them (11,946 to 11,968 scan registers).
+
+=================================================  =============  ========  ========  =========  ========  ===  ==========
+run                                                stage reached  WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (um2)
+=================================================  =============  ========  ========  =========  ========  ===  ==========
+trial, cells anywhere                              global route   -         -         -          15,387    -    2,267,495
+trial, channel registers packed                    global route   -         -         -          1,896     -    2,267,495
+trial, channels kept clean                         global route   -         -         -          0         -    2,265,724
+trial, 80 um channels                              global route   -         -         -          104       -    -
+trial, 60 um channels                              global route   -         -         -          2,341     -    -
+design, repair before legalization                 placement      -0.87     -18.99    -0.38      -         -    3,332,961
+design, buffers fenced into the channels           placement      -2.27     -34.30    -0.37      -         -    3,342,839
+design, two rounds of repair                       placement      -2.34     -45.31    -0.34      -         -    3,346,822
+design, buffers fenced (the flow as kept)          placement      -0.89     -19.52    -0.37      -         -    3,334,890
+design, 2,609 um outline (52% from synthesis)      placement      -1.08     -67.04    -0.37      -         -    3,335,168
+=================================================  =============  ========  ========  =========  ========  ===  ==========
+
+The trial rows are recorded in the floorplan trial's run record, the design rows in the placement run record.
+Hold before the clock tree is the record macros' write-data hold, for repair after the tree.

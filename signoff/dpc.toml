@@ -1,0 +1,138 @@
+include = "signoff/dpc.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["clk_core", "clk_axil"]]
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dpc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpc_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dpc_bist.sdc"]
+
+# Test pins on the 25 MHz tester interface: 10 ns each way leaves the pads and
+# the board three quarters of the 40 ns period. In shift every pin is the
+# tester's and gets the same budget against clk_test.
+[[timing.port]]
+name = "tap_*"
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "patch_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Kit SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces the registers with scan cells and stitches eight chains after global placement"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axil_n"]
+modes = ["func", "bist"]
+reason = "outside pins, released through the dpc_reset_sync of their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axil_n", "rst_test_n"]
+modes = ["shift"]
+reason = "in test mode the raw resets bypass the synchronizers and the tester holds them in step with clk_test"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_test_n"]
+to = ["u_tap.*", "tap_tdo", "bist_start"]
+modes = ["func", "bist"]
+reason = "TRST of the test access port, asynchronous as IEEE 1149.1 defines it; the TAP leaves Test-Logic-Reset only on TMS low, so its release cannot start a transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_test_n"]
+modes = ["func", "bist"]
+reason = "outside pin; its synchronized copy aborts a running BIST"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "MBIST start level from the TAP on clk_test, held until the controller reports busy"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_busy", "bist_done", "u_ring.bank*.u_bank.bist_fail", "u_link.runbuf*.u_sram.bist_fail",
+    "u_store.rec*.u_sram.bist_fail"]
+reason = "MBIST status levels read by the TAP on clk_test; fail bits are sticky and settle before done rises"
+
+[power]
+workload = "test=virus"
+mode = "func"
+sources.VDD = [
+    ["TopMetal1", 412.08, 5.0], ["TopMetal1", 1212.08, 5.0], ["TopMetal1", 2012.08, 5.0],
+    ["TopMetal1", 12.08, 501.58], ["TopMetal1", 12.08, 1504.44], ["TopMetal1", 12.08, 2507.30],
+]
+sources.VSS = [
+    ["TopMetal1", 420.08, 5.0], ["TopMetal1", 1220.08, 5.0], ["TopMetal1", 2020.08, 5.0],
+    ["TopMetal1", 20.08, 501.58], ["TopMetal1", 20.08, 1504.44], ["TopMetal1", 20.08, 2507.30],
+]
