@@ -16,7 +16,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 $(foreach name,FLOW_SDC FLOW_KEEP_BUFFERS FLOW_NETLIST FLOW_FIT_WIDTH FLOW_SETTINGS FLOW_DESIGN,\
 	$(if $(filter undefined,$(origin $(name))),,$(eval export $(name))))
 
-.PHONY: all synth floorplan scan pins grid place groute trial cts route finish signoff views \
+.PHONY: all synth floorplan scan pins grid place groute trial cts route finish signoff views xcheck xcheck-bad \
 	ci ci-bench ci-flow ci-early check-floorplan check-floorplan-bad FORCE
 
 all: place
@@ -120,13 +120,25 @@ check-floorplan-bad: $(FLOW_OUT)/place.odb
 	else echo "make: check_floorplan failed as it should"; fi
 
 # Continuous integration runs every part and fails at the end if one failed.
-# The function checks include mutants now that every bench run passes.
-CI_FUNCTION := lock,design,bench,mutants
+# The function checks include coverage and mutants now that every bench run passes.
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
 ci:
-	@status=0; for target in ci-bench ci-flow ci-early check-floorplan check-floorplan-bad; do \
+	@status=0; for target in ci-bench ci-flow ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad; do \
 		echo "make: ci: $$target"; $(MAKE) --no-print-directory $$target || { echo "make: ci: $$target failed"; status=1; }; \
 	done; exit $$status
+
+# four-state check of the control outputs after reset, and its bad input
+xcheck: $(FLOW_OUT)/synth.v
+	tests/xcheck/run_xcheck.sh $(FLOW_OUT)/synth.v
+
+xcheck-bad: $(FLOW_OUT)/synth.v
+	@mkdir -p build/xcheck_bad
+	perl -0p tests/cases/xcheck_unreset.pl $(FLOW_OUT)/synth.v > build/xcheck_bad/synth.v
+	@echo "make: expecting the four-state check to fail on tests/cases/xcheck_unreset.pl"
+	@if XCHECK_OUT=build/xcheck_bad tests/xcheck/run_xcheck.sh build/xcheck_bad/synth.v; then \
+		echo "make: the four-state check passed a register without reset"; exit 1; \
+	else echo "make: the four-state check failed as it should"; fi
 
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only $(CI_FUNCTION) --out build/signoff-bench
