@@ -16,7 +16,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 $(foreach name,FLOW_SDC FLOW_KEEP_BUFFERS FLOW_NETLIST FLOW_FIT_WIDTH FLOW_SETTINGS FLOW_DESIGN,\
 	$(if $(filter undefined,$(origin $(name))),,$(eval export $(name))))
 
-.PHONY: all synth floorplan scan pins grid place groute trial cts route finish signoff views xcheck xcheck-bad \
+.PHONY: all synth floorplan scan pins grid place groute trial cts route finish signoff views xcheck xcheck-bad scan-check scan-check-bad \
 	ci ci-bench ci-flow ci-early check-floorplan check-floorplan-bad FORCE
 
 all: place
@@ -124,7 +124,7 @@ check-floorplan-bad: $(FLOW_OUT)/place.odb
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 ci:
-	@status=0; for target in ci-bench ci-flow ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad; do \
+	@status=0; for target in ci-bench ci-flow ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-check scan-check-bad; do \
 		echo "make: ci: $$target"; $(MAKE) --no-print-directory $$target || { echo "make: ci: $$target failed"; status=1; }; \
 	done; exit $$status
 
@@ -139,6 +139,17 @@ xcheck-bad: $(FLOW_OUT)/synth.v
 	@if XCHECK_OUT=build/xcheck_bad tests/xcheck/run_xcheck.sh build/xcheck_bad/synth.v; then \
 		echo "make: the four-state check passed a register without reset"; exit 1; \
 	else echo "make: the four-state check failed as it should"; fi
+
+# scan shift through every chain of the placed database, and a broken chain
+scan-check: $(FLOW_OUT)/place.odb
+	SCAN_OUT=build/scan tests/scan/run_scan.sh $(FLOW_OUT)/place.odb $(FLOW_OUT)/scan_chains.txt
+
+scan-check-bad: $(FLOW_OUT)/place.odb
+	@echo "make: expecting the scan check to fail on tests/cases/scan_broken_chain.tcl"
+	@if SCAN_CASE=tests/cases/scan_broken_chain.tcl SCAN_OUT=build/scan_bad \
+		tests/scan/run_scan.sh $(FLOW_OUT)/place.odb $(FLOW_OUT)/scan_chains.txt; then \
+		echo "make: the scan check passed a broken chain"; exit 1; \
+	else echo "make: the scan check failed as it should"; fi
 
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only $(CI_FUNCTION) --out build/signoff-bench
