@@ -53,7 +53,7 @@ Plan review
      - medium
      - H from the column (100 um channels, 70 um corridor, H about 3.0 mm, W about 2.4 mm), BIST data from two nets a
        macro, BIST bit mask tied high.
-     - Floorplan trial, global route overflow read for each channel
+     - Floorplan trial (runs/floorplan_trial.rst): no overflow, 187 to 205 nets at a channel mouth, 122 in the corridor
    * - 6
      - An 8-line region holds its label for 9 line walks, so 15 closures a line of such regions need about 135 labels,
        more than 128.
@@ -72,7 +72,7 @@ Plan review
        at close dropped an allowed 8-line region.
      - low
      - The oversized flag is set when a run is added at an age of 8 or more.
-     - ``+test=edges`` (8-line region gives a patch, 9-line region counts in OVERSIZED)
+     - ``+test=drops`` and ``+test=wrap`` (8-line regions give a patch, 9-line regions count in OVERSIZED)
    * - 9
      - In a power-virus line the record read port is busy 255 to 382 cycles, and queue reads behind it push patch starts
        past the end of the line time.
@@ -83,12 +83,12 @@ Plan review
      - With taps at 1/6, 1/2 and 5/6 of the south and west edges, the inner corner is not the point farthest from a tap.
      - low
      - The plan names the arm ends as the far points.
-     - Drop maps (virus), location of the maximum on each rail
+     - Drop maps (virus), location of the maximum on each rail. Not run yet: the layout has not been routed.
    * - 11
      - A macro's clock pins and 64 capture registers are 65 sinks on one net against a fanout limit of 8.
      - low
      - One clock subtree for each macro.
-     - Sign-off fanout check, skew script
+     - Sign-off fanout check, skew script. Not run yet: no clock tree has been built.
 
 Later reading of the plan
 =========================
@@ -109,22 +109,23 @@ A second pass over the revised plan found four more cases. Their fixes are in th
        carries the count and centroid of the region without its merged part.
      - high
      - Every record operation of line y is applied before the close unit reads any record for batch y.
-     - ``+test=merge``
+     - ``+test=merge`` (a comb of one-pixel runs joined by one full-width run, 95 merges at 96 labels)
    * - 13
      - A legal line of 128 runs with all 64 groups occupied needs about 560 cycles with a 16-entry run FIFO, because
        extraction and linking then run in series.
      - high
      - 64-entry run FIFO, and the extractor starts the next line while the linker drains it.
-     - ``+test=cluster``
+     - ``+test=merge`` (12 lines of one long run and 127 one-pixel runs at full rate, no drop), ``+test=cluster``
    * - 14
      - A region that becomes 9 lines tall through a merge keeps the winner's age and flag, misses its oversized flag and
        gets a patch.
      - medium
      - A merge ORs the two oversized flags, takes the larger age and tests the merged height.
-     - ``+test=edges``
+     - ``+test=drops`` (9 lines only through a merge, in both orders)
    * - 15
      - ``rst_core_n`` alone clears a counter asynchronously while the ``clk_axil`` domain captures it, and ``rst_axil_n``
        alone changes THRESHOLD at an edge the core does not expect.
      - medium
      - Registers that feed the other synchronous domain clear synchronously from a fully synchronized copy of their reset.
-     - ``+test=resets``
+     - ``+test=resets`` (resets swept over the cycles of each transfer), AXI4-Lite unit bench (``rst_core_n`` 1 ns before a
+       ``clk_axil`` edge). Simulation cannot show a metastable capture, so the structure is what covers it.
