@@ -159,21 +159,40 @@ module dpc_tb;
     $display("[%0.0f ns] %s: %s", $realtime, test_name, text);
   endfunction
 
-  // Clocks: clk_axil rises with every other clk_core rising edge, clk_test runs on its own.
+  // Clocks: clk_axil rises with every other clk_core rising edge, clk_test runs on its own. In test mode the block
+  // clocks every functional register from clk_test, so the bench then drives clk_core and clk_axil as copies of
+  // clk_test, and its own processes keep following the clock that the block uses.
+  bit clocks_from_test = 0;
+
+  // rising edges of clk_core, counted before the edge so that every process of that edge reads the same number
+  longint core_edges = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk_core = ~clk_core;
-      if (clk_core)
-        clk_axil = ~clk_axil;
+      if (!clocks_from_test) begin
+        if (!clk_core)
+          core_edges++;
+        clk_core = ~clk_core;
+        if (clk_core)
+          clk_axil = ~clk_axil;
+      end
     end
   end
 
   initial begin
     #3.7;
-    forever #20.0 clk_test = ~clk_test;
+    forever begin
+      #20.0;
+      if (clocks_from_test && !clk_test && !clk_core)
+        core_edges++;
+      clk_test = ~clk_test;
+      if (clocks_from_test) begin
+        clk_core = clk_test;
+        clk_axil = clk_test;
+      end
+    end
   end
 
   task automatic watchdog();
@@ -246,6 +265,7 @@ module dpc_tb;
   bit patch_batch_on = 0;
   longint header_cycle = 0;
   bit patch_backpressure = 0;
+  int patch_gap = -1;
   longint last_tlast_cycle = -1000;
   int last_tlast_batch = -1;
   int late_total = 0;
@@ -435,6 +455,7 @@ module dpc_tb;
     header_open = 1;
     header_cycle = cycle;
     patch_backpressure = 0;
+    patch_gap = -1;
     patch_batch = pick;
     patch_batch_on = picked;
     if (!picked) begin
@@ -514,8 +535,11 @@ module dpc_tb;
       if (patch_batch_on) begin
         patch_batch.completed++;
         if (!patch_backpressure)
-          check(cycle - header_cycle == 32, $sformatf("patch without backpressure took %0d cycles",
-                                                      cycle - header_cycle + 1));
+          check(cycle - header_cycle == 32,
+                $sformatf("patch %s without backpressure took %0d cycles, first idle cycle before data beat %0d (%0d stale rows, patch_tready last low %0d cycles before its header)",
+                          (candidate.size() > 0) ? candidate[0].describe() : "?", cycle - header_cycle + 1,
+                          patch_gap + 1, (candidate.size() > 0) ? candidate[0].stale_rows : -1,
+                          header_cycle - last_backpressure));
       end
       if (line_index >= window_first && line_index <= window_last + 1) begin
         int finish = int'(cycle - start_cycle[line_index]);
@@ -557,6 +581,8 @@ module dpc_tb;
       end else if (!in_patch)
         fail("data beat outside a patch");
     end
+    if (!valid && in_patch && patch_gap < 0)
+      patch_gap = patch_beat;
     if (!patch_tready && (header_open || in_patch))
       patch_backpressure = 1;
 
@@ -762,9 +788,9 @@ module dpc_tb;
   logic [1:0] r_resp;
   logic [1:0] b_resp;
 
-  // clk_core cycles counted from the time, so that a stamp taken at a common edge does not depend on process order
+  // clk_core cycles from the edge count, so that a stamp taken at a common edge does not depend on process order
   function automatic longint core_now();
-    return longint'($realtime / period_ns + 0.5);
+    return core_edges;
   endfunction
 
   // figures of the last transfer, in clk_core cycles
@@ -1180,6 +1206,61 @@ module dpc_tb;
     tap_checked++;
   endtask
 
+  // Leave Exit1 for Pause, stay there, and come back through Exit2 to Shift (resume) or to Update.
+  task automatic tap_pause(input int cycles, input bit resume);
+    bit tdo;
+    tap_step(0, 0, tdo);
+    repeat (cycles)
+      tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    if (resume)
+      tap_step(0, 0, tdo);
+  endtask
+
+  // Load an instruction with a stay in Pause-IR after bit split - 1.
+  task automatic tap_instruction_paused(input logic [3:0] code, input int split, input int cycles,
+                                        output logic [3:0] captured);
+    bit tdo;
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3 || i == split - 1, code[i], tdo);
+      captured[i] = tdo;
+      if (i == split - 1 && i != 3)
+        tap_pause(cycles, 1);
+    end
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_checked++;
+  endtask
+
+  // Scan a data register with a stay in Pause-DR after bit split - 1. With end_paused the scan also passes through
+  // Pause-DR after its last bit and reaches Update-DR from Exit2-DR.
+  task automatic tap_data_paused(input int bits, input logic [63:0] data_in, input int split, input int cycles,
+                                 input bit end_paused, output logic [63:0] data_out, output longint update_cycle);
+    bit tdo;
+    data_out = 0;
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < bits; i++) begin
+      tap_step(i == bits - 1 || i == split - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (i == split - 1 && i != bits - 1)
+        tap_pause(cycles, 1);
+    end
+    if (end_paused)
+      tap_pause(cycles, 0);
+    tap_step(1, 0, tdo);
+    @(negedge clk_test);
+    update_cycle = cycle;
+    tap_tms = 0;
+    @(posedge clk_test);
+    tap_checked++;
+  endtask
+
   task automatic tap_read(input logic [3:0] code, input int bits, output logic [63:0] value);
     logic [3:0] captured;
     longint update;
@@ -1197,6 +1278,29 @@ module dpc_tb;
     bist_update_cycle = update;
     bist_pending = 1;
     bist_hold = 0;
+  endtask
+
+  // Start through Pause-IR and Pause-DR, reaching Update-DR from Exit2-DR.
+  task automatic bist_start_paused();
+    logic [3:0] captured;
+    logic [63:0] value;
+    longint update;
+    tap_instruction_paused(I_MBIST_CTRL, 2, 2, captured);
+    check(captured === 4'b0001, $sformatf("IR captured %04b through Pause-IR, want 0001", captured));
+    tap_data_paused(1, 64'h1, 1, 3, 1, value, update);
+    bist_update_cycle = update;
+    bist_pending = 1;
+    bist_hold = 0;
+  endtask
+
+  // Read a data register with both scans split by a pause.
+  task automatic tap_read_paused(input logic [3:0] code, input int bits, input int split, input bit end_paused,
+                                 output logic [63:0] value);
+    logic [3:0] captured;
+    longint update;
+    tap_instruction_paused(code, 1 + split % 3, 1 + split % 4, captured);
+    check(captured === 4'b0001, $sformatf("IR captured %04b through Pause-IR, want 0001", captured));
+    tap_data_paused(bits, 64'h0, split, 2 + split % 5, end_paused, value, update);
   endtask
 
   // Traffic helpers
@@ -1348,6 +1452,25 @@ module dpc_tb;
       paint(line, mirror(last), mirror(first));
     else
       paint(line, first, last);
+  endfunction
+
+  // Load for reset sweeps: 15 lanes of merging pairs as in the virus and 30 specks that close on the next line, so
+  // every batch has 35 closures and drops 20 of them.
+  function automatic dpc_line scene_reset_load(int k);
+    dpc_line line = scene_blank();
+    for (int lane = 0; lane < 15; lane++) begin
+      int row = ((k - lane % 3) % 3 + 3) % 3;
+      int base = lane * 24 + 1 + lane % 5;
+      if (row < 2) begin
+        paint(line, base + row, base + row);
+        paint(line, base + row + 2, base + row + 2);
+      end
+    end
+    for (int i = 0; i < 30; i++) begin
+      int x = 400 + 54 * i + 27 * (k % 2);
+      paint(line, x, x + 1);
+    end
+    return line;
   endfunction
 
   function automatic void expect_model(string what, longint got, longint want);
@@ -1997,6 +2120,112 @@ module dpc_tb;
     background = 0;
     flush();
     check_counters("after the register cases");
+
+    test_scan_mode();
+  endtask
+
+  // test mode with scan_en low
+
+  // Assert both resets on the functional clocks, then hand every register to clk_test.
+  task automatic enter_test_mode();
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    rst_core_n = 0;
+    rst_axil_n = 0;
+    wait_core(10);
+    @(negedge clk_test);
+    clocks_from_test = 1;
+    test_mode = 1;
+    scan_en = 0;
+    repeat (6)
+      @(posedge clk_test);
+
+    // Release at the falling edge, since the raw pins now drive the registers.
+    @(negedge clk_test);
+    rst_core_n = 1;
+    rst_axil_n = 1;
+  endtask
+
+  // Assert both resets on clk_test, then give the registers their functional clocks back.
+  task automatic leave_test_mode();
+    @(negedge clk_test);
+    rst_core_n = 0;
+    rst_axil_n = 0;
+    repeat (4)
+      @(posedge clk_test);
+    @(negedge clk_test);
+    test_mode = 0;
+    clocks_from_test = 0;
+    wait_core(12);
+    @(posedge clk_core);
+    #(period_ns * 0.2);
+    rst_core_n = 1;
+    @(posedge clk_axil);
+    #(period_ns * 0.3);
+    rst_axil_n = 1;
+  endtask
+
+  task automatic wait_input_ready(input string where);
+    longint limit = cycle + 64;
+    while (pix_tready !== 1'b1 && cycle < limit)
+      @(posedge clk_core);
+    check(pix_tready === 1'b1, $sformatf("%s: pix_tready still low 64 cycles after the reset", where));
+    wait_core(2);
+  endtask
+
+  task automatic test_scan_mode();
+    int done_before;
+    phase("test mode with scan_en low: reset on the raw pins, every register on clk_test");
+    enter_test_mode();
+    wait_input_ready("test mode");
+    check_idle_registers("test mode");
+    expect_register(A_LINE_NUMBER, 0, "test mode: LINE_NUMBER after reset");
+    for (int n = 0; n < COUNTERS; n++)
+      check_counter(n, "test mode after reset", 1);
+    write_register(A_THRESHOLD, 36);
+    expect_register(A_THRESHOLD, 36, "test mode: THRESHOLD written");
+    write_register(A_LINE_NUMBER, 16'h4321);
+    expect_line_number("test mode before the first line");
+
+    phase("test mode: lines and patches with input gaps and patch backpressure");
+    done_before = patches_checked;
+    source_gap_percent = 20;
+    sink_ready_percent = 75;
+    for (int k = 0; k < 12; k++) begin
+      dpc_line line = scene_blank();
+      if (k < 5)
+        paint(line, 100 + k, 104 + 2 * k);
+      if (k == 6) begin
+        paint(line, 300, 302);
+        paint(line, 306, 308);
+      end
+      if (k == 7)
+        paint(line, 302, 306);
+      repeat (random_range(2, 6)) begin
+        int x = random_range(600, 2040);
+        paint(line, x, x + random_range(0, 5));
+      end
+      send(line);
+    end
+    flush();
+    source_gap_percent = 0;
+    sink_ready_percent = 100;
+    $display("  %0d patches compared in test mode", patches_checked - done_before);
+    check(patches_checked - done_before >= 20, $sformatf("test mode: only %0d patches compared",
+                                                          patches_checked - done_before));
+    expect_line_number("test mode after the lines");
+    check_counters("in test mode");
+
+    phase("back to functional mode through both resets");
+    leave_test_mode();
+    wait_input_ready("functional mode after test mode");
+    check_idle_registers("after test mode");
+    for (int n = 0; n < COUNTERS; n++)
+      check_counter(n, "after test mode", 1);
+    for (int k = 0; k < 6; k++)
+      random_traffic_line();
+    flush();
+    check_counters("after test mode");
   endtask
 
   // resets
@@ -2302,6 +2531,39 @@ module dpc_tb;
     check(model.line_now == 16'h0044, "scenario: held byte 1 not 0 after rst_axil_n");
     flush();
     check_counters("after AXI4-Lite resets");
+
+    sweep_core_resets(32);
+  endtask
+
+  // Assert rst_core_n at points spread over the line time of a heavy load, each time 9 line times after the last
+  // reset, and hold the block to a fresh start: counters in its first line time, then its patches.
+  task automatic sweep_core_resets(input int points);
+    int base;
+    phase($sformatf("rst_core_n at %0d points of a line time under load: merges, 35 closures a batch, line starts", points));
+    for (int i = 0; i <= points; i++) begin
+      int offset = i * 512 / points + random_range(0, 512 / points - 1);
+      int length = (i % 2 == 0) ? 8 : 8 + random_range(1, 32);
+      base = line_index + 1;
+      for (int k = 0; k < 12; k++)
+        send(scene_reset_load(k));
+      wait_line_index(base);
+      for (int n = 0; n < COUNTERS; n++)
+        check_counter(n, $sformatf("sweep point %0d, first line", i), 1);
+      if (i == points)
+        break;
+      wait_line_index(base + 9);
+      while (cycle < start_cycle[base + 9] + offset)
+        @(posedge clk_core);
+      core_reset_pulse(length);
+      source_queue.delete();
+      source_extra_queue.delete();
+    end
+    flush();
+    expect_model("sweep label drops", model.total[C_LABEL_DROP], 0);
+    check(model.total[C_BATCH_DROP] >= 20 * 12, $sformatf("scenario sweep: the model drops only %0d closures of 12 batches",
+                                                            model.total[C_BATCH_DROP]));
+    $display("  last load: %0d batch drops, label peak %0d", model.total[C_BATCH_DROP], model.label_peak);
+    check_counters("after the reset sweep");
   endtask
 
   // BIST and the TAP
@@ -2333,6 +2595,26 @@ module dpc_tb;
     tap_read(I_MBIST_CTRL, 1, value);
     check(value[0] === 1'b0, "MBIST_CTRL captures 1 with no BIST running");
 
+    phase("scans through Pause-IR and Pause-DR");
+    for (int split = 1; split <= 31; split += 6) begin
+      tap_read_paused(I_IDCODE, 32, split, split % 2, value);
+      check(value[31:0] === 32'h1000_0DC3, $sformatf("IDCODE split by Pause-DR after bit %0d reads 0x%08h", split - 1,
+                                                     value[31:0]));
+    end
+    tap_read_paused(I_MBIST_STATUS, 19, 7, 1, value);
+    check(value[18:0] === 19'h0, $sformatf("MBIST_STATUS split by Pause-DR before any BIST: 0x%05h", value[18:0]));
+    begin
+      logic [31:0] pattern = random_next();
+      tap_instruction_paused(I_BYPASS, 3, 2, captured);
+      check(captured === 4'b0001, $sformatf("IR captured %04b through Pause-IR, want 0001", captured));
+      tap_data_paused(33, {32'h0, pattern}, 17, 3, 1, value, update);
+      check(value[32:0] === {pattern, 1'b0}, $sformatf("BYPASS split by Pause-DR: 0x%09h", value[32:0]));
+    end
+    // load IDCODE over BYPASS through one cycle of Pause-IR
+    tap_instruction_paused(I_IDCODE, 1, 0, captured);
+    tap_data(32, 64'h0, value, update);
+    check(value[31:0] === 32'h1000_0DC3, $sformatf("IDCODE after a load through Pause-IR reads 0x%08h", value[31:0]));
+
     phase("BIST started through the TAP during virus traffic");
     for (k = 0; k < 16; k++)
       send(scene_virus(k, 0, 40));
@@ -2347,6 +2629,8 @@ module dpc_tb;
     check(value[1:0] === 2'b01, $sformatf("MBIST_STATUS during BIST: 0x%05h", value[18:0]));
     tap_read(I_MBIST_CTRL, 1, value);
     check(value[0] === 1'b1, "MBIST_CTRL does not capture 1 while BIST runs");
+    tap_read_paused(I_MBIST_STATUS, 19, 2, 1, value);
+    check(value[1:0] === 2'b01, $sformatf("MBIST_STATUS split by Pause-DR during BIST: 0x%05h", value[18:0]));
     tap_instruction(I_MBIST_CTRL, captured);
     tap_data(1, 64'h1, value, update);
     for (; k < 40; k++)
@@ -2358,6 +2642,8 @@ module dpc_tb;
     repeat (6) @(posedge clk_test);
     tap_read(I_MBIST_STATUS, 19, value);
     check(value[18:0] === 19'h2, $sformatf("MBIST_STATUS after BIST: 0x%05h, want done and no fail", value[18:0]));
+    tap_read_paused(I_MBIST_STATUS, 19, 11, 0, value);
+    check(value[18:0] === 19'h2, $sformatf("MBIST_STATUS split by Pause-DR after BIST: 0x%05h", value[18:0]));
     read_register(A_STATUS, register);
     check(register === (labels - 1) << 8, $sformatf("STATUS after BIST reads 0x%08h", register));
     wait_line_index(bist_restart_line + 2);
@@ -2365,10 +2651,10 @@ module dpc_tb;
     expect_line_number("after BIST");
     check(start_number[bist_restart_line + 1] == 0, "scenario: line numbering did not restart at 0 after BIST");
 
-    phase("rst_test_n during a second BIST");
+    phase("rst_test_n during a second BIST, started through Pause-IR and Pause-DR");
     wait_line_index(line_index + 6);
     start = cycle;
-    bist_start();
+    bist_start_paused();
     wait_core(3000);
     test_reset_pulse(4);
     while (bist_pending && cycle - start < 10000)
@@ -2390,7 +2676,8 @@ module dpc_tb;
 
   task automatic test_random();
     blob_t blob [$];
-    phase($sformatf("random regions with seed %0d", seed));
+    phase($sformatf("random regions with seed %0d, from a random first line number", seed));
+    write_register(A_LINE_NUMBER, 16'(random_next()));
     source_gap_percent = 10;
     for (int k = 0; k < 90; k++) begin
       dpc_line line = scene_blank();
@@ -2418,6 +2705,11 @@ module dpc_tb;
         wait_mid_line();
         write_register(A_THRESHOLD, (k % 20 == 5) ? 40 : 32);
       end
+      if (k == 45) begin
+        wait_line_index(line_index + source_queue.size());
+        wait_mid_line();
+        write_register(A_LINE_NUMBER, 16'(random_next()));
+      end
       if (k == 30)
         sink_ready_percent = 70;
       if (k == 50)
@@ -2443,10 +2735,12 @@ module dpc_tb;
     model = new(labels);
     clear_events();
     case (test_name)
+      "axil": watchdog_us = 3000.0;
       "bist": watchdog_us = 2500.0;
-      "resets": watchdog_us = 3000.0;
+      "resets": watchdog_us = 6000.0;
       default: watchdog_us = 2000.0;
     endcase
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
     fork
       watchdog();
       feed_background();
