@@ -88,7 +88,11 @@ module dpc_crop (
     logic [4:0]  row_slot;
     logic [3:0]  row_bank;
     logic        row_half;
+    logic [1:0]  row_bank_lane;
     logic [1:0]  row_lane;
+    logic [5:0]  start_distance;
+    logic [6:0]  start_offset;
+    logic [1:0]  start_lane;
     logic [2:0]  dispatch_buffer;
     logic        dispatch;
 
@@ -313,11 +317,20 @@ module dpc_crop (
 
     always_comb begin
         case (row_bank)
-            4'd0, 4'd3, 4'd6, 4'd9:  row_lane = 2'd0;
-            4'd1, 4'd4, 4'd7, 4'd10: row_lane = 2'd1;
-            default:                 row_lane = 2'd2;
+            4'd0, 4'd3, 4'd6, 4'd9:  row_bank_lane = 2'd0;
+            4'd1, 4'd4, 4'd7, 4'd10: row_bank_lane = 2'd1;
+            default:                 row_bank_lane = 2'd2;
         endcase
     end
+
+    // Step the lane by one per row, from the lane of the first row's slot.
+    // A row out of range takes no reads, but its bank from the truncated
+    // distance can repeat a lane, and three rows on two buffers cost an
+    // output cycle. The first slot is exact for first distances up to 63,
+    // which covers every patch with a row in range.
+    assign start_distance = batch_number[5:0] - req_cy[5:0] + 6'd15;
+    assign start_offset   = {2'b00, line_slot} + 7'd63 - {1'b0, start_distance};
+    assign start_lane     = 2'(start_offset % 7'd3);
 
     assign dispatch_buffer = {row_lane, alloc_pointer[row_lane]};
     assign dispatch        = row_valid && !buf_valid[dispatch_buffer];
@@ -333,6 +346,7 @@ module dpc_crop (
             row_need       <= '0;
             row_first_word <= '0;
             row_write_slot <= '0;
+            row_lane       <= '0;
         end else if (dp_clear) begin
             row_valid      <= 1'b0;
             row_id         <= 1'b0;
@@ -342,6 +356,7 @@ module dpc_crop (
             row_need       <= '0;
             row_first_word <= '0;
             row_write_slot <= '0;
+            row_lane       <= '0;
         end else if (take_patch) begin
             row_valid      <= 1'b1;
             row_id         <= take_id;
@@ -351,14 +366,26 @@ module dpc_crop (
             row_need       <= {(req_cx[2:0] != 3'd0) && (req_cx[10:3] != 8'd255), 1'b1, req_cx[10:3] != 8'd0};
             row_first_word <= (req_cx[10:3] == 8'd0) ? 8'd0 : req_cx[10:3] - 8'd1;
             row_write_slot <= line_slot;
+            row_lane       <= start_lane;
         end else if (abort && (abort_id == row_id)) begin
             row_valid <= 1'b0;
         end else if (dispatch) begin
             row_index    <= row_index + 4'd1;
             row_distance <= row_distance - 16'd1;
             row_line     <= row_line + 16'd1;
+            row_lane     <= (row_lane == 2'd2) ? 2'd0 : row_lane + 2'd1;
             if (row_index == 4'd15) begin
                 row_valid <= 1'b0;
+            end
+        end
+    end
+
+    // check the stepped lane against the bank of a row in range
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+        end else if (!dp_clear) begin
+            if (dispatch && row_in_range) begin
+                assert (row_lane == row_bank_lane);
             end
         end
     end
