@@ -7,16 +7,17 @@ export TMPDIR := /tmp
 FLOW_OUT ?= build/flow
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys
+KLAYOUT := klayout -zz
 SIGNOFF := signoff
 CONFIG := signoff/dpc.toml
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LIBRARY := flow/lib.tcl flow/settings.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-$(foreach name,FLOW_SDC FLOW_KEEP_BUFFERS FLOW_NETLIST FLOW_FIT_WIDTH FLOW_SETTINGS FLOW_DESIGN,\
+$(foreach name,FLOW_SDC FLOW_KEEP_BUFFERS FLOW_NETLIST FLOW_WIDTH FLOW_SETTINGS FLOW_DESIGN,\
 	$(if $(filter undefined,$(origin $(name))),,$(eval export $(name))))
 
-.PHONY: all synth floorplan scan pins grid place groute trial cts route finish signoff views xcheck xcheck-bad scan-check scan-check-bad \
+.PHONY: all synth floorplan scan pins grid place cts groute route finish gds picture trial signoff views xcheck xcheck-bad scan-check scan-check-bad \
 	ci ci-bench ci-flow ci-early check-floorplan check-floorplan-bad FORCE
 
 all: place
@@ -82,11 +83,43 @@ $(FLOW_OUT)/place.sum: FORCE | $(FLOW_OUT)/grid.odb
 $(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.sum
 	$(call stage,place)
 
-$(FLOW_OUT)/groute.sum: FORCE | $(FLOW_OUT)/place.odb
-	$(call digest,$(FLOW_OUT)/place.sum flow/groute.tcl $(LIBRARY))
+$(FLOW_OUT)/cts.sum: FORCE | $(FLOW_OUT)/place.odb
+	$(call digest,$(FLOW_OUT)/place.sum flow/cts.tcl $(CONSTRAINTS) $(LIBRARY))
+
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.sum
+	$(call stage,cts)
+
+# The floorplan trial routes its untimed placement, the design its clock tree.
+ROUTE_FROM := $(if $(filter 1,$(TRIAL)),place,cts)
+
+$(FLOW_OUT)/groute.sum: FORCE | $(FLOW_OUT)/$(ROUTE_FROM).odb
+	$(call digest,$(FLOW_OUT)/$(ROUTE_FROM).sum flow/groute.tcl $(LIBRARY))
 
 $(FLOW_OUT)/groute.odb: $(FLOW_OUT)/groute.sum
 	$(call stage,groute)
+
+$(FLOW_OUT)/route.sum: FORCE | $(FLOW_OUT)/groute.odb
+	$(call digest,$(FLOW_OUT)/groute.sum flow/route.tcl $(LIBRARY))
+
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.sum
+	$(call stage,route)
+
+$(FLOW_OUT)/finish.sum: FORCE | $(FLOW_OUT)/route.odb
+	$(call digest,$(FLOW_OUT)/route.sum flow/finish.tcl $(CONSTRAINTS) $(LIBRARY))
+
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/finish.sum
+	$(call stage,finish)
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/gds.py
+	@echo "make: GDS in $(FLOW_OUT)"
+	FLOW_OUT=$(FLOW_OUT) $(KLAYOUT) -r flow/gds.py > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
+	@grep '^gds:' $(FLOW_OUT)/gds.log
+
+# layout picture of the placed design
+doc/layout.png: $(FLOW_OUT)/place.odb scripts/layout_picture.tcl scripts/layout_picture.py
+	FLOW_OUT=$(FLOW_OUT) $(OPENROAD) scripts/layout_picture.tcl > $(FLOW_OUT)/picture.log 2>&1 || { tail -20 $(FLOW_OUT)/picture.log; exit 1; }
+	FLOW_OUT=$(FLOW_OUT) $(KLAYOUT) -r scripts/layout_picture.py -rd output=$@ >> $(FLOW_OUT)/picture.log 2>&1 || { tail -20 $(FLOW_OUT)/picture.log; exit 1; }
+	@grep '^picture:' $(FLOW_OUT)/picture.log
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -94,17 +127,22 @@ scan: $(FLOW_OUT)/scan.odb
 pins: $(FLOW_OUT)/pins.odb
 grid: $(FLOW_OUT)/grid.odb
 place: $(FLOW_OUT)/place.odb
+cts: $(FLOW_OUT)/cts.odb
 groute: $(FLOW_OUT)/groute.odb
+route: $(FLOW_OUT)/route.odb
+finish: $(FLOW_OUT)/final.odb
+gds: $(FLOW_OUT)/final.gds
+picture: doc/layout.png
 
 # Floorplan trial: the 16 macros, their capture registers and the channel
 # buses, through global routing, with the channel and corridor report.
 trial:
-	$(MAKE) TRIAL=1 FLOW_OUT=build/flow/trial FLOW_SDC=none FLOW_KEEP_BUFFERS=1 build/flow/trial/groute.odb
+	$(MAKE) TRIAL=1 FLOW_OUT=build/flow/trial FLOW_SDC=none FLOW_KEEP_BUFFERS=1 FLOW_WIDTH=2400 build/flow/trial/groute.odb
 	FLOW_OUT=build/flow/trial $(OPENROAD) scripts/channel_report.tcl | tee build/flow/trial/channel_report.txt
 
-# Stages past global placement are not written yet.
-cts route finish views signoff:
-	@echo "make: '$@' needs the clock tree, routing and finishing stages, which the flow does not have yet"
+# Hand-off views and the sign-off run are not written yet.
+views signoff:
+	@echo "make: '$@' needs the hand-off views and the sign-off run, which the flow does not have yet"
 	@exit 1
 
 # floorplan and scan targets held against the placed design

@@ -49,13 +49,29 @@ set margin_x $edge_margin
 set margin_y [expr {3 * $row_height}]
 set die_height [expr {ceil(($column_height + 2 * $margin_y + 1.0) / (2 * $row_height)) * 2 * $row_height}]
 
-# width from utilization of the L, which is three quarters of the box
-set fit_width [expr {($cell_area + $macro_area) / ($target_utilization * 0.75 * ($die_height - 2 * $margin_y))}]
-set die_width $plan_width
-if {[info exists ::env(FLOW_FIT_WIDTH)] && $::env(FLOW_FIT_WIDTH) ne ""} {
-    set die_width $fit_width
+# Size the width for the placed design. Scan cells replace the registers
+# later, and repair adds buffers and upsizes, so both are counted ahead.
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![info exists scan_cell($name)]} continue
+    set plain [$inst getMaster]
+    set scan [[ord::get_db] findMaster $scan_cell($name)]
+    set scan_growth [expr {$scan_growth + [dbu [$scan getWidth]] * [dbu [$scan getHeight]] \
+        - [dbu [$plain getWidth]] * [dbu [$plain getHeight]]}]
+}
+set placed_area [expr {($cell_area + $scan_growth) * (1.0 + $placement_growth) + $macro_area}]
+
+# width at the target utilization of the L-shaped core, whose area is
+# W * (3H/4 - 2 margin_y) - 2 margin_x * (H - 2 margin_y)
+set fit_width [expr {($placed_area / $target_utilization + 2 * $margin_x * ($die_height - 2 * $margin_y)) \
+    / (0.75 * $die_height - 2 * $margin_y)}]
+set die_width $fit_width
+if {[info exists ::env(FLOW_WIDTH)] && $::env(FLOW_WIDTH) ne ""} {
+    set die_width $::env(FLOW_WIDTH)
 }
 set die_width [expr {ceil($die_width / (2 * $site_width)) * 2 * $site_width}]
+progress [format "expected placed area %.0f um2 (scan %+.0f um2, repair %.0f%%)" $placed_area $scan_growth [expr {100 * $placement_growth}]]
 progress [format "outline %.2f x %.2f um (width at %.0f%% utilization: %.0f um)" $die_width $die_height [expr {100 * $target_utilization}] $fit_width]
 
 # L-shaped die and core, the north-east quarter left to the deserializer

@@ -2,9 +2,12 @@
 
 set stage groute
 source flow/lib.tcl
-open_stage place
+set timed [expr {[llength $sdc_files] > 0}]
+set source_stage [expr {$timed ? "cts" : "place"}]
+open_stage $source_stage [expr {$timed ? $repair_corners : "slow"}]
 set block [ord::get_db_block]
-if {[llength $sdc_files]} {
+if {$timed} {
+    set ::clock_tree_built 1
     read_constraints
 }
 
@@ -18,6 +21,29 @@ foreach layer [array names route_adjustment] {
 file delete -force $out_dir/groute_congestion.rpt
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $out_dir/groute_congestion.rpt
+
+# repair antennas with diodes and report what is left
+if {$timed} {
+    repair_antennas $antenna_diode -iterations $antenna_iterations
+    check_placement -verbose
+    global_connect
+    check_antennas -report_file $out_dir/groute_antennas.rpt
+}
 write_guides $out_dir/groute.guide
+
+# report timing on the global routes at both corners
+if {$timed} {
+    estimate_parasitics -global_routing
+    report_tns
+    report_wns
+    report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint \
+        -sort_by_slack -fields {slew cap input_pins fanout} -digits 3
+    report_checks -path_delay min -group_path_count 3 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3
+    foreach corner $repair_corners {
+        progress [format "%s corner: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" $corner \
+            [expr {min(0.0, [sta::worst_slack -max -corner $corner])}] [sta::total_negative_slack -max -corner $corner] \
+            [expr {min(0.0, [sta::worst_slack -min -corner $corner])}]]
+    }
+}
 
 save_stage groute

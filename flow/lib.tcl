@@ -15,21 +15,30 @@ proc progress {message} {
     puts "flow: $::stage: $message"
 }
 
-proc read_kit {} {
+proc read_kit {{corners slow}} {
     global tech_lef cell_lef macro_lefs corner_libs
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef $macro_lefs {
         read_lef $lef
     }
-    foreach lib $corner_libs(slow) {
-        read_liberty $lib
+    if {[llength $corners] == 1} {
+        foreach lib $corner_libs($corners) {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $corner_libs($corner) {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners slow}} {
     global out_dir
-    read_kit
+    read_kit $corners
     read_db $out_dir/$stage.odb
 }
 
@@ -176,4 +185,65 @@ proc follower {inst} {
         return ""
     }
     return $next
+}
+
+# Fence each buffer, inverter or delay cell whose loads all sit in one
+# channel (that pair's macro pins, registers or fenced buffers) into that
+# channel, so that legalization keeps it beside the pins it drives.
+proc fence_channel_buffers {groups} {
+    set block [ord::get_db_block]
+    set owner {}
+    foreach {pair group} $groups {
+        foreach inst [$group getInsts] {
+            dict set owner [$inst getName] $pair
+        }
+    }
+    foreach pair [dict keys [dict create {*}$groups]] {
+        foreach inst [lindex [ring_pairs] $pair] {
+            dict set owner [$inst getName] $pair
+        }
+    }
+    set fenced 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL"} continue
+            if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+            set net NULL
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+            set pairs {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [[$iterm getInst] getName]
+                lappend pairs [expr {[dict exists $owner $load] ? [dict get $owner $load] : "none"}]
+            }
+            set pairs [lsort -unique $pairs]
+            if {[llength $pairs] != 1 || $pairs eq "none"} continue
+            [dict get $groups $pairs] addInst $inst
+            dict set owner [$inst getName] $pairs
+            incr fenced
+            set changed 1
+        }
+    }
+    return $fenced
+}
+
+# The channel fences as the placement stage made them: {pair group ...}.
+proc channel_groups {} {
+    set groups {}
+    foreach group [[ord::get_db_block] getGroups] {
+        if {[regexp {^channel_(\d+)$} [$group getName] -> pair]} {
+            lappend groups $pair $group
+        }
+    }
+    if {![llength $groups]} {
+        error "the block has no channel fences: run the placement stage"
+    }
+    return $groups
 }

@@ -160,53 +160,6 @@ dict for {pair members} [channel_members] {
     lappend groups $pair $group
 }
 
-# Fence each buffer or inverter whose loads all sit in one channel (that
-# pair's macro pins, registers or fenced buffers) into that channel, so that
-# legalization keeps it beside the pins it drives.
-proc fence_channel_buffers {groups} {
-    set block [ord::get_db_block]
-    set owner {}
-    foreach {pair group} $groups {
-        foreach inst [$group getInsts] {
-            dict set owner [$inst getName] $pair
-        }
-    }
-    foreach pair [dict keys [dict create {*}$groups]] {
-        foreach inst [lindex [ring_pairs] $pair] {
-            dict set owner [$inst getName] $pair
-        }
-    }
-    set fenced 0
-    set changed 1
-    while {$changed} {
-        set changed 0
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL"} continue
-            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
-            set net NULL
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set net [$iterm getNet]
-                }
-            }
-            if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-            set pairs {}
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set load [[$iterm getInst] getName]
-                lappend pairs [expr {[dict exists $owner $load] ? [dict get $owner $load] : "none"}]
-            }
-            set pairs [lsort -unique $pairs]
-            if {[llength $pairs] != 1 || $pairs eq "none"} continue
-            [dict get $groups $pairs] addInst $inst
-            dict set owner [$inst getName] $pairs
-            incr fenced
-            set changed 1
-        }
-    }
-    return $fenced
-}
-
 progress "fenced [fence_channel_buffers $groups] of the placer's buffers into the channels"
 detailed_placement -max_displacement {1500 1500}
 
@@ -216,6 +169,30 @@ if {$timed} {
     buffer_ports
     repair_design
     progress "fenced [fence_channel_buffers $groups] repair buffers into the channels"
+    detailed_placement -max_displacement {1500 1500}
+
+    # repair setup, then fence and legalize the new buffers
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin
+    progress "fenced [fence_channel_buffers $groups] timing repair buffers into the channels"
+    detailed_placement -max_displacement {1500 1500}
+
+    # Repair can string long chains of rebuffer cells along a path, which
+    # legalization then spreads out (0.8 ns lost on one run). Remove them and
+    # repair once more on the legal placement.
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {[string match rebuffer* [$inst getName]]} {
+            lappend chained [$inst getName]
+        }
+    }
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+    progress "removed [llength $chained] rebuffer cells"
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin
+    progress "fenced [fence_channel_buffers $groups] timing repair buffers into the channels"
     detailed_placement -max_displacement {1500 1500}
 }
 
@@ -236,6 +213,13 @@ if {$timed} {
     report_checks -path_delay max -group_path_count 5 -format end
     report_checks -path_delay max -fields {slew cap input_pins fanout} -digits 3
     report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+    # print the worst setup and hold paths in full
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint \
+        -sort_by_slack -fields {slew cap input_pins fanout} -digits 3
+    report_checks -path_delay min -group_path_count 3 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3
+    progress [format "setup WNS %.3f ns, TNS %.2f ns, worst hold slack %.3f ns (slow corner, ideal clocks)" \
+        [expr {min(0.0, [sta::worst_slack -max])}] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 report_design_area
 

@@ -36,8 +36,8 @@ set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
 
 # Floorplan
-set plan_width 2400.0
 set target_utilization 0.52
+set placement_growth 0.11
 set edge_margin 10.08
 set ring_channel 100.0
 set ring_corridor 70.0
@@ -71,6 +71,7 @@ set supply_pin_length 10.0
 
 # Placement
 set place_density 0.60
+set setup_margin 0.05
 set scan_chain_count 8
 set scan_cell(sg13g2_dfrbp_1) sg13g2_sdfrbp_1
 set scan_cell(sg13g2_dfrbp_2) sg13g2_sdfrbp_2
@@ -78,8 +79,28 @@ set scan_cell(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
 set scan_cell(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
 set place_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
+# Clock tree
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set repair_corners {slow fast}
+set hold_margin 0.03
+
 # Global route
 set route_adjustment(Metal2) 0.65
 set route_adjustment(Metal3) 0.5
 set route_adjustment(Metal4) 0.15
 set route_adjustment(Metal5) 0.15
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+
+# Detailed route
+set route_end_iteration 64
+
+# Finishing
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set stdcell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set klayout_tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+set layer_map $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map

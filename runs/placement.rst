@@ -70,3 +70,30 @@ Not checked
 The figures are the placement stage's estimate with ideal clocks and no timing repair. Of the 136 slew violations, 64
 are ring macros' write-data pins fed from the spine east of the column and 72 are long wires across the block. The fast
 corner, the shift and bist modes and the clock tree were not run.
+
+Setup repair and the outline at 52%
+-----------------------------------
+
+The placement stage now runs setup repair after electrical repair, with the new buffers whose loads lie in one channel
+added to that channel's fence before legalization. A trial of ``repair_design`` and ``repair_timing -setup
+-setup_margin 0.05`` on the kept placement had taken WNS from -0.89 ns to 0.00 ns. The outline was then widened to
+2,901.12 um, the width at which the placed design fills 52% of the L, with H unchanged (3,008.88 um from the ring column).
+
+::
+
+    flow: floorplan: outline 2901.12 x 3008.88 um (width at 52% utilization: 2901 um)
+    wns max 0.00
+    worst slack max 0.06
+    check_floorplan: pass: utilization over the L 52.0% (target 52%, 3336026 um2 of 6420842 um2)
+
+=================================  =========  =========  ===============
+placement                          WNS (ns)   TNS (ns)   utilization
+=================================  =========  =========  ===============
+2,400 um, no setup repair          -0.89      -19.52     62.9%
+2,901 um, setup repair             0.00       0.00       52.0%
+=================================  =========  =========  ===============
+
+The first clock tree on this placement reports setup and hold WNS of 0.00 ns at the slow and fast corners in the
+flow's own estimate (placement parasitics). It is not a sign-off figure: no routed database exists yet, and the
+project's skew and insertion-delay script is not written. The tree builder reports 0.66 ns of skew on clk_test at the
+TAP's falling-edge registers, over the 0.6 ns target.

@@ -116,7 +116,7 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {$used / $core_area}]
-check utilization [expr {$utilization <= $target_utilization + 0.01}] \
+check utilization [expr {abs($utilization - $target_utilization) <= 0.01}] \
     [format "utilization over the L %.1f%% (target %.0f%%, %.0f um2 of %.0f um2)" \
     [expr {100 * $utilization}] [expr {100 * $target_utilization}] $used $core_area]
 check keepouts [expr {[llength $in_keepout] == 0}] "no cell in the notch or the corridor, and only a pair's own registers, ties and fenced buffers in its channel ([llength $in_keepout])"

@@ -129,10 +129,10 @@ reason = "MBIST status levels read by the TAP on clk_test; fail bits are sticky 
 workload = "test=virus"
 mode = "func"
 sources.VDD = [
-    ["TopMetal1", 412.08, 5.0], ["TopMetal1", 1212.08, 5.0], ["TopMetal1", 2012.08, 5.0],
+    ["TopMetal1", 492.08, 5.0], ["TopMetal1", 1452.08, 5.0], ["TopMetal1", 2412.08, 5.0],
     ["TopMetal1", 12.08, 501.58], ["TopMetal1", 12.08, 1504.44], ["TopMetal1", 12.08, 2507.30],
 ]
 sources.VSS = [
-    ["TopMetal1", 420.08, 5.0], ["TopMetal1", 1220.08, 5.0], ["TopMetal1", 2020.08, 5.0],
+    ["TopMetal1", 500.08, 5.0], ["TopMetal1", 1460.08, 5.0], ["TopMetal1", 2420.08, 5.0],
     ["TopMetal1", 20.08, 501.58], ["TopMetal1", 20.08, 1504.44], ["TopMetal1", 20.08, 2507.30],
 ]

@@ -1,0 +1,49 @@
+# Fill and final views
+
+set stage finish
+source flow/lib.tcl
+open_stage route $repair_corners
+set block [ord::get_db_block]
+
+# fill the empty sites, with no decap cells
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# write the final database and its views before extraction
+save_stage final
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+progress "wrote $out_dir/final.def and $out_dir/final.v"
+
+# list the abstracts, cell layouts and layer map for streaming
+set channel [open $out_dir/final_stream.txt w]
+puts $channel "top $top_module"
+puts $channel "def $out_dir/final.def"
+puts $channel "map $layer_map"
+foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
+    puts $channel "lef $lef"
+}
+puts $channel "gds $stdcell_gds"
+foreach macro $sram_macros {
+    puts $channel "gds $sram_dir/gds/$macro.gds"
+}
+close $channel
+
+# extract and report timing at both corners
+set ::clock_tree_built 1
+read_constraints
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+report_tns
+report_wns
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint \
+    -sort_by_slack -fields {slew cap input_pins fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach corner $repair_corners {
+    progress [format "%s corner: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns (extracted)" $corner \
+        [expr {min(0.0, [sta::worst_slack -max -corner $corner])}] [sta::total_negative_slack -max -corner $corner] \
+        [expr {min(0.0, [sta::worst_slack -min -corner $corner])}]]
+}
+report_design_area

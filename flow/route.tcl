@@ -1,0 +1,20 @@
+# Detailed routing
+
+set stage route
+source flow/lib.tcl
+open_stage groute
+read_guides $out_dir/groute.guide
+
+# route on the signal layers, keeping the router's violations
+detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -droute_end_iter $route_end_iteration -output_drc $out_dir/route_drc.rpt -verbose 1
+check_antennas -report_file $out_dir/route_antennas.rpt
+set violations 0
+if {[file exists $out_dir/route_drc.rpt]} {
+    set channel [open $out_dir/route_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+}
+progress "$violations routing violations left"
+
+save_stage route
