@@ -20,8 +20,8 @@ design, buffers fenced into the channels           placement      -2.27     -34.
 design, two rounds of repair                       placement      -2.34     -45.31    -0.34      -         -    3,346,822
 design, buffers fenced (the flow as kept)          placement      -0.89     -19.52    -0.37      -         -    3,334,890
 design, 2,609 um outline (52% from synthesis)      placement      -1.08     -67.04    -0.37      -         -    3,335,168
-design, 2,901 um outline, setup repair            placement      0.00      0.00      -0.40      -         -    3,336,026
-design, first clock tree (flow estimate)           clock tree     0.00      0.00      0.00       -         -    -
+design, 2,901 um outline, setup repair
+design, first clock tree (flow estimate)
 =================================================  =============  ========  ========  =========  ========  ===  ==========
 
 The trial rows are recorded in the floorplan trial's run record, the design rows in the placement run record.

@@ -1,33 +1,50 @@
 # Hauyne-DPC
 
 Hauyne-DPC is the defect patch capture buffer of a wafer-inspection chip. It takes the difference image of one sensor tap,
-finds the connected regions of pixels above a threshold, and sends a 16 x 16 pixel patch around the centroid of each small
-region to the DMA engine. It is one flat block in IHP SG13G2 at 117.6 MHz (8.5 ns) with 16 SRAM macros and about 31,000
-instances. The chip carries four copies.
+finds the 8-connected regions of pixels above a threshold, and sends a 16 x 16 pixel patch around the centroid of each
+region of at most 8 lines to the DMA engine. It is one flat block in IHP SG13G2 at 117.6 MHz (8.5 ns) with 16 SRAM
+macros. The chip carries four copies.
 
-Layout picture: doc/layout.png (not committed yet).
+![Placed layout](doc/layout.png)
+
+The picture is the placed design: the L-shaped outline with the deserializer's notch at the north-east, the twelve ring
+macros in six facing pairs along the west edge with their channels and the mid-height corridor, and the run-buffer and
+record macros in the south-east. `make doc/layout.png` draws it from the placed database.
+
+The design is not signed off. It has been taken through placement and a first clock tree. Routing, the GDS and the full
+`signoff` run have not been made yet, so no sign-off figure exists for timing at both corners, IR drop, DRC or LVS.
 
 ## Targets and results
 
-| Target | Limit | Measured |
-|---|---|---|
-| Core clock, setup and hold in every mode at the slow and fast corners | 8.5 ns | not measured yet |
-| Static IR drop per rail at 1.25 times the power-virus power | 2% (1.6% at the simulated power) | not measured yet |
-| Clock insertion delay | at most 3.0 ns | not measured yet |
-| Clock skew | at most 0.6 ns | not measured yet |
-| Hold buffers | under 10% of cell area | not measured yet |
-| Utilization at RTL freeze | 52% | not measured yet |
-| Patches a line time, sustained workload | at least 15 | not measured yet |
-| Cycles a patch, sustained workload | at most 33 | not measured yet |
-| Memory BIST in simulation of the final netlist | passes | not measured yet |
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at the slow corner, placed (ideal clocks, OCV, uncertainty, scan flops) | WNS no worse than -0.43 ns at placement | WNS 0.00 ns (worst slack +0.06 ns), TNS 0.00 ns after setup repair | placement at 2,901 x 3,009 um, commit c142e72 |
+| Setup and hold in every mode at the slow and fast corners | met | not measured by sign-off; the flow's own estimate after its clock tree is WNS 0.00 ns for setup and hold at the slow and fast corners (func constraints, placement parasitics) | flow `cts` stage, commit c142e72 |
+| Static IR drop per rail at 1.25 times the power-virus power | 2% (1.6% at the simulated power) | not measured | |
+| Clock insertion delay / skew | 3.0 ns / 0.6 ns | not measured by the project's script (not written yet); the tree builder's report gives 1.39 ns latency and 0.66 ns skew for clk_test at the TAP | flow `cts` stage, commit c142e72 |
+| Hold buffers | under 10% of cell area | not measured | |
+| Utilization of the L-shaped core | 52% | 52.0% (3,336,026 of 6,420,842 um2), check_floorplan | placement at 2,901 x 3,009 um, commit c142e72 |
+| Patches a line time, sustained workload | at least 15 | 15 | `+test=sustained`, signoff bench check |
+| Cycles a patch, sustained workload | at most 33 | 33 | `+test=sustained`, signoff bench check |
+| Cells after synthesis (buffers and ties aside) | at most 93,000 (1.5 x 62,000) | 52,299 (plan: about 31,000) | CI run, `runs/synth_labels.rst` |
+| Memory BIST in simulation of the final netlist | passes | passes in RTL simulation only (`+test=bist`); no final netlist yet | |
+| Testbench runs on the RTL | all pass | 12 of 12 runs pass (17.7 s) | `tests/run_bench.sh` |
+| Line and branch coverage | 90% | passes (3 of 3 items) | signoff coverage check |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (open, listed), control draw passes | signoff mutants check |
 
-The design is not signed off yet.
+Every miss is listed in `signoff/pending` with its figure. `runs/runs.rst` holds the table of flow runs, and the other
+files in `runs/` record the runs that decided something.
 
 ## Running the tests
 
 ```
 make ci
 ```
+
+`make ci` runs `signoff run signoff/dpc.toml --only lock,design,bench,coverage,mutants`, the flow through global
+placement, `signoff run --early` on the placed database, the project's floorplan check, the four-state reset check and the
+scan shift check, each project check also on its bad input in `tests/cases/`. It takes about 15 minutes on 15 cores.
+`tests/run_bench.sh` runs the testbench alone and prints a table of its runs.
 
 ## Documents
 
@@ -36,10 +53,10 @@ integration notes.
 
 ## Tools
 
-- `signoff`, the machine's sign-off command, which is the project's sign-off
-- OpenROAD
-- Yosys
+- `signoff`, the machine's sign-off command, which is the project's sign-off. Only SIGNOFF PASS signs the design off.
+- OpenROAD and OpenSTA
+- Yosys (with its built-in `read_slang`)
 - Verilator
 - Icarus Verilog
 - KLayout
-- The IHP SG13G2 PDK in `$PDK_ROOT`
+- The IHP SG13G2 PDK in `$PDK_ROOT` and the ORFS platform files in `$FLOW_HOME`
