@@ -18,11 +18,20 @@ trial, 60 um channels                              global route   -         -   
 design, repair before legalization                 placement      -0.87     -18.99    -0.38      -         -    3,332,961
 design, buffers fenced into the channels           placement      -2.27     -34.30    -0.37      -         -    3,342,839
 design, two rounds of repair                       placement      -2.34     -45.31    -0.34      -         -    3,346,822
-design, buffers fenced (the flow as kept)          placement      -0.89     -19.52    -0.37      -         -    3,334,890
+design, buffers fenced, no timing repair           placement      -0.89     -19.52    -0.37      -         -    3,334,890
 design, 2,609 um outline (52% from synthesis)      placement      -1.08     -67.04    -0.37      -         -    3,335,168
-design, 2,901 um outline, setup repair
-design, first clock tree (flow estimate)
+design, setup repair, 2,907 um outline             placement      0.00      0.00      -0.26      -         -    3,333,321
+design, setup repair, one round, 2,898 um          placement      -0.82     -2.01     -          -         -    -
+design, rebuffer cells removed, 2,898 um           placement      0.00      0.00      -          -         -    3,332,941
+design, 2,901 um outline (the flow as kept)        placement      0.00      0.00      -0.41      -         -    3,336,026
+design, first clock tree, 2,901 um                 clock tree     0.00      0.00      +0.03      -         -    3,533,302
+design, clock tree, 200 um buffers, 2,907 um       clock tree     0.00      0.00      0.00       -         -    3,491,571
+design, global route, 2,901 um (not finished)      clock tree     -         -         -          -         -    -
 =================================================  =============  ========  ========  =========  ========  ===  ==========
 
 The trial rows are recorded in the floorplan trial's run record, the design rows in the placement run record.
-Hold before the clock tree is the record macros' write-data hold, for repair after the tree.
+Hold before the clock tree is the record macros' write-data hold, for repair after the tree. The rows from the setup
+repair on are recorded in the placed timing run record, the clock tree rows in the clock tree run record and the
+global route row in the routing run record. From the 2,901 um row on, the RTL is the current one (52,700 cells). A
+clock tree row gives setup at the slow corner and hold at the fast corner, with propagated clocks. The two 2,898 um
+rows give no hold figure, since the stage then read it from a timer figure that lagged behind repair.

@@ -21,8 +21,8 @@ The design is not signed off. It has been taken through placement and a first cl
 | Setup at the slow corner, placed (ideal clocks, OCV, uncertainty, scan flops) | WNS no worse than -0.43 ns at placement | WNS 0.00 ns (worst slack +0.06 ns), TNS 0.00 ns after setup repair | placement at 2,901 x 3,009 um, commit c142e72 |
 | Setup and hold in every mode at the slow and fast corners | met | not measured by sign-off; the flow's own estimate after its clock tree is WNS 0.00 ns for setup and hold at the slow and fast corners (func constraints, placement parasitics) | flow `cts` stage, commit c142e72 |
 | Static IR drop per rail at 1.25 times the power-virus power | 2% (1.6% at the simulated power) | not measured | |
-| Clock insertion delay / skew | 3.0 ns / 0.6 ns | not measured by the project's script (not written yet); the tree builder's report gives 1.39 ns latency and 0.66 ns skew for clk_test at the TAP | flow `cts` stage, commit c142e72 |
-| Hold buffers | under 10% of cell area | not measured | |
+| Clock insertion delay / skew | 3.0 ns / 0.6 ns | missed on the first clock tree: clk_core insertion 1.39 to 3.89 ns, skew 2.51 ns (tree builder's report, placement parasitics; the project's own skew script is not written yet) | `runs/clock_tree.rst` |
+| Hold buffers | under 10% of cell area | 0.9% on the first clock tree (778 cells, 12,704 um2; flow estimate, not the project's script) | `runs/clock_tree.rst` |
 | Utilization of the L-shaped core | 52% | 52.0% (3,336,026 of 6,420,842 um2), check_floorplan | placement at 2,901 x 3,009 um, commit c142e72 |
 | Patches a line time, sustained workload | at least 15 | 15 | `+test=sustained`, signoff bench check |
 | Cycles a patch, sustained workload | at most 33 | 33 | `+test=sustained`, signoff bench check |
