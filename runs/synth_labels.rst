@@ -7,12 +7,12 @@ parameter nearest the planned 31,000 instances. Both runs used ``flow/synth.tcl`
 ``LABELS`` in ``rtl/dpc.sv`` changed. The counts come from ``synth_stat.txt`` of each run (``build/synth128`` and
 ``build/synth96``).
 
-========  ===========  =======================  ================  =========  ===========  ===================
+========  ===========  =======================  ================  ==========  ===========  ===================
 LABELS    all cells    buffers (ABC and ports)  logic cells       flip-flops  clock gates  cell area (um2)
-========  ===========  =======================  ================  =========  ===========  ===================
+========  ===========  =======================  ================  ==========  ===========  ===================
 128       122,461      64,594                   57,865            12,616      151          1,526,753
 96        113,084      59,733                   53,349            12,040      151          1,434,676
-========  ===========  =======================  ================  =========  ===========  ===================
+========  ===========  =======================  ================  ==========  ===========  ===================
 
 Logic cells are all cells other than buffers and tie cells, with the 16 macros left out. ABC's ``buffer`` step adds
 most of the buffers, and the flow removes them before placement, where the resizer buffers again by load.
