@@ -81,6 +81,81 @@ progress "dropped $dropped row pieces that no strap pair crosses"
 pdngen -ripup
 pdngen
 
+# Cut the Metal5 spread straps out of the ring channels and the corridor as
+# far as the mouths, so that the buses leaving the channels have Metal5 to
+# themselves; the straps over the macros still spread the current east to
+# west. With the straps across the channels the first global route
+# overflowed at every mouth and the overflow grew over 50 iterations.
+set column_east 0
+set spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $ring_macro} continue
+    set box [$inst getBBox]
+    lappend spans [list [$box yMin] [$box yMax]]
+    set column_east [expr {max($column_east, [$box xMax])}]
+}
+set spans [lsort -integer -index 0 $spans]
+set bands {}
+foreach below [lrange $spans 0 end-1] above [lrange $spans 1 end] {
+    if {[lindex $above 0] - [lindex $below 1] > [um $ring_pair_gap] * 2} {
+        lappend bands [list [lindex $below 1] [lindex $above 0]]
+    }
+}
+if {[llength $bands] != 7} {
+    error "found [llength $bands] channels and corridors in the ring column, expected 7"
+}
+set spread_cut [expr {$column_east + [um $spread_clear_east]}]
+proc in_bands {bands y0 y1} {
+    foreach band $bands {
+        lassign $band b0 b1
+        if {$y1 > $b0 && $y0 < $b1} {
+            return 1
+        }
+    }
+    return 0
+}
+set cut_straps 0
+set cut_vias 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        set doomed {}
+        set kept {}
+        foreach box [$swire getWires] {
+            if {[$box getDY] != [um $spread_width] || [$box xMin] >= $spread_cut} continue
+            if {![in_bands $bands [$box yMin] [$box yMax]]} continue
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] ne $spread_layer || [[$via getTopLayer] getName] ne $strap_layer} continue
+                if {[$box xMax] <= $spread_cut} {
+                    lappend doomed $box
+                    incr cut_vias
+                }
+                continue
+            }
+            if {[[$box getTechLayer] getName] ne $spread_layer} continue
+            lappend doomed $box
+            if {[$box xMax] > $spread_cut} {
+                lappend kept [list [$box getTechLayer] $spread_cut [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]]
+            }
+            incr cut_straps
+        }
+        foreach box $doomed {
+            odb::dbSBox_destroy $box
+        }
+        foreach piece $kept {
+            lassign $piece layer x0 y0 x1 y1 type
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $type
+        }
+    }
+}
+if {$cut_straps == 0} {
+    error "no Metal5 spread strap crosses the ring channels"
+}
+progress "cut $cut_straps Metal5 spread straps and $cut_vias of their vias back to [format %.2f [dbu $spread_cut]] um in the ring channels and corridor"
+
 # block supply pins at three sites on the south edge and three on the west strap
 proc straps {net layer} {
     set found {}

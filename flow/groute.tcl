@@ -19,7 +19,7 @@ foreach layer [array names route_adjustment] {
 
 # route, keeping the overflow to report it; the router writes no report when nothing overflows
 file delete -force $out_dir/groute_congestion.rpt
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $out_dir/groute_congestion.rpt
 
 # repair antennas with diodes and report what is left

@@ -135,11 +135,14 @@ source flow/scan_chains.tcl
 # Give each pair its own buffer on the buses shared by the ring (write data,
 # BIST address and controls). A net with pins in several channels is otherwise
 # routed straight over the macros between them, where no vertical track is
-# free (the first global route overflowed there). Each buffer is put in the
-# channel beside its pins and fenced there, and its output net is kept from
-# repair, which would otherwise remove the buffer again. Buffers at the
-# channel mouth instead crowded the mouths (1,962 against 328 of horizontal
-# overflow). The macro clock pins are left to the clock tree.
+# free (the first global route overflowed there). Each buffer stands just
+# east of its channel's mouth, inside the channel's fence, so that the net
+# feeding the six buffers of a bus runs along the column's east edge; buffers
+# at the mean x of their pins lined up across the pairs, and the feed nets
+# were routed over the macros between them (1,103 of 1,170 overflow in the
+# 5-iteration probe, against 131 at the mouth). The output net is kept from
+# repair, which would otherwise remove the buffer again. The macro clock pins
+# are left to the clock tree.
 set pair_buffer_cell sg13g2_buf_4
 set pair_of {}
 set index 0
@@ -173,7 +176,11 @@ foreach net [$block getNets] {
             set sum [expr {$sum + $x}]
         }
         lassign [channel_box [lindex $pairs $pair]] x0 y0 x1 y1
-        set location [list [dbu [expr {$sum / [llength $pins]}]] [dbu [expr {($y0 + $y1) / 2}]]]
+        if {$pair_buffer_site eq "mouth"} {
+            set location [list [expr {[dbu $x1] + $pair_buffer_mouth_offset}] [dbu [expr {($y0 + $y1) / 2}]]]
+        } else {
+            set location [list [dbu [expr {$sum / [llength $pins]}]] [dbu [expr {($y0 + $y1) / 2}]]]
+        }
         insert_buffer -buffer_cell $pair_buffer_cell -net [get_nets $net_name] -load_pins $pins \
             -location $location -buffer_name pair${pair}_buffer
         incr pair_buffers
@@ -211,7 +218,7 @@ dict for {pair members} [channel_members] {
     set region [odb::dbRegion_create $block channel_$pair]
     $region setRegionType EXCLUSIVE
     lassign [channel_box [lindex $pairs $pair]] x0 y0 x1 y1
-    odb::dbBox_create $region [[$block getCoreArea] xMin] $y0 $x1 $y1
+    odb::dbBox_create $region [[$block getCoreArea] xMin] $y0 [expr {$x1 + [um $channel_mouth_extension]}] $y1
     set group [odb::dbGroup_create $region channel_$pair]
     foreach member $members {
         $group addInst [lindex $member 0]

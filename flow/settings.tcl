@@ -46,6 +46,12 @@ set ring_pair_gap 3.78
 set run_macro_gap 10.0
 set record_macro_gap 10.0
 set macro_halo 40.0
+# Ring pair buffers: "middle" puts each at the mean x of its macro pins,
+# "mouth" just east of the column at the channel mouth; the channel fence
+# reaches this far east of the column.
+set pair_buffer_site mouth
+set pair_buffer_mouth_offset 12.0
+set channel_mouth_extension 40.0
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set min_signal_layer Metal2
 set max_signal_layer Metal5
@@ -70,6 +76,8 @@ set spread_width 4.0
 set spread_spacing 4.0
 set spread_pitch 60.0
 set spread_offset 20.0
+# the spread straps stop this far east of the ring column along the channels
+set spread_clear_east 105.0
 set macro_strap_layer Metal5
 set macro_strap_width 2.0
 set macro_strap_spacing 2.0
@@ -108,7 +116,10 @@ set hold_margin 0.03
 
 # Global route
 set route_adjustment(Metal2) 0.65
-set route_adjustment(Metal3) 0.5
+# Metal3 at 0.3: the channel mouths have only Metal3 and Metal5 for the
+# buses that leave the channels (about 250 nets a mouth), and at 0.5 the
+# 5-iteration probe overflowed there (1,544 against 1,170 at 0.3).
+set route_adjustment(Metal3) 0.3
 set route_adjustment(Metal4) 0.15
 set route_adjustment(Metal5) 0.15
 set antenna_diode sg13g2_antennanp

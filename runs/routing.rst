@@ -71,4 +71,53 @@ the pins and the Metal5 straps, since the drop needs them. A derating of the cha
 ``set_global_routing_region_adjustment`` was also tried and gave no usable result: the router then reported tens of
 millions of routing resources on Metal2, Metal4 and Metal5 and overflowed more.
 
-Not done: global routing to the end on these placements, detailed routing, antenna repair, fill and the GDS.
+Channel mouths: Metal5 straps, Metal3 derating and pair buffers
+---------------------------------------------------------------
+
+The congestion report of the committed placement with the Metal5 straps (2,349 in the table above) was read again by
+routing cell. Of the overflow west of x = 795 um (the column's east edge), 3,616 lay over the macros in routing cells
+of zero capacity (Metal2 to Metal4 are blocked there, so every vertical crossing and every horizontal crossing that
+the layer assignment put on Metal3 overflows), and 711 lay in the channels. The nets crossing x = 780 um were counted
+by the mean y of their pins west of the line: 212 to 270 for each channel, as the plan's budget of about 240 expects.
+Each mouth is 100 um, 238 tracks on each of Metal3 and Metal5; at a Metal3 adjustment of 0.5 and with two Metal5
+straps of 4 um in every channel, about 300 tracks are left for them and the channel's own wiring.
+
+The 21 nets that made the vertical crossings over the macros were listed from the report of the probe with Metal3 at
+0.3 (1,103 of its 1,170): 20 were the nets that feed the six pair buffers of one shared bus, and one was a repair
+buffer's net with loads in channels 0 and 1. A bus has the same pin x in every macro, so the pair buffers at the mean
+pin x stood one above the other in all six channels, and the router joined them with a vertical trunk over the
+macros.
+
+Three changes followed, each tried on the same placement before the next (5 congestion iterations, 4 threads):
+
+- The Metal5 spread straps are cut out of the six channels and the corridor as far as 105 um east of the column
+  (``flow/grid.tcl``, setting ``spread_clear_east``). The straps over the macros and east of the cut stay.
+- The Metal3 adjustment is 0.3 in place of 0.5.
+- Each pair buffer stands 12 um east of its channel's mouth, and the channel's fence reaches 40 um east of the column,
+  so the nets feeding a bus's buffers run along the column's east edge (settings ``pair_buffer_site``,
+  ``pair_buffer_mouth_offset``, ``channel_mouth_extension``).
+
+The first cut also removed the top via of every rail via stack inside the channels (4,290 vias in place of 463), which
+leaves the channel rows fed through Metal1 alone. The cut now removes only vias as tall as a spread strap. The script
+of the earlier cut back to 945 um is not kept, so whether it had the same fault is not known; its worst drops lay in
+the bottom row of channel 0, where that fault would put them.
+
+=============================================================  ======  ======  ======  ======  =====  ====================
+probe (placement of the committed flow unless named)           Metal2  Metal3  Metal4  Metal5  total  over macros, cap. 0
+=============================================================  ======  ======  ======  ======  =====  ====================
+Metal5 straps across the channels, Metal3 0.5 (table above)    385     767     750     447     2,349  3,616
+straps cut out of the channels, Metal3 0.5                     402     239     625     278     1,544  1,074
+straps cut, Metal3 0.3                                         325     11      800     34      1,170  1,103
+straps cut, Metal3 0.3, 50 iterations (6.5 minutes)            0       3       0       3       6      0
+straps cut, Metal3 0.3, pair buffers at the mouths (new        3       26      8       94      131    2
+placement)
+=============================================================  ======  ======  ======  ======  =====  ====================
+
+The Metal3 probe was run on the database with the faulty via cut; the via removed on Metal5 at the rail stacks frees a
+little Metal5 in the channels, so its Metal5 figure may be a little low. The pair-buffer row is a new placement from the
+cut grid (placed setup WNS 0.000 ns, hold WNS -0.381 ns before the tree).
+
+The drop estimate with the straps cut (OpenROAD ``analyze_power_grid`` on the placed database, typical corner, input
+activity 0.1, 66.5 mW) is 13.3 mV on VDD and 16.2 mV on VSS (1.11% and 1.35%), against 8.2 and 9.2 mV with the straps
+across the channels and the limit of 19.2 mV at the simulated power (power grid run record). The flow takes all three
+changes; the stage runs of that flow are below.
