@@ -45,5 +45,7 @@ After the fix all twelve runs pass (``tests/run_bench.sh``, 28.9 s). In the drop
 requests as LATE and LATE reads 54, which the bench accepts. A build of the RTL with probes (not kept) showed three header
 issues held off in the line-start cycle and one header cancelled in the alignment stage.
 
-Not checked: timing of the changed logic (no synthesis after the change), and a header cancelled in the skid buffer,
-which no run reaches (coverage and mutants run record, survivors).
+Not checked at the time: timing of the changed logic (no synthesis after the change), and a header cancelled in the
+skid buffer, which no run reached. The drops run has since gained a phase that cancels a header in the skid buffer
+and in the alignment stage (coverage and mutants run record, survivors), and the flow has synthesized and placed the
+changed RTL.

@@ -38,28 +38,55 @@ Figures
 
 The before figures are from ``signoff run signoff/dpc.toml --only lock,design,bench,coverage,mutants`` on the bench
 before these tests. The after figures are from the same command with the new tests and the crop engine's line-end fix
-(bench line end run record), where every run passes.
+(bench line end run record), where every run passes. The skid buffer column adds the ``drops`` phase of the survivor
+below. Its runs and wall time are from ``signoff run signoff/dpc.toml --only bench`` and its mutants from ``signoff run
+signoff/dpc.toml -j 4 --only bench,mutants``, its coverage from ``signoff run signoff/dpc.toml -j 4 --only
+bench,coverage``.
 
-===========================================  ===============  ==================
-figure                                       before           after
-===========================================  ===============  ==================
-mutants caught, all modules (bar 26 of 30)   25 of 30         29 of 30
-mutants caught, control logic (bar 14)       18 of 20         19 of 20
-lines covered                                98.707% (2,443)  99.111% (2,453)
-branches covered                             97.926% (897)    98.689% (903)
-runs, all passing                            12               12
-wall time of the twelve runs                 20.6 s           24.8 s
-===========================================  ===============  ==================
+===========================================  ===============  ==================  ===============
+figure                                       before           after               skid buffer
+===========================================  ===============  ==================  ===============
+mutants caught, all modules (bar 26 of 30)   25 of 30         29 of 30            29 of 30
+mutants caught, control logic (bar 14)       18 of 20         19 of 20            20 of 20
+lines covered                                98.707% (2,443)  99.111% (2,453)     99.111% (2,453)
+branches covered                             97.926% (897)    98.689% (903)       98.689% (903)
+runs, all passing                            12               12                  12
+wall time of the twelve runs                 20.6 s           24.8 s              26.1 s
+===========================================  ===============  ==================  ===============
 
-The wall times are signoff's own, on a machine shared with other jobs, so they move by about 20% between runs.
+The wall times are signoff's own, on a machine shared with other jobs, so they move by about 20% between runs. The skid
+buffer figure is the sum of the walltime lines of the twelve run logs of the bench check. Its ``drops`` run took 3.0 s,
+and the new phase adds 108 us of simulated time to it.
 
 Survivors left
 --------------
 
-The control draw's survivor inverts ``skid_user`` in the crop engine's header cancel (``cancel_header && skid_user``).
-No run cancels a header while the skid buffer holds a beat, so the skid-buffer half of the line-end fix is not shown by
-any run. A test for it must hold ``patch_tready`` low from one cycle after the 15th header of a batch is issued until
-after the next line start. It is not written yet.
+The control draw's survivor inverted ``skid_user`` in the crop engine's header cancel (``cancel_header && skid_user``).
+No run cancelled a header while the skid buffer held a beat. The ``drops`` run now has a phase for it, and the mutants
+check catches the mutant there.
+
+In four full batches the sink drops ``patch_tready`` on a late data beat of the 14th patch and holds it low until 6
+cycles after the next line start. The 15th header is due in the cycle after the 14th patch's tlast beat is taken, so it
+is not presented in its line time, and the request must be dropped whole with one LATE count. In two batches the stall
+starts on the tlast beat, which leaves the 15th header in the skid buffer. In the other two it starts one beat earlier,
+which leaves the header in the alignment stage and the tlast beat in the skid buffer. At each of the four line starts
+the bench checks that the stalled beat is still on the output and untaken, at least 8 cycles after the stall began, with
+one request of the batch left. The phase fails unless all four stalls get there and LATE rises by exactly 4. With the
+stall released 20 cycles after it began, in a copy of the bench, the phase fails as it should (``stall across the line
+end not in place at the line start``, four times).
+
+The bench cannot see the skid buffer. A build of the bench with a probe on the crop engine (not kept) showed two header
+cancels with the header in the skid buffer and the first data beat of the 15th patch in the alignment stage, and two
+with the header in the alignment stage and the tlast beat in the skid buffer. With the mutant in a copy of the RTL, the
+bench check fails in the ``drops`` run:
+
+::
+
+    fail run/test=drops: BENCH FAIL, after: ERROR 827309 ns (cycle 97331): unexpected patch header cx 17 cy 171 count 2 peak 219 height 1 (0x01db000200ab0011); batch of line 173 has 0 of 0 requests left
+
+The cancelled header stays in the skid buffer and goes out alone when ``patch_tready`` rises. The two batches that stop
+one beat earlier fail too, because the mutant then discards the tlast beat held in the skid buffer (``header beat inside
+a patch, after 31 data beats``).
 
 The two other survivors take away an asynchronous reset from a pipeline flop whose input is itself in reset, so the flop is
 cleared at the first clock edge of any reset. The specification requires 8 ``clk_core`` cycles.
@@ -71,6 +98,9 @@ cleared at the first clock edge of any reset. The specification requires 8 ``clk
   counts, so no test can tell the two apart.
 * ``scan_valid`` in the run extractor. Every reader of the flop is held in reset until the flop has been cleared, so
   nothing outside changes.
+
+In the skid buffer run the ``ev_batch_drop`` mutant survives again. The ``scan_valid`` mutant is not in that run's draw,
+so the control draw has no survivor.
 
 Not covered
 -----------

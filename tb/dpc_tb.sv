@@ -246,6 +246,16 @@ module dpc_tb;
   longint sink_low_until = 0;
   longint last_backpressure = -1000;
 
+  // Stall across a line end. The sink drops patch_tready on a chosen data beat of the 14th patch of a full batch and
+  // holds it low until a few cycles after the next line start.
+  int end_stalls = 0;
+  int end_stall_beat = 31;
+  int end_stall_hold = 6;
+  bit end_stall_on = 0;
+  longint end_stall_cycle = 0;
+  int end_stall_seq = -1;
+  int end_stalls_reached = 0;
+
   // patch monitor
   dpc_batch active;
   bit active_on = 0;
@@ -408,6 +418,7 @@ module dpc_tb;
     line_index++;
     start_cycle.push_back(cycle);
     start_epoch.push_back(epoch);
+    end_stall_line_start();
     ready = model.line_start(line, threshold);
     start_number.push_back(model.line_now);
     add_event(C_LINES, 1, cycle, cycle + COUNT_LATENCY);
@@ -551,6 +562,35 @@ module dpc_tb;
     end
   endfunction
 
+  // Drop patch_tready for the next beat when it is the chosen data beat of the 14th patch of a full batch.
+  function automatic void end_stall_begin();
+    if (end_stalls == 0 || end_stall_on || !in_patch || !patch_batch_on || !active_on)
+      return;
+    if (patch_batch.seq != active.seq || active.wanted != BATCH_LIMIT || active.presented != BATCH_LIMIT - 1)
+      return;
+    if (patch_beat != end_stall_beat)
+      return;
+    sink_low_until = NEVER;
+    end_stall_on = 1;
+    end_stall_cycle = cycle + 1;
+    end_stall_seq = active.seq;
+  endfunction
+
+  // At the line start, the chosen beat must still be on the output, untaken, with the 15th header due well before it.
+  function automatic void end_stall_line_start();
+    if (!end_stall_on)
+      return;
+    if (held && in_patch && patch_beat == end_stall_beat && held_last == (end_stall_beat == 31)
+        && active_on && active.seq == end_stall_seq && active.unsent() == 1 && cycle - end_stall_cycle >= 8)
+      end_stalls_reached++;
+    else
+      fail($sformatf("stall across the line end not in place at the line start: beat %0d held %0b, %0d cycles stalled",
+                     patch_beat, held, cycle - end_stall_cycle));
+    sink_low_until = cycle + end_stall_hold;
+    end_stall_on = 0;
+    end_stalls--;
+  endfunction
+
   function automatic void monitor_patch();
     logic valid = patch_tvalid;
     logic taken = patch_tvalid && patch_tready;
@@ -592,8 +632,10 @@ module dpc_tb;
         header_open = 0;
         patch_beat = 0;
         check(!patch_tlast, "patch_tlast high on a header beat");
-      end else if (in_patch)
+      end else if (in_patch) begin
         data_taken(patch_tdata, patch_tuser, patch_tlast);
+        end_stall_begin();
+      end
     end
     if (valid && line_index >= window_first && line_index <= window_last)
       window_busy_sum++;
@@ -1749,6 +1791,39 @@ module dpc_tb;
                                                      late_total - prior[C_LATE]));
     flush();
     check_counters("after stalled batches");
+
+    // The sink stops on the tlast beat of the 14th patch of a full batch and holds patch_tready low until 6 cycles after
+    // the next line start. The 15th header is due in the cycle after that beat is taken, so it is never presented in
+    // its line time and the request must be dropped whole, with one LATE count. Two batches stop one beat earlier.
+    phase("stall from the end of the 14th patch across the line end, in 4 batches");
+    prior[C_LATE] = late_total;
+    target = line_index + source_queue.size() + 1;
+    for (int k = 0; k < 4; k++) begin
+      line = scene_blank();
+      for (int i = 0; i < 15; i++)
+        paint(line, 130 * i + 17 + 60 * (k % 2), 130 * i + 18 + 60 * (k % 2));
+      send(line);
+      send(scene_blank());
+    end
+    for (int k = 0; k < 8; k++)
+      send(scene_blank());
+    end_stalls_reached = 0;
+    for (int k = 0; k < 4; k++) begin
+      wait_line_index(target + 8 + 2 * k);
+      end_stall_beat = (k < 2) ? 31 : 30;
+      end_stalls = 1;
+    end
+    wait_line_index(target + 15);
+    wait_source_idle();
+    wait_core(200);
+    $display("  %0d of 4 stalls held the 14th patch's beat across the line start, %0d requests dropped as LATE",
+             end_stalls_reached, late_total - prior[C_LATE]);
+    check(end_stalls == 0 && end_stalls_reached == 4,
+          $sformatf("only %0d of 4 stalls reached the line start in place", end_stalls_reached));
+    check(late_total - prior[C_LATE] == 4,
+          $sformatf("stalls across the line end gave %0d late requests, want 4", late_total - prior[C_LATE]));
+    flush();
+    check_counters("after stalls across the line end");
 
 
     phase("COUNTER_CLEAR one bit at a time, and by byte strobe");

@@ -42,7 +42,7 @@ RTL before the crop fix (commit 546b77b) at a width of 2,901.12 um, unless the r
 | Memory BIST in simulation of the netlists | passes | passes on the synthesized netlist and on the clock tree database's netlist, from three random starts and from all ones (signoff gatesim check with the database in place of the final one); no final netlist yet | `runs/gatesim.rst` |
 | Testbench runs on the RTL | all pass | 12 of 12 runs pass (28.9 s) | `tests/run_bench.sh`, `runs/bench_line_end.rst` |
 | Line and branch coverage | 90% | 99.1% of lines, 98.7% of branches | signoff coverage check, `runs/coverage.rst` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | signoff mutants check, `runs/coverage.rst` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control | signoff mutants check, `runs/coverage.rst` |
 
 Every miss is listed in `signoff/pending` with its figure. `runs/runs.rst` holds the table of flow runs, and the other
 files in `runs/` record the runs that decided something.
