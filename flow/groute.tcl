@@ -9,10 +9,15 @@ set block [ord::get_db_block]
 if {$timed} {
     set ::clock_tree_built 1
     read_constraints
+    set_dont_use $place_dont_use
 }
 
-# signal layers and their derated capacity
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+# Signal layers and their derated capacity. The clock nets keep to the layers
+# whose resistance the tree was balanced with: routed on Metal2 and Metal3 as
+# well, the trunk to channel 0 came out 1.3 ns later than the extractor's
+# branch (slow corner, global-route parasitics).
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+    -clock [lindex $clock_wire_layers 0]-[lindex $clock_wire_layers end]
 foreach layer [array names route_adjustment] {
     set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }
@@ -22,8 +27,67 @@ file delete -force $out_dir/groute_congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $out_dir/groute_congestion.rpt
 
-# repair antennas with diodes and report what is left
 if {$timed} {
+    # The channel fences served placement only; repair buffers and diodes join
+    # no group, and with the fences kept the legalizer found no site for the
+    # diodes of the channel cells (DPL-0036 on 12 diodes).
+    set unfenced 0
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+            incr unfenced
+        }
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+    progress "took $unfenced cells out of the channel fences"
+
+    # the channel registers were fixed beside their macro pins for the placer;
+    # repair resizes some of them, so the legalizer must be free to move them
+    set freed 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+            incr freed
+        }
+    }
+    progress "freed $freed fixed cells for legalization"
+
+    # The pair buffers' output nets were kept from repair until the tree's
+    # hold repair; from here on they take repair buffers and diodes too.
+    set released 0
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            incr released
+        }
+    }
+    progress "released $released dont_touch nets"
+
+    # repair slew and timing on the global routes at both corners, then
+    # legalize the new cells and route their nets again
+    estimate_parasitics -global_routing
+    foreach corner $repair_corners {
+        progress "before repair, [timing_summary $corner]"
+    }
+    set before [llength [$block getInsts]]
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    progress "repair on the global routes added [expr {[llength [$block getInsts]] - $before}] cells"
+    global_route -start_incremental
+    detailed_placement -max_displacement {1500 1500}
+    global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_incremental.rpt
+    check_placement -verbose
+    global_connect
+    estimate_parasitics -global_routing
+    foreach corner $repair_corners {
+        progress "after repair, [timing_summary $corner]"
+    }
+
+    # repair antennas with diodes and report what is left
     repair_antennas $antenna_diode -iterations $antenna_iterations
     check_placement -verbose
     global_connect

@@ -5,8 +5,8 @@ source flow/lib.tcl
 open_stage groute
 
 # route on the signal layers, keeping the router's violations
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-    -droute_end_iter $route_end_iteration -output_drc $out_dir/route_drc.rpt -verbose 1
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+detailed_route -droute_end_iter $route_end_iteration -output_drc $out_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $out_dir/route_antennas.rpt
 set violations 0
 if {[file exists $out_dir/route_drc.rpt]} {
