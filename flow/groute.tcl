@@ -79,7 +79,7 @@ if {$timed} {
     progress "repair on the global routes added [expr {[llength [$block getInsts]] - $before}] cells"
     global_route -start_incremental
     detailed_placement -max_displacement {1500 1500}
-    global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_incremental.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/groute_congestion_incremental.rpt
     check_placement -verbose
     global_connect
     estimate_parasitics -global_routing
