@@ -17,7 +17,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 $(foreach name,FLOW_SDC FLOW_KEEP_BUFFERS FLOW_NETLIST FLOW_WIDTH FLOW_SETTINGS FLOW_DESIGN,\
 	$(if $(filter undefined,$(origin $(name))),,$(eval export $(name))))
 
-.PHONY: all synth floorplan scan pins grid place cts groute route finish gds picture trial signoff views xcheck xcheck-bad scan-check scan-check-bad \
+.PHONY: all synth floorplan scan pins grid place cts groute route finish gds picture routed-picture trial signoff views xcheck xcheck-bad scan-check scan-check-bad \
 	ci ci-bench ci-flow ci-early check-floorplan check-floorplan-bad FORCE
 
 all: place
@@ -121,6 +121,25 @@ doc/layout.png: $(FLOW_OUT)/place.odb scripts/layout_picture.tcl scripts/layout_
 	FLOW_OUT=$(FLOW_OUT) $(KLAYOUT) -r scripts/layout_picture.py -rd output=$@ >> $(FLOW_OUT)/picture.log 2>&1 || { tail -20 $(FLOW_OUT)/picture.log; exit 1; }
 	@grep '^picture:' $(FLOW_OUT)/picture.log
 
+# Timing ECO on the routed layout: sign-off's parasitics of the finished
+# layout (its [files] are build/flow's), repair on them, a new detailed route,
+# then fill and GDS again. It runs once for each routed database.
+.PHONY: eco
+ECO_SIGNOFF := $(FLOW_OUT)/eco_signoff
+eco: $(FLOW_OUT)/eco.done
+$(FLOW_OUT)/eco.done: $(FLOW_OUT)/route.odb flow/eco.tcl | $(FLOW_OUT)/final.gds
+	@echo "make: ECO in $(FLOW_OUT)"
+	$(SIGNOFF) run $(CONFIG) --only parasitics --out $(ECO_SIGNOFF)
+	FLOW_OUT=$(FLOW_OUT) ECO_SPEF=$(ECO_SIGNOFF)/parasitics $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 || { tail -20 $(FLOW_OUT)/eco.log; exit 1; }
+	FLOW_OUT=$(FLOW_OUT) FINISH_SOURCE=eco $(OPENROAD) flow/finish.tcl > $(FLOW_OUT)/finish_eco.log 2>&1 || { tail -20 $(FLOW_OUT)/finish_eco.log; exit 1; }
+	FLOW_OUT=$(FLOW_OUT) $(KLAYOUT) -r flow/gds.py > $(FLOW_OUT)/gds_eco.log 2>&1 || { tail -20 $(FLOW_OUT)/gds_eco.log; exit 1; }
+	@grep '^flow: eco\|^gds:' $(FLOW_OUT)/eco.log $(FLOW_OUT)/gds_eco.log
+	@touch $@
+
+# picture of the routed layout, drawn from the GDS
+doc/layout_routed.png: $(FLOW_OUT)/final.gds scripts/routed_picture.py
+	$(KLAYOUT) -r scripts/routed_picture.py -rd gds=$(FLOW_OUT)/final.gds -rd output=$@
+
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
 scan: $(FLOW_OUT)/scan.odb
@@ -133,6 +152,7 @@ route: $(FLOW_OUT)/route.odb
 finish: $(FLOW_OUT)/final.odb
 gds: $(FLOW_OUT)/final.gds
 picture: doc/layout.png
+routed-picture: doc/layout_routed.png
 
 # Floorplan trial: the 16 macros, their capture registers and the channel
 # buses, through global routing, with the channel and corridor report.
@@ -188,7 +208,7 @@ views: $(VIEW_FILES)
 # even after one has failed, and builds what it can (make -k). Its result and
 # time go to build/signoff_times.txt, and the target fails at the end if any
 # part failed. A dry run (make -n) lists the commands and records nothing.
-SIGNOFF_PARTS := gds views signoff-run scan-check-final xcheck xcheck-final check-floorplan \
+SIGNOFF_PARTS := gds eco views signoff-run scan-check-final xcheck xcheck-final check-floorplan \
 	clock-report hold-buffers drop-maps
 SIGNOFF_TIMES := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),/dev/null,build/signoff_times.txt)
 

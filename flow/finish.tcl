@@ -2,8 +2,17 @@
 
 set stage finish
 source flow/lib.tcl
-open_stage route $repair_corners
+# the routed database, or the ECO's (FINISH_SOURCE=eco)
+set source_stage [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "route"}]
+if {$source_stage ni {route eco}} {
+    error "FINISH_SOURCE must be route or eco, not $source_stage"
+}
+open_stage $source_stage $repair_corners
+progress "finishing $out_dir/$source_stage.odb"
 set block [ord::get_db_block]
+
+# a grid built before the grid stage removed them still has the shorted via stacks
+progress "removed [remove_shorted_via_stacks] supply vias that touched the other net's Metal5 straps"
 
 # fill the empty sites, with no decap cells
 filler_placement $filler_cells

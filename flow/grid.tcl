@@ -156,6 +156,8 @@ if {$cut_straps == 0} {
 }
 progress "cut $cut_straps Metal5 spread straps and $cut_vias of their vias back to [format %.2f [dbu $spread_cut]] um in the ring channels and corridor"
 
+progress "removed [remove_shorted_via_stacks] supply vias that touched the other net's Metal5 straps"
+
 # block supply pins at three sites on the south edge and three on the west strap
 proc straps {net layer} {
     set found {}

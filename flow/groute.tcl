@@ -16,11 +16,7 @@ if {$timed} {
 # whose resistance the tree was balanced with: routed on Metal2 and Metal3 as
 # well, the trunk to channel 0 came out 1.3 ns later than the extractor's
 # branch (slow corner, global-route parasitics).
-set_routing_layers -signal $min_signal_layer-$max_signal_layer \
-    -clock [lindex $clock_wire_layers 0]-[lindex $clock_wire_layers end]
-foreach layer [array names route_adjustment] {
-    set_global_routing_layer_adjustment $layer $route_adjustment($layer)
-}
+set_route_layers
 
 # route, keeping the overflow to report it; the router writes no report when nothing overflows
 file delete -force $out_dir/groute_congestion.rpt
@@ -95,9 +91,13 @@ if {$timed} {
 }
 write_guides $out_dir/groute.guide
 
-# report timing on the global routes at both corners
-if {$timed} {
-    estimate_parasitics -global_routing
+# Report timing on the global routes at both corners. After an incremental
+# route that ended with congestion, antenna repair can leave no global routes
+# to estimate from (EST-0005 in a clean build); the stage then says so and
+# the figures after repair above stand.
+if {$timed && [catch {estimate_parasitics -global_routing} message]} {
+    progress "no global-route parasitics after antenna repair ($message); timing after repair is the last figure"
+} elseif {$timed} {
     report_tns
     report_wns
     report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint \

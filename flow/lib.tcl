@@ -273,3 +273,122 @@ proc timing_summary {{corner ""}} {
     return [format "%ssetup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" $label \
         [expr {min(0.0, [worst_path_slack max {*}$scene])}] $tns [expr {min(0.0, [worst_path_slack min {*}$scene])}]]
 }
+
+# Remove the supply via stacks whose Metal5 pad touches a Metal5 strap of the
+# other supply net. pdngen builds the rail via stacks and the Metal5 spread
+# straps in separate grids, and left one VSS stack under a VDD strap (a short
+# that sign-off's routing check found at 826.08, 389.50 um). A stack is every
+# via of the net at the same x range whose cuts overlap the pad's y range.
+proc remove_shorted_via_stacks {} {
+    global spread_layer
+    set block [ord::get_db_block]
+    set straps {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $spread_layer} {
+                    # filed by 10 um of y, so that a via meets only the straps near it
+                    for {set bin [expr {[$box yMin] / 10000}]} {$bin <= [$box yMax] / 10000} {incr bin} {
+                        dict lappend straps $net,$bin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+            }
+        }
+    }
+    set removed 0
+    foreach net {VDD VSS} other {VSS VDD} {
+        set doomed {}
+        foreach swire [[$block findNet $net] getSWires] {
+            set pads {}
+            set vias {}
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    lappend vias $box
+                }
+            }
+            foreach box $vias {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getTopLayer] getName] ne $spread_layer && [[$via getBottomLayer] getName] ne $spread_layer} continue
+                # the via's own Metal5 shape, placed at the via's origin
+                lassign [$box getViaXY] vx vy
+                set hit 0
+                foreach shape [$via getBoxes] {
+                    if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne $spread_layer} continue
+                    set px0 [expr {$vx + [$shape xMin]}]
+                    set py0 [expr {$vy + [$shape yMin]}]
+                    set px1 [expr {$vx + [$shape xMax]}]
+                    set py1 [expr {$vy + [$shape yMax]}]
+                    for {set bin [expr {$py0 / 10000}]} {$bin <= $py1 / 10000} {incr bin} {
+                        if {![dict exists $straps $other,$bin]} continue
+                        foreach strap [dict get $straps $other,$bin] {
+                            lassign $strap x0 y0 x1 y1
+                            if {$px0 < $x1 && $px1 > $x0 && $py0 < $y1 && $py1 > $y0} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                }
+                if {!$hit} continue
+                for {set bin [expr {[$box xMin] / 10000}]} {$bin <= [$box xMax] / 10000} {incr bin} {
+                    dict lappend pads $bin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            # every via of the net that overlaps a touching pad belongs to its stack
+            foreach box $vias {
+                set found 0
+                for {set bin [expr {[$box xMin] / 10000}]} {$bin <= [$box xMax] / 10000 && !$found} {incr bin} {
+                    if {![dict exists $pads $bin]} continue
+                    foreach pad [dict get $pads $bin] {
+                        lassign $pad x0 y0 x1 y1
+                        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                            set found 1
+                            break
+                        }
+                    }
+                }
+                if {$found} {
+                    dict set doomed $box 1
+                }
+            }
+        }
+        foreach box [dict keys $doomed] {
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# signal and clock routing layers, and the global router's derated capacity
+proc set_route_layers {} {
+    global min_signal_layer max_signal_layer clock_wire_layers route_adjustment
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+        -clock [lindex $clock_wire_layers 0]-[lindex $clock_wire_layers end]
+    foreach layer [array names route_adjustment] {
+        set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+    }
+}
+
+# Detailed route, then repair the antennas that it breaks (90 nets on Metal4 in
+# the first routed layout, sign-off's antenna check) and route the diodes in
+# the same session. Writes NAME_drc.rpt and NAME_antennas.rpt.
+proc detailed_route_with_antennas {name} {
+    global out_dir route_end_iteration antenna_diode antenna_iterations
+    detailed_route -droute_end_iter $route_end_iteration -output_drc $out_dir/${name}_drc.rpt -verbose 1
+    repair_antennas $antenna_diode -iterations $antenna_iterations
+    check_placement -verbose
+    global_connect
+    detailed_route -droute_end_iter $route_end_iteration -output_drc $out_dir/${name}_drc.rpt -verbose 1
+    check_antennas -report_file $out_dir/${name}_antennas.rpt
+    set violations 0
+    if {[file exists $out_dir/${name}_drc.rpt]} {
+        set channel [open $out_dir/${name}_drc.rpt]
+        set violations [regexp -all -line {^violation type} [read $channel]]
+        close $channel
+    }
+    progress "$violations routing violations left"
+}

@@ -120,4 +120,4 @@ cut grid (placed setup WNS 0.000 ns, hold WNS -0.381 ns before the tree).
 The drop estimate with the straps cut (OpenROAD ``analyze_power_grid`` on the placed database, typical corner, input
 activity 0.1, 66.5 mW) is 13.3 mV on VDD and 16.2 mV on VSS (1.11% and 1.35%), against 8.2 and 9.2 mV with the straps
 across the channels and the limit of 19.2 mV at the simulated power (power grid run record). The flow takes all three
-changes; the stage runs of that flow are below.
+changes; its stage runs are in the first full pass run record.

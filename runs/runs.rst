@@ -34,6 +34,15 @@ design, probe, 50 iterations on that placement     placement      -         -   
 design, Metal5 grid straps (the flow as kept)      placement      0.00      0.00      -0.35      2,349     -    3,341,003
 design, 50 iterations on that placement            placement      -         -         -          4,582     -    -
 design, clock tree on that placement               clock tree     0.00      0.00      0.00       -         -    3,565,584
+design, probe, Metal5 straps out of the channels   placement      -         -         -          1,544     -    -
+design, probe, as above, Metal3 at 0.3             placement      -         -         -          1,170     -    -
+design, 50 iterations on that placement            placement      -         -         -          6         -    -
+design, probe, pair buffers at the mouths          placement      0.00      0.00      -0.38      131       -    -
+development build, global route and repair         global route   -0.35     -0.52     0.00       0         -    -
+development build, detailed route, flow's extract  final          0.00      0.00      -0.76      0         0    -
+development build, sign-off timing                 final          -2.88     -130.23   -0.02      -         -    -
+development build, ECO on sign-off's parasitics    final          -2.33     -         0.03       -         0    -
+clean make signoff at 1be9f2b                      global route   -         -         -          -         -    -
 =================================================  =============  ========  ========  =========  ========  ===  ==========
 
 The trial rows are recorded in the floorplan trial's run record, the design rows in the placement run record.
@@ -43,4 +52,7 @@ global route row in the routing run record. The probe rows are global routes of 
 congestion iterations unless the row says otherwise (routing run record, congestion probes); the grid rows are also in
 the power grid run record. From the 2,901 um row on, the RTL is the current one (52,700 cells). A
 clock tree row gives setup at the slow corner and hold at the fast corner, with propagated clocks. The two 2,898 um
-rows give no hold figure, since the stage then read it from a timer figure that lagged behind repair.
+rows give no hold figure, since the stage then read it from a timer figure that lagged behind repair. The development build rows are on a
+netlist that predates the frozen RTL (first full pass run record); their hold figure is the fast corner for the
+sign-off row, the slow corner otherwise, and the ECO row's figures are the repair's own on sign-off's parasitics
+before its new route. The clean make signoff stopped in the global routing stage (EST-0005).

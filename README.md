@@ -11,10 +11,15 @@ The picture is the placed design: the L-shaped outline with the deserializer's n
 macros in six facing pairs along the west edge with their channels and the mid-height corridor, and the run-buffer and
 record macros in the south-east. `make doc/layout.png` draws it from the placed database.
 
-The design is not signed off. The RTL is frozen (see below) and the flow runs from synthesis through placement and a
-first clock tree. Global routing does not converge yet: on the current placement its overflow grows with more
-iterations (2,349 after five, 4,582 after fifty), all of it at the east end of the ring column. So there is no routed database, GDS or full `signoff` run, and
-no sign-off figure exists for timing at both corners, IR drop, DRC or LVS.
+The design is not signed off. The flow now runs from synthesis to GDS: global routing converges (zero overflow) since
+the Metal5 straps are cut out of the ring channels and the pair buffers stand at the channel mouths, and the detailed
+route ends with no violation. The first sign-off runs on a routed layout were made on a development build whose netlist
+predates the last RTL change, so they are not at the frozen RTL: setup misses by 2.88 ns at the slow corner (168
+endpoints), slew and capacitance limits are broken on 349 and 128 pins, 90 nets break an antenna rule and the grid has
+a VDD-to-VSS short; the flow's fixes for the last two and a timing ECO stage (`make eco`) are in but have not been run
+in a clean build. The one `make signoff` from a clean clone stopped in global routing (EST-0005), a fault now fixed but
+not rerun. `runs/full_pass.rst` has the tool lines and `signoff/pending` every miss. `make routed-picture` draws the
+routed layout from the GDS (`doc/layout_routed.png`, development build).
 
 ## RTL freeze
 
