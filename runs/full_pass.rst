@@ -65,8 +65,10 @@ when this record was written; the figures below are from the checks that had fin
     FAIL  crossings    9 of 10 items passed
         fail reset/rst_core_n: stage 1 of 2 (u_lite_reset.release_n) must feed one flip-flop of its own clock and
              nothing else, and feeds axil_bvalid, axil_rdata[0], ... (likewise u_core_reset.release_n)
+    FAIL  lvs          11 of 12 items passed
+        fail shorts: 1 shorts: VDD [_099248_/VDD (1129.68, 1408.05)] with VSS [_099248_/VSS (1129.68, 1408.05)]
     PASS  lock, design, size, equiv, bench, placement, parasitics, corners, coverage, grid, exceptions,
-          constrained, sdc, macros
+          constrained, sdc, macros, power
 
 Diagnosis, as far as it was read:
 
@@ -98,8 +100,27 @@ setup and hold, legalizes only the new and resized cells, and routes every signa
     repair_timing -hold: 48 hold buffers, WNS 0.031 ns
     flow: eco: 0 routing violations left
 
-Sign-off's timing and antenna checks on the ECO's layout are given in the runs table when they ran
-(``build/eco/dpc_eco.toml``, a scratch copy of the configuration with the ECO's files).
+Sign-off's timing, electrical and antenna checks on the ECO's layout (``signoff run build/eco/dpc_eco.toml --only
+slack,electrical,antenna``, a scratch copy of the configuration with the ECO's files; the finishing stage removed the
+9,090 shorted vias there):
+
+::
+
+    FAIL  slack        60 of 63 items passed
+        fail setup/func/slow_1p08V_125C: -2.221 ns (at least 0), u_ring.bank[0].u_bank.rdata[62]$_DFF_PN0_/Q to
+             u_extract.capture_mask[7]$_DFF_PN0_/D; 14 of 25306 endpoints miss, by 11.19 ns in all
+        fail hold/shift/fast_1p32V_m40C: -0.007455 ns (at least 0); 2 of 26375 endpoints miss
+        fail setup/bist/slow_1p08V_125C: -2.221 ns (at least 0); 14 of 25311 endpoints miss
+    FAIL  electrical   10 of 28 items passed
+        fail slew/func/slow_1p08V_125C: 203 pins over; worst _138042_/C1 4.324 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 85 pins over; worst place32388/X 731.4 fF (at most 600)
+    FAIL  antenna      0 of 1 items passed
+        fail nets: 7 nets break an antenna rule: net32557 on Metal3 at wire40211/A (ratio 270.70, at most 200.00),
+             axil_wdata[5] on Metal3 at input39785/A (ratio 895.35, at most 200.00) and 5 more
+
+So the ECO took the setup misses from 168 endpoints (TNS -130.23 ns) to 14 (-11.19 ns) and func hold to none, but the
+worst path, a ring read bus from channel 0 to the extractor, is still 2.2 ns short: the bus needs buffering along its
+route or a register stage at the mouth, which repair does not find on the routed wires (makeBufferedNet failed).
 
 make signoff from a clean clone
 -------------------------------
