@@ -80,7 +80,7 @@ Hand-off views
 ==============
 
 ``make views`` builds the views from the routed database of the block into ``build/flow/views``. They have not been
-built yet, since the block is not routed.
+built yet from a layout at the frozen RTL (first full pass run record).
 
 .. list-table::
    :header-rows: 1

@@ -36,8 +36,8 @@ RTL before the crop fix (commit 546b77b) at a width of 2,901.12 um, unless the r
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at the slow corner, placed (ideal clocks, OCV, uncertainty, scan flops) | met | WNS -0.028 ns, TNS -0.03 ns after setup repair at the frozen RTL (0.00 ns before the crop fix) | `place` stage, CI run of f89c9d9 |
-| Setup and hold in every mode at the slow and fast corners | met | not measured by sign-off (no routed design); the flow's own estimate after its first clock tree was WNS 0.00 ns for setup and hold at both corners | `runs/clock_tree.rst` |
-| Static IR drop per rail at 1.25 times the power-virus power | 2% (1.6% at the simulated power) | not measured by sign-off; an OpenROAD estimate on the placed design at 65.8 mW gives 0.69% (VDD) and 0.77% (VSS) on the current grid | `runs/power_grid.rst` |
+| Setup and hold in every mode at the slow and fast corners | met | not met: sign-off on the routed development layout (netlist before the frozen RTL) gives setup -2.876 ns at the slow corner (168 endpoints) and hold -0.019 ns at the fast corner; after `make eco` -2.221 ns (14 endpoints) and hold -0.007 ns in shift | `runs/full_pass.rst` |
+| Static IR drop per rail at 1.25 times the power-virus power | 2% (1.6% at the simulated power) | not measured by sign-off; an OpenROAD estimate on the placed design at 66.5 mW gives 1.11% (VDD) and 1.35% (VSS) with the spread straps cut out of the channels, before the shorted rail via stacks were removed | `runs/routing.rst` |
 | Clock insertion delay / skew | 3.0 ns / 0.6 ns | met on the clock tree database with placement estimates: clk_core 2.12 to 2.71 ns and 0.36 ns at the slow corner, every clock, mode and corner within both (`scripts/clock_report.sh`); not measured on a final layout | `runs/clock_tree_subtrees.rst` |
 | Hold buffers | under 10% of cell area | 0.4% on the clock tree with subtrees (297 cells, flow estimate); 1.12% by `scripts/hold_buffers.tcl` on the first tree of the current placement | `runs/clock_tree_subtrees.rst` |
 | Utilization of the L-shaped core at freeze | 52% | 52.1% (3,342,042 of 6,418,698 um2) | `make check-floorplan`, CI run of f89c9d9 |
@@ -71,7 +71,10 @@ make signoff
 `signoff run signoff/dpc.toml` in full and then the project's own checks on the final results: scan shift through
 every chain, the four-state check on both netlists, the floorplan check, clock insertion and skew, hold-buffer share and
 the drop maps of the virus and sustained workloads. It records each part's time in `build/signoff_times.txt` and fails
-at the end if any part failed. It has not been run to the end, because global routing does not converge yet.
+at the end if any part failed. Its one run from a clean clone (commit 1be9f2b, 76 minutes) stopped in the global
+routing stage (EST-0005), so every later part failed for want of a layout (`runs/full_pass.rst`); the stage now reports
+that case and goes on, and `make signoff` also runs `make eco` after the GDS. Neither change has been through a clean
+run yet.
 
 ## Documents
 
