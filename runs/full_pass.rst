@@ -38,7 +38,7 @@ Sign-off on the development build's layout
 
 ``signoff run signoff/dpc.toml --only slack,clocks,electrical,parasitics`` and ``--only
 routing,antenna,placement,macros,grid`` on that layout, then ``signoff run signoff/dpc.toml -j 6`` in full (running
-when this record was written; the figures below are from the checks that had finished). Tool lines, shortened:
+when this record was written; the figures below are from the checks that had finished; drc, gatesim and rtl had not). Tool lines, shortened:
 
 ::
 
@@ -68,7 +68,7 @@ when this record was written; the figures below are from the checks that had fin
     FAIL  lvs          11 of 12 items passed
         fail shorts: 1 shorts: VDD [_099248_/VDD (1129.68, 1408.05)] with VSS [_099248_/VSS (1129.68, 1408.05)]
     PASS  lock, design, size, equiv, bench, placement, parasitics, corners, coverage, grid, exceptions,
-          constrained, sdc, macros, power
+          constrained, sdc, macros, power, ir
 
 Diagnosis, as far as it was read:
 
