@@ -38,7 +38,7 @@ Sign-off on the development build's layout
 
 ``signoff run signoff/dpc.toml --only slack,clocks,electrical,parasitics`` and ``--only
 routing,antenna,placement,macros,grid`` on that layout, then ``signoff run signoff/dpc.toml -j 6`` in full (running
-when this record was written; the figures below are from the checks that had finished; drc, gatesim and rtl had not). Tool lines, shortened:
+when this record was written; the figures below are from the checks that had finished; drc had not). Tool lines, shortened:
 
 ::
 
@@ -67,8 +67,14 @@ when this record was written; the figures below are from the checks that had fin
              nothing else, and feeds axil_bvalid, axil_rdata[0], ... (likewise u_core_reset.release_n)
     FAIL  lvs          11 of 12 items passed
         fail shorts: 1 shorts: VDD [_099248_/VDD (1129.68, 1408.05)] with VSS [_099248_/VSS (1129.68, 1408.05)]
+    FAIL  gatesim      22 of 24 items passed
+        fail synth/test=drops: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR 616739 ns (cycle
+             72558): unexpected patch header cx 77 cy 127 count 2 peak 214 height 1 (likewise final/test=drops)
+    FAIL  rtl          4 of 6 items passed
+        fail registers: 3972 of 12018 registers' next states differ from the RTL
+        fail macros: 98 of 4332 macro inputs differ from the RTL
     PASS  lock, design, size, equiv, bench, placement, parasitics, corners, coverage, grid, exceptions,
-          constrained, sdc, macros, power, ir
+          constrained, sdc, macros, power, ir, mutants
 
 Diagnosis, as far as it was read:
 
@@ -82,6 +88,9 @@ Diagnosis, as far as it was read:
   (``remove_shorted_via_stacks`` in ``flow/lib.tcl``); the finishing stage runs it too for a database built before.
 - The 90 antenna nets were broken by the detailed route, after the repair on the global routes. The routing stage
   and the ECO now repair antennas after the detailed route and route the diodes in the same session.
+- The gatesim and rtl misses are those of the older netlist: the drops run fails on both netlists with the lone header
+  that the crop engine's line-end fix removed (bench line end run record), and the rtl check finds the netlist unequal
+  to the frozen RTL. They say nothing of the flow, and show that this layout must be rebuilt at the frozen RTL.
 - The structure and crossings items were not read further in this session.
 
 ECO on the routed layout
