@@ -42,8 +42,19 @@ close $channel
 # extract and report timing at both corners
 set ::clock_tree_built 1
 read_constraints
+# extract_parasitics annotates no corner by itself: write the parasitics and
+# read them back for every corner (one nominal extraction, as sign-off's)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+file delete -force $out_dir/final.spef
+write_spef $out_dir/final.spef
+if {![file exists $out_dir/final.spef]} {
+    error "finish: extraction gave no parasitics"
+}
+foreach corner $repair_corners {
+    read_spef -corner $corner $out_dir/final.spef
+}
+report_parasitic_annotation
 report_tns
 report_wns
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint \

@@ -137,10 +137,16 @@ if {$routed} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
         adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
-        if {$spef ne ""} {
-            write_spef $spef
-            read_spef $spef
+        # extract_parasitics annotates nothing by itself: read the SPEF back
+        if {$spef eq ""} {
+            set spef [file join [file dirname $db] clock_report_$corner.spef]
         }
+        file delete -force $spef
+        write_spef $spef
+        if {![file exists $spef]} {
+            error "clock_report: extraction wrote no parasitics for $db"
+        }
+        read_spef $spef
         report "parasitics: extracted from the routed wires ($routed nets), RC x $rc_factor"
     }
 } else {

@@ -103,7 +103,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the registers with scan cells and stitches eight chains after global placement"
 
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite access completes with OKAY: unmapped addresses read 0 and writes to them are ignored (Hauyne-DPC port interface, register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[16]",
+    "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]",
+    "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]",
+    "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "the register map holds 16-bit fields in 32-bit words: address bits 1:0, write data bits 31:16 and their strobes carry no field (Hauyne-DPC port interface, register map)"
+
 # Clock domain crossings
+# The reset scheme knows only the chain of flip-flops cleared by the raw
+# reset. dpc_reset_sync releases through its two-flop synchronous copy
+# instead, so its release flip-flop is taken on the reason below.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axil_n"]
+to = ["u_core_reset.release_n", "u_lite_reset.release_n"]
+modes = ["func", "bist"]
+reason = "the raw reset reaches release_n only at its asynchronous clear; its data is the two-flop synchronous copy of the same reset (u_sync_copy, judged by the reset entry below), still low when the reset rises, so release_n's recovery is never at risk and it rises one edge after the copy"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_axil_n"]
