@@ -5,7 +5,6 @@ source flow/lib.tcl
 open_stage place $repair_corners
 set block [ord::get_db_block]
 read_constraints
-set_wire_rc -clock -layers $clock_wire_layers
 set_dont_use $place_dont_use
 set groups [channel_groups]
 
@@ -385,7 +384,6 @@ progress "ring trunk built for [dict size $ring_roots] channels"
 # count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_constraints
-set_wire_rc -clock -layers $clock_wire_layers
 
 # join each macro's clock pins to its subtree root, behind buffers that bring
 # them to the mean arrival of its capture registers

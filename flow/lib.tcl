@@ -17,6 +17,7 @@ proc progress {message} {
 
 proc read_kit {{corners slow}} {
     global tech_lef cell_lef macro_lefs corner_libs
+    set ::session_corners $corners
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef $macro_lefs {
@@ -48,6 +49,32 @@ proc read_constraints {} {
         read_sdc $sdc
     }
     source $platform_dir/setRC.tcl
+    set_signoff_wire_rc
+}
+
+# The platform's wire model gives Metal5 less than half the capacitance that
+# sign-off's extraction finds, and its vias a tenth of the technology's
+# resistance. Set the capacitance per layer from the fit in settings.tcl, the
+# cut resistance from the technology, and scale capacitance by the corner's
+# factor as sign-off's parasitics do.
+proc set_signoff_wire_rc {} {
+    global wire_capacitance wire_resistance cut_resistance corner_cap_factor signal_wire_capacitance
+    set corners $::session_corners
+    foreach corner $corners {
+        set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        set factor $corner_cap_factor($corner)
+        dict for {layer cap} $wire_capacitance {
+            set_layer_rc {*}$scope -layer $layer -capacitance [expr {$cap * $factor * 1e-3}] \
+                -resistance [dict get $wire_resistance $layer]
+        }
+        dict for {cut ohms} $cut_resistance {
+            set_layer_rc {*}$scope -via $cut -resistance [expr {$ohms * 1e-3}]
+        }
+        set_wire_rc {*}$scope -signal -resistance 2.07259E-03 \
+            -capacitance [expr {$signal_wire_capacitance * $factor * 1e-3}]
+        # the clock nets are routed on these layers (set_route_layers)
+        set_wire_rc {*}$scope -clock -layers $::clock_wire_layers
+    }
 }
 
 proc save_stage {stage} {

@@ -26,6 +26,19 @@ foreach corner $corner_names {
 }
 set thread_count 8
 
+# Wire model for placement and global-route estimates. Capacitance in fF/um
+# at the nominal extraction: a least-squares fit of sign-off's extracted net
+# capacitance to each net's routed length per layer (39,329 nets of the
+# development layout; scripts/fit_wire_rc.py). Resistance in kohm/um is the
+# platform's (setRC.tcl); cut resistance in ohms is the technology LEF's,
+# which sign-off's extraction uses. Sign-off scales the nominal capacitance by
+# these factors at each corner.
+set wire_capacitance {Metal2 0.148 Metal3 0.173 Metal4 0.175 Metal5 0.188}
+set wire_resistance {Metal2 2.53519E-03 Metal3 1.54329E-03 Metal4 6.31424E-04 Metal5 6.84051E-04}
+set signal_wire_capacitance 0.172
+set cut_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+array set corner_cap_factor {slow 1.12 typ 1.0 fast 0.88}
+
 # Synthesis
 set top_module dpc
 set synth_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdf* sg13g2_antennanp sg13g2_dfrbp_2}

@@ -118,6 +118,7 @@ read_sdc $sdc
 rename ::set_max_transition {}
 rename ::clock_report_set_max_transition ::set_max_transition
 source $platform_dir/setRC.tcl
+set_signoff_wire_rc
 
 # Extract the routed wires, scaled to the corner as the timing views are.
 # Without routing, use the placement estimate with the flow's clock wires.
@@ -150,9 +151,6 @@ if {$routed} {
         report "parasitics: extracted from the routed wires ($routed nets), RC x $rc_factor"
     }
 } else {
-    if {[info exists clock_wire_layers]} {
-        set_wire_rc -clock -layers $clock_wire_layers
-    }
     estimate_parasitics -placement
     report "parasitics: placement estimates, the design has no routed wires"
 }
