@@ -336,6 +336,27 @@ while {[llength $nets]} {
 }
 progress "split $split tree nets to a fanout of $clock_cluster_size"
 
+# Synthesis clocks the TAP's falling-edge registers through an inverter of its
+# own, which the tree builder leaves as it is: on the development layout an
+# inv_1 drove six registers 70 um apart with 165.7 ps of slew at the typical
+# corner, against the clock slew limit of 150 ps. Size such inverters up.
+set strong_inverter [[ord::get_db] findMaster sg13g2_inv_4]
+set sized 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name ni {sg13g2_inv_1 sg13g2_inv_2}} continue
+    set net [output_net $inst]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [sink_pin $iterm]} {
+            $inst swapMaster $strong_inverter
+            incr sized
+            break
+        }
+    }
+}
+progress "sized $sized clock-path inverters to sg13g2_inv_4"
+
 # Drive each mux's tree from one strong buffer beside it, since the mux is weak.
 foreach mux [list $core_mux $lite_mux] {
     lassign [$mux getLocation] x y
