@@ -39,7 +39,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+# The ECO times the functional mode only. On the development layout sign-off
+# read shift-mode hold 38 ps below the ECO's own figure after its hold repair
+# (-0.007 ns against +0.031 ns, scan paths between the core and lite trees,
+# which clk_test drives in shift), so its hold repair keeps a wider margin.
+set eco_hold_margin 0.08
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 
 # hold the cells that repair left alone, legalize the rest, then free them again
 set changed 0
