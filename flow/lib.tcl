@@ -406,11 +406,20 @@ proc set_route_layers {} {
 proc detailed_route_with_antennas {name} {
     global out_dir route_end_iteration antenna_diode antenna_iterations
     detailed_route -droute_end_iter $route_end_iteration -output_drc $out_dir/${name}_drc.rpt -verbose 1
-    repair_antennas $antenna_diode -iterations $antenna_iterations
-    check_placement -verbose
-    global_connect
-    detailed_route -droute_end_iter $route_end_iteration -output_drc $out_dir/${name}_drc.rpt -verbose 1
-    check_antennas -report_file $out_dir/${name}_antennas.rpt
+    # Diodes and a new detailed route, until no antenna violation is left or
+    # after three rounds: one round left 7 nets after the ECO's route on the
+    # development layout.
+    for {set round 1} {$round <= 3} {incr round} {
+        set broken [check_antennas]
+        progress "antenna check before round $round: $broken nets"
+        if {$broken == 0} break
+        repair_antennas $antenna_diode -iterations $antenna_iterations
+        check_placement -verbose
+        global_connect
+        detailed_route -droute_end_iter $route_end_iteration -output_drc $out_dir/${name}_drc.rpt -verbose 1
+    }
+    set broken [check_antennas -report_file $out_dir/${name}_antennas.rpt]
+    progress "$broken nets break an antenna rule after the detailed route"
     set violations 0
     if {[file exists $out_dir/${name}_drc.rpt]} {
         set channel [open $out_dir/${name}_drc.rpt]
