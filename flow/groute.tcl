@@ -62,6 +62,15 @@ if {$timed} {
     }
     progress "released $released dont_touch nets"
 
+    # remove the rebuffer chains and route their merged nets again
+    proc unchain_on_routes {} {
+        global_route -start_incremental
+        set removed [remove_rebuffer_cells]
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+        return $removed
+    }
+
     # repair slew and timing on the global routes at both corners, then
     # legalize the new cells and route their nets again
     estimate_parasitics -global_routing
@@ -69,7 +78,14 @@ if {$timed} {
         progress "before repair, [timing_summary $corner]"
     }
     set before [llength [$block getInsts]]
+    progress "removed [unchain_on_routes] rebuffer cells of the earlier stages"
     repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    foreach corner $repair_corners {
+        progress "after setup repair, [timing_summary $corner]"
+    }
+    # once more without the chains that this repair strung
+    progress "removed [unchain_on_routes] rebuffer cells"
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     progress "repair on the global routes added [expr {[llength [$block getInsts]] - $before}] cells"

@@ -77,6 +77,24 @@ proc set_signoff_wire_rc {} {
     }
 }
 
+# Repair can string long chains of rebuffer cells along a path (eight
+# sg13g2_buf_1 in series, about 0.9 ns, on the worst path after the clock
+# tree's repair), which legalization then spreads out. Remove every rebuffer
+# cell; the caller repairs again. Returns the number removed.
+proc remove_rebuffer_cells {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match rebuffer* [$inst getName]]} {
+            lappend chained [$inst getName]
+        }
+    }
+    # remove_buffers with no names would strip every buffer, the clock tree too
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+    return [llength $chained]
+}
+
 proc save_stage {stage} {
     global out_dir
     write_db $out_dir/$stage.odb

@@ -243,19 +243,9 @@ if {$timed} {
     progress "fenced [fence_channel_buffers $groups] timing repair buffers into the channels"
     detailed_placement -max_displacement {1500 1500}
 
-    # Repair can string long chains of rebuffer cells along a path, which
-    # legalization then spreads out (0.8 ns lost on one run). Remove them and
-    # repair once more on the legal placement.
-    set chained {}
-    foreach inst [$block getInsts] {
-        if {[string match rebuffer* [$inst getName]]} {
-            lappend chained [$inst getName]
-        }
-    }
-    if {[llength $chained]} {
-        remove_buffers {*}$chained
-    }
-    progress "removed [llength $chained] rebuffer cells"
+    # rebuffer chains cost 0.8 ns on one run: remove them and repair once
+    # more on the legal placement
+    progress "removed [remove_rebuffer_cells] rebuffer cells"
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin
     progress "fenced [fence_channel_buffers $groups] timing repair buffers into the channels"
