@@ -14,28 +14,32 @@ set block [ord::get_db_block]
 # a grid built before the grid stage removed them still has the shorted via stacks
 progress "removed [remove_shorted_via_stacks] supply vias that touched the other net's Metal5 straps"
 
-# The rail via stacks run from Metal1 to TopMetal1. Where one lands on or
-# beside a Metal5 strap of its own net under a TopMetal1 strap, its TopVia1
-# row overlaps the strap's own TopVia1 array off its grid, and its Metal5 pads
-# come closer to the strap than Metal5 spacing allows (sign-off drc on the
-# development layout: 2,710 TV1.a, 10,744 TV1.b and 533 M5.b). The strap
-# already joins TopMetal1 there: remove the stack's TopVia1, and its Via4 too
-# unless that lies wholly inside the strap, where it joins the rail to it.
-# Returns the number of vias removed; fails if a doubled TopVia1 remains.
-proc remove_doubled_top_vias {} {
+# The rail via stacks run from Metal1 to TopMetal1 (up to Metal5 where the
+# grid stage took their TopVia1 off). Beside a Metal5 strap of their own net
+# they break the Metal5 and TopVia1 rules (sign-off drc on the development
+# layout: 2,710 TV1.a, 10,744 TV1.b and 533 M5.b). Where a stack's TopVia1 row
+# overlaps the strap's own TopVia1 array off its grid, remove the row: the
+# strap joins TopMetal1 there. Where a stack's Metal5 pad stands within Metal5
+# spacing of the strap, or juts out of it, fill the gap with Metal5 of the net
+# from the pad across the strap. Returns the vias removed and the patches added.
+proc mend_rail_stacks_at_straps {} {
     global spread_layer strap_layer spread_width
     set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set metal5 [$tech findLayer $spread_layer]
     set space [um 0.21]
     set removed 0
-    set left 0
+    set patched 0
     foreach net {VDD VSS} {
+        set swire [lindex [[$block findNet $net] getSWires] 0]
         set straps {}
-        set stack_tops {}
-        set stack_via4 {}
-        foreach swire [[$block findNet $net] getSWires] {
-            foreach box [$swire getWires] {
+        set rail_vias {}
+        set tops {}
+        set via4s {}
+        foreach sw [[$block findNet $net] getSWires] {
+            foreach box [$sw getWires] {
                 if {![$box isVia]} {
-                    if {[[$box getTechLayer] getName] eq $spread_layer} {
+                    if {[$box getTechLayer] eq $metal5} {
                         for {set bin [expr {[$box xMin] / 20000}]} {$bin <= [$box xMax] / 20000} {incr bin} {
                             dict lappend straps $bin $box
                         }
@@ -48,51 +52,131 @@ proc remove_doubled_top_vias {} {
                 }
                 set bottom [[$via getBottomLayer] getName]
                 set top [[$via getTopLayer] getName]
-                set short_side [expr {min([$box getDX], [$box getDY])}]
-                if {$bottom eq $spread_layer && $top eq $strap_layer && $short_side < [um $spread_width]} {
-                    lappend stack_tops $box
-                } elseif {$top eq $spread_layer} {
+                if {$bottom eq "Metal1"} {
                     for {set bin [expr {[$box xMin] / 20000}]} {$bin <= [$box xMax] / 20000} {incr bin} {
-                        dict lappend stack_via4 $bin $box
+                        dict lappend rail_vias $bin $box
                     }
+                } elseif {$bottom eq $spread_layer && $top eq $strap_layer} {
+                    lappend tops $box $via
+                } elseif {$top eq $spread_layer} {
+                    lappend via4s $box $via
                 }
             }
         }
-        set doomed {}
-        foreach box $stack_tops {
+        # a stack's via stands over the stack's Via1 on a rail
+        set on_rail {box {
+            upvar rail_vias rail_vias
             set bin [expr {([$box xMin] + [$box xMax]) / 40000}]
-            set strap_hit {}
-            if {[dict exists $straps $bin]} {
-                foreach strap [dict get $straps $bin] {
-                    if {[$box xMin] < [$strap xMax] && [$box xMax] > [$strap xMin]
-                        && [$box yMin] < [$strap yMax] + $space && [$box yMax] > [$strap yMin] - $space} {
-                        set strap_hit $strap
+            if {![dict exists $rail_vias $bin]} { return 0 }
+            foreach via1 [dict get $rail_vias $bin] {
+                if {[$via1 xMin] < [$box xMax] && [$via1 xMax] > [$box xMin]
+                    && [$via1 yMin] < [$box yMax] && [$via1 yMax] > [$box yMin]} {
+                    return 1
+                }
+            }
+            return 0
+        }}
+        # the strap arrays: TopVia1 arrays that are not a stack's row
+        set arrays {}
+        set stack_tops {}
+        foreach {box via} $tops {
+            if {min([$box getDX], [$box getDY]) < [um $spread_width] && [apply $on_rail $box]} {
+                lappend stack_tops $box $via
+            } else {
+                for {set bin [expr {[$box xMin] / 20000}]} {$bin <= [$box xMax] / 20000} {incr bin} {
+                    dict lappend arrays $bin $box
+                }
+            }
+        }
+        # the stacks' Via4, by place
+        set stack_via4 {}
+        foreach {box via} $via4s {
+            if {[apply $on_rail $box]} {
+                set bin [expr {([$box xMin] + [$box xMax]) / 40000}]
+                dict lappend stack_via4 $bin [list $box $via]
+            }
+        }
+        set pads {}
+        set bridged {}
+        foreach {box via} $stack_tops {
+            set bin [expr {([$box xMin] + [$box xMax]) / 40000}]
+            set doubled 0
+            if {[dict exists $arrays $bin]} {
+                foreach array [dict get $arrays $bin] {
+                    if {[$array xMin] < [$box xMax] && [$array xMax] > [$box xMin]
+                        && [$array yMin] < [$box yMax] && [$array yMax] > [$box yMin]} {
+                        set doubled 1
                         break
                     }
                 }
             }
-            if {$strap_hit eq ""} continue
-            dict set doomed $box 1
-            # the stack's Via4 under this TopVia1 row
-            if {![dict exists $stack_via4 $bin]} continue
-            foreach via4 [dict get $stack_via4 $bin] {
-                if {[$via4 xMin] >= [$box xMax] || [$via4 xMax] <= [$box xMin]
-                    || [$via4 yMin] >= [$box yMax] || [$via4 yMax] <= [$box yMin]} continue
-                set inside [expr {[$via4 xMin] >= [$strap_hit xMin] && [$via4 xMax] <= [$strap_hit xMax]
-                    && [$via4 yMin] >= [$strap_hit yMin] && [$via4 yMax] <= [$strap_hit yMax]}]
-                if {!$inside} {
-                    dict set doomed $via4 1
+            # the Via4 under the row, which must then reach the strap
+            set under {}
+            if {[dict exists $stack_via4 $bin]} {
+                foreach pair [dict get $stack_via4 $bin] {
+                    set via4 [lindex $pair 0]
+                    if {[$via4 xMin] < [$box xMax] && [$via4 xMax] > [$box xMin]
+                        && [$via4 yMin] < [$box yMax] && [$via4 yMax] > [$box yMin]} {
+                        set under $pair
+                        break
+                    }
+                }
+            }
+            if {$doubled && $under ne ""} {
+                odb::dbSBox_destroy $box
+                incr removed
+                dict set bridged [lindex $under 0] 1
+            } else {
+                lappend pads $box $via
+            }
+        }
+        foreach bin [dict keys $stack_via4] {
+            foreach pair [dict get $stack_via4 $bin] {
+                lappend pads {*}$pair
+            }
+        }
+        # Metal5 pads near a strap, as drawn; the Via4 of a removed row are
+        # joined to the strap that the row reached, whatever the gap
+        foreach {box via} $pads {
+            set reach [expr {[dict exists $bridged $box] ? [um 1.5] : $space}]
+            lassign [$box getViaXY] vx vy
+            foreach shape [$via getBoxes] {
+                if {[$shape getTechLayer] ne $metal5} continue
+                set px0 [expr {$vx + [$shape xMin]}]
+                set py0 [expr {$vy + [$shape yMin]}]
+                set px1 [expr {$vx + [$shape xMax]}]
+                set py1 [expr {$vy + [$shape yMax]}]
+                set bin [expr {($px0 + $px1) / 40000}]
+                if {![dict exists $straps $bin]} continue
+                foreach strap [dict get $straps $bin] {
+                    set sx0 [$strap xMin]; set sy0 [$strap yMin]; set sx1 [$strap xMax]; set sy1 [$strap yMax]
+                    # near: the pad and the strap within spacing on both axes
+                    if {$px0 >= $sx1 + $reach || $px1 <= $sx0 - $reach
+                        || $py0 >= $sy1 + $reach || $py1 <= $sy0 - $reach} continue
+                    # inside: nothing to mend
+                    if {$px0 >= $sx0 && $px1 <= $sx1 && $py0 >= $sy0 && $py1 <= $sy1} continue
+                    if {[$strap getDX] >= [$strap getDY]} {
+                        # a horizontal strap: span it across the pad's width
+                        if {$px0 < $sx0 || $px1 > $sx1} continue
+                        set patch [list $px0 [expr {min($py0, $sy0)}] $px1 [expr {max($py1, $sy1)}]]
+                    } else {
+                        if {$py0 < $sy0 || $py1 > $sy1} continue
+                        set patch [list [expr {min($px0, $sx0)}] $py0 [expr {max($px1, $sx1)}] $py1]
+                    }
+                    odb::dbSBox_create $swire $metal5 {*}$patch STRIPE
+                    incr patched
                 }
             }
         }
-        foreach box [dict keys $doomed] {
-            odb::dbSBox_destroy $box
-            incr removed
-        }
     }
-    return $removed
+    return [list $removed $patched]
 }
-progress "removed [remove_doubled_top_vias] rail-stack vias doubled by a Metal5 strap's own TopVia1 array"
+lassign [mend_rail_stacks_at_straps] removed patched
+progress "removed $removed rail-stack TopVia1 rows doubled by a strap's array, added $patched Metal5 patches to the straps"
+# every rail must still reach the grid
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
 
 # fill the empty sites, with no decap cells
 filler_placement $filler_cells
