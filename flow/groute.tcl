@@ -104,6 +104,16 @@ if {$timed} {
     check_placement -verbose
     global_connect
     check_antennas -report_file $out_dir/groute_antennas.rpt
+
+    # Route again from the start: the incremental routes of repair and
+    # antenna repair ended congested, and the detailed router refuses
+    # congested guides (DRT-0352 in a clean build).
+    file delete -force $out_dir/groute_congestion_final.rpt
+    global_route -congestion_iterations 50 -allow_congestion -verbose \
+        -congestion_report_file $out_dir/groute_congestion_final.rpt
+    if {[file exists $out_dir/groute_congestion_final.rpt] && [file size $out_dir/groute_congestion_final.rpt] > 0} {
+        error "global routing ended with overflow, see $out_dir/groute_congestion_final.rpt"
+    }
 }
 write_guides $out_dir/groute.guide
 
