@@ -14,6 +14,79 @@ set block [ord::get_db_block]
 # a grid built before the grid stage removed them still has the shorted via stacks
 progress "removed [remove_shorted_via_stacks] supply vias that touched the other net's Metal5 straps"
 
+# A rail stack's Metal5 pads can stand within Metal5 spacing of a strap of
+# the other net that runs beside its rail (sign-off drc on the development
+# layout with the mending below: 256 M5.b, a VSS stack's pad 0.05 um below
+# a VDD strap). Narrow such a strap along its length to keep the spacing.
+# Returns the number of straps narrowed; fails if one would lose more than a
+# quarter of its width.
+proc narrow_straps_at_other_stacks {} {
+    global spread_layer
+    set block [ord::get_db_block]
+    set metal5 [[ord::get_db_tech] findLayer $spread_layer]
+    set space [um 0.21]
+    set narrowed 0
+    foreach net {VDD VSS} other {VSS VDD} {
+        # the other net's Metal5 pads of its vias
+        set pads {}
+        foreach sw [[$block findNet $other] getSWires] {
+            foreach box [$sw getWires] {
+                if {![$box isVia]} continue
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                lassign [$box getViaXY] vx vy
+                foreach shape [$via getBoxes] {
+                    if {[$shape getTechLayer] ne $metal5} continue
+                    set pad [list [expr {$vx + [$shape xMin]}] [expr {$vy + [$shape yMin]}] \
+                        [expr {$vx + [$shape xMax]}] [expr {$vy + [$shape yMax]}]]
+                    for {set bin [expr {[lindex $pad 1] / 10000}]} {$bin <= [lindex $pad 3] / 10000} {incr bin} {
+                        dict lappend pads $bin $pad
+                    }
+                }
+            }
+        }
+        foreach sw [[$block findNet $net] getSWires] {
+            foreach box [$sw getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $metal5} continue
+                if {[$box getDX] < [$box getDY]} continue
+                set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+                set ny0 $y0; set ny1 $y1
+                set seen {}
+                for {set bin [expr {($y0 - $space) / 10000}]} {$bin <= ($y1 + $space) / 10000} {incr bin} {
+                    if {![dict exists $pads $bin]} continue
+                    foreach pad [dict get $pads $bin] {
+                        if {[dict exists $seen $pad]} continue
+                        dict set seen $pad 1
+                        lassign $pad px0 py0 px1 py1
+                        if {$px0 >= $x1 + $space || $px1 <= $x0 - $space} continue
+                        if {$py1 <= $y0 - $space || $py0 >= $y1 + $space} continue
+                        # below the strap's middle, or above it
+                        if {$py0 < $y0 && $py1 <= ($y0 + $y1) / 2} {
+                            set ny0 [expr {max($ny0, $py1 + $space)}]
+                        } elseif {$py1 > $y1 && $py0 >= ($y0 + $y1) / 2} {
+                            set ny1 [expr {min($ny1, $py0 - $space)}]
+                        } else {
+                            error "a $other pad at ([dbu $px0], [dbu $py0]) lies inside the $net strap at ([dbu $x0], [dbu $y0])"
+                        }
+                    }
+                }
+                if {$ny0 == $y0 && $ny1 == $y1} continue
+                if {4 * ($ny1 - $ny0) < 3 * ($y1 - $y0)} {
+                    error "the $net strap at ([dbu $x0], [dbu $y0]) would lose more than a quarter of its width"
+                }
+                set type [$box getWireShapeType]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $sw $metal5 $x0 $ny0 $x1 $ny1 $type
+                incr narrowed
+            }
+        }
+    }
+    return $narrowed
+}
+progress "narrowed [narrow_straps_at_other_stacks] Metal5 straps to keep their spacing to the other net's stacks"
+
 # The rail via stacks run from Metal1 to TopMetal1 (up to Metal5 where the
 # grid stage took their TopVia1 off). Beside a Metal5 strap of their own net
 # they break the Metal5 and TopVia1 rules (sign-off drc on the development
@@ -23,7 +96,9 @@ progress "removed [remove_shorted_via_stacks] supply vias that touched the other
 # spacing of the strap, or juts out of it, fill the gap with Metal5 of the net
 # from the pad across the strap. Returns the vias removed and the patches added.
 proc mend_rail_stacks_at_straps {} {
-    global spread_layer strap_layer spread_width
+    global spread_layer strap_layer spread_width macro_strap_width
+    # a stack's TopVia1 row is narrower than any strap's array
+    set narrowest_strap [expr {min($spread_width, $macro_strap_width)}]
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set metal5 [$tech findLayer $spread_layer]
@@ -80,7 +155,7 @@ proc mend_rail_stacks_at_straps {} {
         set arrays {}
         set stack_tops {}
         foreach {box via} $tops {
-            if {min([$box getDX], [$box getDY]) < [um $spread_width] && [apply $on_rail $box]} {
+            if {min([$box getDX], [$box getDY]) < [um $narrowest_strap] && [apply $on_rail $box]} {
                 lappend stack_tops $box $via
             } else {
                 for {set bin [expr {[$box xMin] / 20000}]} {$bin <= [$box xMax] / 20000} {incr bin} {
@@ -173,79 +248,6 @@ proc mend_rail_stacks_at_straps {} {
 }
 lassign [mend_rail_stacks_at_straps] removed patched
 progress "removed $removed rail-stack TopVia1 rows doubled by a strap's array, added $patched Metal5 patches to the straps"
-
-# A rail stack's Metal5 pads can stand within Metal5 spacing of a strap of
-# the other net that runs beside its rail (sign-off drc on the development
-# layout, after the mending above: 256 M5.b, a VSS stack's pad 0.05 um below
-# a VDD strap). Narrow such a strap along its length to keep the spacing.
-# Returns the number of straps narrowed; fails if one would lose more than a
-# quarter of its width.
-proc narrow_straps_at_other_stacks {} {
-    global spread_layer
-    set block [ord::get_db_block]
-    set metal5 [[ord::get_db_tech] findLayer $spread_layer]
-    set space [um 0.21]
-    set narrowed 0
-    foreach net {VDD VSS} other {VSS VDD} {
-        # the other net's Metal5 pads of its vias
-        set pads {}
-        foreach sw [[$block findNet $other] getSWires] {
-            foreach box [$sw getWires] {
-                if {![$box isVia]} continue
-                set via [$box getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$box getBlockVia]
-                }
-                lassign [$box getViaXY] vx vy
-                foreach shape [$via getBoxes] {
-                    if {[$shape getTechLayer] ne $metal5} continue
-                    set pad [list [expr {$vx + [$shape xMin]}] [expr {$vy + [$shape yMin]}] \
-                        [expr {$vx + [$shape xMax]}] [expr {$vy + [$shape yMax]}]]
-                    for {set bin [expr {[lindex $pad 1] / 10000}]} {$bin <= [lindex $pad 3] / 10000} {incr bin} {
-                        dict lappend pads $bin $pad
-                    }
-                }
-            }
-        }
-        foreach sw [[$block findNet $net] getSWires] {
-            foreach box [$sw getWires] {
-                if {[$box isVia] || [$box getTechLayer] ne $metal5} continue
-                if {[$box getDX] < [$box getDY]} continue
-                set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-                set ny0 $y0; set ny1 $y1
-                set seen {}
-                for {set bin [expr {($y0 - $space) / 10000}]} {$bin <= ($y1 + $space) / 10000} {incr bin} {
-                    if {![dict exists $pads $bin]} continue
-                    foreach pad [dict get $pads $bin] {
-                        if {[dict exists $seen $pad]} continue
-                        dict set seen $pad 1
-                        lassign $pad px0 py0 px1 py1
-                        if {$px0 >= $x1 + $space || $px1 <= $x0 - $space} continue
-                        if {$py1 <= $y0 - $space || $py0 >= $y1 + $space} continue
-                        # below the strap's middle, or above it
-                        if {$py0 < $y0 && $py1 <= ($y0 + $y1) / 2} {
-                            set ny0 [expr {max($ny0, $py1 + $space)}]
-                        } elseif {$py1 > $y1 && $py0 >= ($y0 + $y1) / 2} {
-                            set ny1 [expr {min($ny1, $py0 - $space)}]
-                        } else {
-                            error "a $other pad at ([dbu $px0], [dbu $py0]) lies inside the $net strap at ([dbu $x0], [dbu $y0])"
-                        }
-                    }
-                }
-                if {$ny0 == $y0 && $ny1 == $y1} continue
-                if {4 * ($ny1 - $ny0) < 3 * ($y1 - $y0)} {
-                    error "the $net strap at ([dbu $x0], [dbu $y0]) would lose more than a quarter of its width"
-                }
-                set type [$box getWireShapeType]
-                odb::dbSBox_destroy $box
-                odb::dbSBox_create $sw $metal5 $x0 $ny0 $x1 $ny1 $type
-                incr narrowed
-            }
-        }
-    }
-    return $narrowed
-}
-progress "narrowed [narrow_straps_at_other_stacks] Metal5 straps to keep their spacing to the other net's stacks"
 # every rail must still reach the grid
 foreach net {VDD VSS} {
     check_power_grid -net $net
