@@ -84,9 +84,10 @@ if {$timed} {
     foreach corner $repair_corners {
         progress "after setup repair, [timing_summary $corner]"
     }
-    # once more without the chains that this repair strung
-    progress "removed [unchain_on_routes] rebuffer cells"
-    repair_timing -setup -setup_margin $setup_margin
+    # A second removal of this repair's chains and a second repair took
+    # setup from -1.798 to -1.911 ns in the clean build, and in the next try
+    # the removal's incremental route did not end in 20 minutes: hold repair
+    # follows at once.
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     progress "repair on the global routes added [expr {[llength [$block getInsts]] - $before}] cells"
     global_route -start_incremental
