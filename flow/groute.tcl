@@ -108,12 +108,35 @@ if {$timed} {
     global_connect
     check_antennas -report_file $out_dir/groute_antennas.rpt
 
-    # Route again from the start. Repair and antenna repair reroute their
-    # nets incrementally without -allow_congestion, which marks their guides
-    # congested, and the detailed router then refuses them (DRT-0352 in the
-    # clean build). The final congestion report in the log gives the overflow.
-    global_route -congestion_iterations 50 -allow_congestion -verbose \
-        -congestion_report_file $out_dir/groute_congestion_final.rpt
+    # Repair and antenna repair reroute their nets incrementally without the
+    # stage's -allow_congestion, which marks those nets' guides congested
+    # (41,139 of 778,899 in the clean build), and the detailed router then
+    # refuses the design (DRT-0352). The stage allows congestion throughout,
+    # as -allow_congestion itself leaves the flag clear: write those guides
+    # again without it. A full global route instead changed every route and
+    # took slow setup from -1.682 to -3.366 ns and hold to -0.411 ns.
+    set rewritten 0
+    foreach net [$block getNets] {
+        set congested {}
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                lappend congested $guide
+            }
+        }
+        foreach guide $congested {
+            set layer [$guide getLayer]
+            set via_layer [$guide getViaLayer]
+            set box [$guide getBox]
+            set jumper [$guide isJumper]
+            set to_term [$guide isConnectedToTerm]
+            odb::dbGuide_destroy $guide
+            set copy [odb::dbGuide_create $net $layer $via_layer $box 0]
+            $copy setIsJumper $jumper
+            $copy setIsConnectedToTerm $to_term
+            incr rewritten
+        }
+    }
+    progress "wrote $rewritten guides marked congested by the incremental routes again without the mark"
 }
 write_guides $out_dir/groute.guide
 
