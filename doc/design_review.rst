@@ -84,13 +84,18 @@ Plan review
      - low
      - The plan names the arm ends as the far points.
      - Drop maps of the virus and sustained workloads (``make drop-maps``, ``scripts/drop_map.py``), location of the
-       maximum on each rail. Not run yet: the sign-off power check needs the routed layout.
+       maximum on each rail. Run on the final layout at the frozen RTL (frozen pass run record): with the virus
+       workload the maximum falls at the east end of the lower arm on both rails (VDD 110.6 mV at 2,746.8, 937.4 um;
+       VSS 83.7 mV at 2,889.8, 1,470.4 um), not at the inner corner. Both are far over the limit, from a grid fault
+       of that layout (rails that lost their via stacks), so the far points are not yet shown on a sound grid.
    * - 11
      - A macro's clock pins and 64 capture registers are 65 sinks on one net against a fanout limit of 8.
      - low
      - One clock subtree for each macro.
-     - Sign-off fanout check, skew script (``make clock-report``). Not run yet on a final layout. The tree builder's
-       first trees keep the kit's fanout of 8, but no subtree of its own for each macro is built yet.
+     - Sign-off fanout check, skew script (``make clock-report``). Run on the final layout at the frozen RTL (frozen
+       pass run record): the clock tree stage builds a subtree for each of the 16 macros, and sign-off's fanout
+       items pass in every mode and corner. The skew script passes at the fast corner and misses at the slow one
+       (clk_core skew 0.725 ns against 0.6 ns, insertion 3.142 ns against 3.0 ns).
 
 Later reading of the plan
 =========================

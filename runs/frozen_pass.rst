@@ -96,3 +96,108 @@ Rebuffer chains
     setup -0.352 ns) ran through eight ``sg13g2_buf_1`` rebuffer cells in series, about 0.9 ns. The global-route stage
     now removes the earlier stages' rebuffer cells before its repair, and its own after the setup repair before a second
     one, routing the merged nets again each time.
+
+The clean build
+---------------
+
+``make signoff`` started at 23:43 UTC from a clean clone of commit b6bbc38, 8 threads a stage. Its stages up to the
+clock tree ran once and were kept; the later ones were taken up again after each fault below, in the same clone, from
+the stage that had changed. Stage figures (slow corner unless given):
+
+=========================================  ======================================================================
+stage                                      result
+=========================================  ======================================================================
+synthesis                                  111,783 cells, 52,588 of them neither buffers nor ties, 12,064 registers
+floorplan                                  outline 2,900.16 x 3,008.88 um, 52,562 cells of 946,469 um2, macros
+                                           2,092,739 um2
+scan                                       11,970 registers on 8 chains; 88 TAP and 6 falling-edge registers off
+placement                                  setup WNS -0.476 ns, TNS -0.66 ns, hold WNS -0.245 ns (ideal clocks)
+clock tree                                 setup WNS -0.352 ns, TNS -0.94 ns after repair, hold met at both
+                                           corners; 286 hold cells, 4,670 um2 (0.3% of 1,359,512 um2)
+global route, before repair                setup WNS -6.509 ns, TNS -427.65 ns, hold WNS -0.424 ns (fitted wire
+                                           model)
+global route, after repair                 setup WNS -1.682 ns, TNS -6.37 ns, hold met at both corners; 558 cells
+                                           added; worst endpoints ``u_extract.capture_mask[*]``
+=========================================  ======================================================================
+
+The first clean build's ``make signoff`` ended after 4,523 s in its gds part (``build/signoff_times.txt``, every later
+part failed for want of a layout): the detailed router refused the global routes at once.
+
+::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+Repair and antenna repair reroute their nets incrementally without the stage's ``-allow_congestion``, and so mark
+those nets' guides congested (41,139 of 778,899). Three ways out were tried:
+
+- A full global route at the end of the stage, with 50 congestion iterations: no overflow, but every route changed,
+  and slow setup on the global routes fell from -1.682 to -3.366 ns, hold to -0.411 ns (slow) and -0.342 ns (fast).
+  Not kept.
+- The same stage with one rebuffer removal in place of two: in its try the stage's overflow check stopped it, since
+  the router wrote its congestion report file although the final report showed no overflow. An earlier try of the
+  two-removal stage had run 20 minutes in the second removal's incremental route (FastRoute maze routing inside
+  ``remove_buffers``) and was stopped. Not kept.
+- The congestion mark cleared: the stage writes the marked guides again without it, as ``-allow_congestion`` itself
+  leaves them. This is the stage's last step now (``flow/groute.tcl``). It was applied to the database that the first
+  clean build's stage had saved (commit b6bbc38's stage, with two removals), and the flow went on from the detailed
+  route with ``make -o build/flow/groute.odb gds``.
+
+From the detailed route on, the clean build ran once:
+
+=========================================  ======================================================================
+stage                                      result
+=========================================  ======================================================================
+detailed route                             0 violations; antenna repair in three rounds (94 nets before the
+                                           first, 2 before the third), 1 net left by the flow's check
+finish                                     6 straps narrowed, 2,125 stack TopVia1 rows removed, 556 Metal5
+                                           patches, ``check_power_grid`` passes on both nets; the flow's own
+                                           extracted timing (nominal parasitics at both corners): slow setup WNS
+                                           -1.492 ns, TNS -4.73 ns, hold met at both corners
+GDS                                        0 empty and 0 orphan cells
+=========================================  ======================================================================
+
+The parts of ``make signoff`` after the GDS were then run side by side in the same clone (a script that calls the
+same make targets with the flow's results kept, and ``signoff run signoff/dpc.toml -j 10``), so that they ended within
+the session; the ECO part (``make eco``) was left out, so the layout below is the routing stage's, not the ECO's.
+
+Sign-off on the layout at the frozen RTL
+----------------------------------------
+
+``signoff run signoff/dpc.toml -j 10`` on that layout (commit 2493adc). Tool lines, shortened:
+
+::
+
+    PASS  design, size, structure, placement, crossings, equiv, bench, coverage, grid, parasitics, corners,
+          constrained, exceptions, sdc, macros, power, gatesim, rtl, mutants, lvs (items pass; the pending rows
+          of gatesim, rtl, lvs and routing found nothing left to fail and are removed)
+    N/A   lock (the clone has no locked files beside it; ``signoff lock`` in the working tree: LOCK PASS),
+          frozen, rebuilt
+    OPEN  antenna      0 of 1 items passed
+        fail nets: 1 nets break an antenna rule: net31943 on Metal2 at place31942/A (ratio 210.40, at most 200.00)
+    OPEN  electrical   10 of 28 items passed
+        fail slew/func/slow_1p08V_125C: 77 pins over; worst ANTENNA_186/A 4.251 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 47 pins over; worst place35658/X 597.8 fF (at most 300)
+        fail slew/func/typ_1p20V_25C: 2 pins over; worst u_ring.bank[3].u_bank.u_sram.u_macro/A_DIN[53] 0.5739 ns
+             (at most 0.476)
+        (likewise in shift and bist, and 3 to 9 capacitance pins at the typical and fast corners)
+    OPEN  slack        60 of 63 items passed
+        fail setup/func/slow_1p08V_125C: -2.3386 ns (at least 0), u_ring.extract_read_2[2]$_DFF_PN0_/Q to
+             u_extract.capture_mask[5]$_DFF_PN0_/D; 19 of 25290 endpoints miss, by 12.49 ns in all
+        fail hold/shift/fast_1p32V_m40C: -0.019477 ns (at least 0), u_ring.bank[8].u_bank.bist_fail$_DFFE_PN0P_/Q
+             to u_tap.fail_sync[8].u_sync.stage1$_DFF_PN0_/D; 3 of 26375 endpoints miss
+        fail setup/bist/slow_1p08V_125C: -2.3386 ns; 19 of 25295 endpoints miss
+    OPEN  clocks       24 of 27 items passed
+        fail slew/func/typ_1p20V_25C: 154.55 ps (at most 150), u_crop.row_buffer[0].word[2].data[33]$_DFF_PN0_/CLK;
+             8 of 12064 pins over (likewise in shift and bist)
+    FAIL  ir           0 of 2 items passed
+        fail drop/VSS: 6.9715 % (at most 1.6), 83.7 mV at place34062 (2515.64, 1470.21)
+        fail drop/VDD: 9.2147 % (at most 1.6), 111 mV at ANTENNA_702 (2747.76, 937.44)
+    PASS  mutants      2 of 2 items passed
+        note: survivor 8 (all): rtl/dpc_close.sv:282: u_close.ev_batch_drop is never reset
+
+Against the development layout (first full pass run record): setup from -2.876 ns on 168 endpoints to -2.339 ns on 19,
+slew and capacitance pins at the slow corner from 349 and 128 to 77 and 47, antenna nets from 90 to 1, the VDD-to-VSS
+short and the structure, crossings, gatesim and rtl misses gone. The IR drop rose from 13.9 mV to 111 mV on VDD, over
+the whole south-east quarter (x 1,800 to 2,750 um, y 200 to 1,000 um, 90 to 111 mV in every 200 um square there); the
+grid stage's removal of the shorted stacks and the finishing stage's mending both came in between, and the record below
+says which of them was measured.

@@ -83,6 +83,9 @@ Diagnosis, as far as it was read:
   estimates wires with the platform's layer RC. The worst paths are the ring read buses from channel 0 to the
   extractor and reset fan-out trees (an ``a21o_1`` driving 300 fF with a 1.89 ns slew). The flow's wire model has to
   be brought to sign-off's before repair can close.
+  Correction (frozen pass run record): the rules file and the cut resistances are the same in both. The flow's
+  finishing stage had timed the layout with no parasitics annotated at all, and its placement and global-route
+  estimates gave Metal5 less than half of sign-off's capacitance.
 - The VDD-to-VSS short is one net pair: pdngen put 1,818 rail via stacks under Metal5 spread straps of the other net
   (9,090 vias in all), since the two grids are built apart. ``flow/grid.tcl`` now removes those stacks
   (``remove_shorted_via_stacks`` in ``flow/lib.tcl``); the finishing stage runs it too for a database built before.

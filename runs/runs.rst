@@ -43,6 +43,11 @@ development build, detailed route, flow's extract  final          0.00      0.00
 development build, sign-off timing                 final          -2.88     -130.23   -0.02      -         -    -
 development build, ECO on sign-off's parasitics    final          -2.33     -         0.03       -         0    -
 clean make signoff at 1be9f2b                      global route   -         -         -          -         -    -
+frozen RTL, clean build, fitted wire model         placement      -0.48     -0.66     -0.25      -         -    -
+frozen RTL, clock tree                             clock tree     -0.35     -0.94     0.00       -         -    1,359,512
+frozen RTL, global route and repair                global route   -1.68     -6.37     0.00       0         -    -
+frozen RTL, flow's extraction, annotated           final          -1.49     -4.73     0.00       0         0    -
+frozen RTL, sign-off timing                        final          -2.34     -12.49    -0.02      -         -    -
 =================================================  =============  ========  ========  =========  ========  ===  ==========
 
 The trial rows are recorded in the floorplan trial's run record, the design rows in the placement run record.
@@ -55,4 +60,7 @@ clock tree row gives setup at the slow corner and hold at the fast corner, with 
 rows give no hold figure, since the stage then read it from a timer figure that lagged behind repair. The development build rows are on a
 netlist that predates the frozen RTL (first full pass run record); their hold figure is the fast corner for the
 sign-off row, the slow corner otherwise, and the ECO row's figures are the repair's own on sign-off's parasitics
-before its new route. The clean make signoff stopped in the global routing stage (EST-0005).
+before its new route. The clean make signoff stopped in the global routing stage (EST-0005). The frozen RTL rows are
+the clean build of commit b6bbc38 and its continuation (frozen pass run record); their area is the standard-cell area
+that the clock tree stage reports, and the sign-off row's hold is the fast corner in shift mode. The development
+build's "flow's extract" row was read with no parasitics annotated (frozen pass run record), so its 0.00 says nothing.
