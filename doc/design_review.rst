@@ -86,8 +86,9 @@ Plan review
      - Drop maps of the virus and sustained workloads (``make drop-maps``, ``scripts/drop_map.py``), location of the
        maximum on each rail. Run on the final layout at the frozen RTL (frozen pass run record): with the virus
        workload the maximum falls at the east end of the lower arm on both rails (VDD 110.6 mV at 2,746.8, 937.4 um;
-       VSS 83.7 mV at 2,889.8, 1,470.4 um), not at the inner corner. Both are far over the limit, from a grid fault
-       of that layout (rails that lost their via stacks), so the far points are not yet shown on a sound grid.
+       VSS 83.7 mV at 2,889.8, 1,470.4 um), not at the inner corner, and with the sustained workload at the same
+       points (111.1 and 85.0 mV). Both are far over the limit, likely from a grid fault of that layout (rails of the
+       lower arm left without via stacks), so the far points are not yet shown on a sound grid.
    * - 11
      - A macro's clock pins and 64 capture registers are 65 sinks on one net against a fanout limit of 8.
      - low

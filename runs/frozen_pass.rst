@@ -40,8 +40,8 @@ The flow's wire model was light on Metal5
     the fitted capacitance, the LEF's cut resistance and sign-off's corner factors for every estimate
     (``set_signoff_wire_rc`` in ``flow/lib.tcl``). The worst net of the development layout, the output of ``_127847_``
     (``sg13g2_nand4_1``), was routed for 994 um (572 um of it on Metal5) to reach one load, and carried 221 fF in
-    sign-off's SPEF against 50 fF of wire in the platform's placement estimate: the router's detour round the macros is the larger part
-    of that gap, which only global-route estimates see.
+    sign-off's SPEF against 50 fF of wire in the platform's placement estimate: the router's detour round the macros is
+    the larger part of that gap, which only global-route estimates see.
 
 Doubled TopVia1 arrays (sign-off drc)
     Sign-off's drc on the development layout, which had not finished when the first full pass landed, found 2,710
@@ -199,5 +199,35 @@ Against the development layout (first full pass run record): setup from -2.876 n
 slew and capacitance pins at the slow corner from 349 and 128 to 77 and 47, antenna nets from 90 to 1, the VDD-to-VSS
 short and the structure, crossings, gatesim and rtl misses gone. The IR drop rose from 13.9 mV to 111 mV on VDD, over
 the whole south-east quarter (x 1,800 to 2,750 um, y 200 to 1,000 um, 90 to 111 mV in every 200 um square there); the
-grid stage's removal of the shorted stacks and the finishing stage's mending both came in between, and the record below
-says which of them was measured.
+grid stage's removal of the shorted stacks and the finishing stage's mending both came in between. The routed database
+with fill alone, before the mending (a scratch copy of the configuration, ``--only power,ir``), reads the same 9.2152%
+and 6.972%, so the mending is not the cause. The drop map shows the drop along whole rails of the lower arm, rising
+toward its east end. The grid stage's removal of the 1,818 stacks whose Metal5 pads touched the other net's straps takes
+every stack of a rail that runs along such a strap, and is the remaining difference from the development layout; that it
+is the cause is not yet shown by a run. Narrowing or notching the other net's strap in the grid stage, or centring each
+strap on a rail of its own net, would keep those stacks.
+
+The project's own checks on the final layout
+--------------------------------------------
+
+Run side by side with the sign-off run, in the same clone (``build/parts/times.txt`` there):
+
+================================  ========  ====================================================================
+part                              result    figures
+================================  ========  ====================================================================
+``scan-check-final``              pass      8 chains, 1,496 to 1,497 registers, a pattern in and out of each
+``xcheck-final``                  pass      no control output unknown after reset (four-state run, final netlist)
+``views``                         built     hand-off views of the final layout
+``hold-buffers``                  pass      473 hold cells, 7,998 um2, 0.58% of 1,378,360 um2
+``clock-report``                  fail      slow corner: clk_core insertion 3.142 ns, skew 0.725 ns; clk_axil
+                                            3.108 ns; clk_test (shift) 3.074 ns, 0.725 ns; the fast corner
+                                            within both (clk_core 1.377 ns, 0.386 ns)
+``drop-maps``                     fail      virus 108.42 mW: VDD 110.6 mV (9.21%), VSS 83.7 mV (6.97%);
+                                            sustained 106.62 mW: VDD 111.1 mV (9.26%), VSS 85.0 mV (7.09%); the
+                                            maximum at the east end of the lower arm on both rails
+================================  ========  ====================================================================
+
+``doc/drop_virus.png`` and ``doc/drop_sustained.png`` are the two drop maps (``scripts/drop_map.py``), and
+``doc/layout_routed.png`` the routed layout (``scripts/routed_picture.py``), all from this layout. The clock report
+scales the extracted resistance as well as the capacitance by the corner's factor, where sign-off scales only the
+capacitance, so its slow-corner figures lean pessimistic; by how much was not measured.
