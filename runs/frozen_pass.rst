@@ -231,3 +231,47 @@ part                              result    figures
 ``doc/layout_routed.png`` the routed layout (``scripts/routed_picture.py``), all from this layout. The clock report
 scales the extracted resistance as well as the capacitance by the corner's factor, where sign-off scales only the
 capacitance, so its slow-corner figures lean pessimistic; by how much was not measured.
+
+The drc check ended last (3,288 s into the run): every item passes on this layout, and its one failing item is the
+pending row that had nothing left to fail (density is not checked by sign-off). The run's verdict line:
+
+::
+
+    SIGNOFF FAIL dpc (not signed off): 18 passed; failed: gatesim, rtl, routing, ir, drc, lvs; open: antenna,
+    slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Of the failed checks, gatesim, rtl, routing, drc and lvs failed only on their pending rows, which found nothing left
+to fail and are now removed; ir failed on the drop and is now listed in ``signoff/pending``. The record check is open
+because ``runs/signoff.csv`` has no row yet.
+
+The worst setup path (``build/signoff/dpc/timing/func/slow_1p08V_125C/setup.rpt``, clock tree lines left out): two
+single-strength gates of the ring read mux drive long routes, 164 fF with 2.33 ns and 146 fF with 3.18 ns.
+
+::
+
+    Startpoint: u_ring.extract_read_2[2]$_DFF_PN0_    Endpoint: u_extract.capture_mask[5]$_DFF_PN0_
+    Fanout       Cap      Slew     Delay      Time   Description
+                        0.0374    0.0006    2.8076 ^ u_ring.extract_read_2[2]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+         2   39.5682    0.2173    0.4840    3.2915 v u_ring.extract_read_2[2]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+         8  176.3520    0.2434    0.3576    3.6491 v fanout37930/X (sg13g2_buf_4)
+         7   33.8149    0.1090    0.3283    3.9774 v place35626/X (sg13g2_buf_2)
+         1    5.9382    0.0680    0.0970    4.0744 ^ _140759_/Y (sg13g2_nand2_1)
+         1  163.9492    2.9094    2.3345    6.4089 v _140764_/Y (sg13g2_nand4_1)
+         1  145.8992    2.8590    3.1784    9.5873 ^ _140766_/Y (sg13g2_a221oi_1)
+         1    8.3507    0.5146    0.6908   10.2782 v _140772_/Y (sg13g2_nand3_1)
+         ...
+                        0.1248    0.0006   12.7800 v u_extract.capture_mask[5]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                           10.4414   data required time (capture clock at 10.9674 ns)
+                                           -2.3386   slack (VIOLATED)
+
+Still open from this pass
+-------------------------
+
+- The IR drop, most likely from the grid stage's removal of the shorted rail stacks: fix it in the grid stage and
+  measure.
+- The ring read path: the ECO on sign-off's parasitics (``make eco``) was not run on this layout; the two weak gates
+  above are its first targets. If buffering cannot close it, moving the threshold compare after the capture register
+  is an RTL change, which needs this report as its reason.
+- The clock trees at the slow corner (insertion 3.142 ns, skew 0.725 ns), the clock slew of one gated leaf, the hold
+  miss in shift on three BIST status paths, the slew and capacitance pins, one antenna net.
+- A single ``make signoff`` from start to end, and ``runs/signoff.csv`` (``signoff run --record``).

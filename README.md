@@ -16,8 +16,13 @@ overflow, a detailed route with no violation, fill, and a GDS with every cell's 
 layout (`runs/frozen_pass.rst`, commit 2493adc) misses setup by 2.34 ns at the slow corner on 19 endpoints, the ring
 read mux from the far banks to the extractor's threshold compare, and hold by 0.019 ns in shift at the fast corner on 3
 endpoints; slew, capacitance and clock-slew limits are broken on a few dozen pins and one net breaks an antenna rule.
-SEE_SIGNOFF_SUMMARY The timing ECO (`make eco`) was not run on this layout. `signoff/pending` lists every miss with its
-figure. `make routed-picture` draws the routed layout from the GDS (`doc/layout_routed.png`).
+Structure, crossings, equivalence, the RTL comparison, gate-level simulation of both netlists (memory BIST
+included), DRC, LVS and the routing checks pass. The static IR drop is 9.21% on VDD against 1.6%, along whole rails of the
+lower arm, most likely because the grid stage's removal of the rail via stacks shorted to the other net leaves those
+rails with none (drop maps `doc/drop_virus.png` and `doc/drop_sustained.png`). The clock trees miss the
+insertion and skew targets at the slow corner. The timing ECO (`make eco`) was not run on this layout.
+`signoff/pending` lists every miss with its figure. `make routed-picture` draws the routed layout from the GDS
+(`doc/layout_routed.png`).
 
 ![Routed layout](doc/layout_routed.png)
 
