@@ -156,6 +156,83 @@ if {$cut_straps == 0} {
 }
 progress "cut $cut_straps Metal5 spread straps and $cut_vias of their vias back to [format %.2f [dbu $spread_cut]] um in the ring channels and corridor"
 
+# Carry the Metal5 spread straps over the west edge of each turned macro to
+# the first TopMetal1 strap of their net on it. pdngen stops them at the
+# macro's halo, which left the record macros' straps fed only through the
+# rows at the notch corner (the hot spots of the virus map). An extension
+# that would meet a via stack of the other net is left out.
+proc turned_strap {net x} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $::strap_layer} continue
+            if {[$box getDX] > [$box getDY] || [$box xMin] < $x} continue
+            if {![info exists best] || [$box xMin] < [lindex $best 0]} {
+                set best [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    return $best
+}
+set carried 0
+set blocked 0
+foreach inst [$block getInsts] {
+    if {[lsearch $sram_macros [[$inst getMaster] getName]] < 0} continue
+    if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
+    set macro [$inst getBBox]
+    foreach net {VDD VSS} other {VSS VDD} {
+        lassign [turned_strap $net [$macro xMin]] target_x0 target_x1
+        set pads {}
+        foreach swire [[$block findNet $other] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [$box xMax] < [$macro xMin] - [um 60] || [$box xMin] > $target_x1} continue
+                lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach swire [[$block findNet $net] getSWires] {
+            set joins {}
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $spread_layer || [$box getDY] != [um $spread_width]} continue
+                if {[$box xMax] >= [$macro xMin] || [$box xMax] < [$macro xMin] - [um 60]} continue
+                if {[$box yMin] < [$macro yMin] || [$box yMax] > [$macro yMax]} continue
+                lappend joins [list [$box xMax] [$box yMin] [$box yMax] [$box getWireShapeType]]
+            }
+            set via ""
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+                set candidate [$box getBlockVia]
+                if {[[$candidate getBottomLayer] getName] eq $spread_layer && [[$candidate getTopLayer] getName] eq $strap_layer
+                        && [$box getDY] == [um $spread_width] && [$box getDX] == $target_x1 - $target_x0} {
+                    set via $candidate
+                    break
+                }
+            }
+            if {$via eq ""} {
+                error "no $spread_layer to $strap_layer via of $net to reuse over [$inst getName]"
+            }
+            set gap [um 0.6]
+            foreach join $joins {
+                lassign $join x0 y0 y1 type
+                set clash 0
+                foreach pad $pads {
+                    lassign $pad px0 py0 px1 py1
+                    if {$px0 < $target_x1 + $gap && $px1 > $x0 - $gap && $py0 < $y1 + $gap && $py1 > $y0 - $gap} {
+                        set clash 1
+                        break
+                    }
+                }
+                if {$clash} {
+                    incr blocked
+                    continue
+                }
+                odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $spread_layer] $x0 $y0 $target_x1 $y1 $type
+                odb::dbSBox_create $swire $via [expr {($target_x0 + $target_x1) / 2}] [expr {($y0 + $y1) / 2}] $type
+                incr carried
+            }
+        }
+    }
+}
+progress "carried $carried Metal5 spread straps onto the turned macros' TopMetal1 straps, $blocked left short by the other net's vias"
+
 # A rail stack that meets the other net's Metal5 strap would short the nets,
 # and removing it leaves that rail fed only where no such strap covers it. The
 # spread straps lie on rails of their own net, so none may be found.
