@@ -62,10 +62,75 @@ if {$timed} {
     }
     progress "released $released dont_touch nets"
 
-    # remove the rebuffer chains and route their merged nets again
+    # Remove the rebuffer chains and route their joined nets again. The
+    # buffers are taken out by database edits and not by remove_buffers: its
+    # net merge under the incremental router crashed the stage (signal 11 in
+    # grt::GlobalRouter::removeNet, from dbNet::mergeNet, on the second call
+    # in a build with the carried Metal5 straps). Here the buffer's loads move
+    # to its input net, which the incremental route then routes again whole,
+    # and the emptied output net is destroyed. A buffer whose output net
+    # carries a port keeps that net and takes the input net's pins instead;
+    # one with ports on both nets stays.
+    proc unbuffer_rebuffer_cells {} {
+        set block [ord::get_db_block]
+        set removed 0
+        set kept 0
+        set chained {}
+        foreach inst [$block getInsts] {
+            if {[string match rebuffer* [$inst getName]]} {
+                lappend chained $inst
+            }
+        }
+        foreach inst $chained {
+            set in_net NULL
+            set out_net NULL
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] ne "SIGNAL"} continue
+                if {[$iterm isInputSignal]} {
+                    set in_iterm $iterm
+                    set in_net [$iterm getNet]
+                } elseif {[$iterm isOutputSignal]} {
+                    set out_iterm $iterm
+                    set out_net [$iterm getNet]
+                }
+            }
+            if {$in_net eq "NULL" || $out_net eq "NULL" || $in_net eq $out_net} {
+                incr kept
+                continue
+            }
+            set in_ports [llength [$in_net getBTerms]]
+            set out_ports [llength [$out_net getBTerms]]
+            if {$in_ports && $out_ports} {
+                incr kept
+                continue
+            }
+            if {$out_ports} {
+                set keep $out_net
+                set drop $in_net
+            } else {
+                set keep $in_net
+                set drop $out_net
+            }
+            $in_iterm disconnect
+            $out_iterm disconnect
+            foreach iterm [$drop getITerms] {
+                $iterm connect $keep
+            }
+            foreach bterm [$drop getBTerms] {
+                $bterm connect $keep
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $drop
+            incr removed
+        }
+        if {$kept} {
+            progress "kept $kept rebuffer cells with ports on both nets or an unconnected pin"
+        }
+        return $removed
+    }
     proc unchain_on_routes {} {
         global_route -start_incremental
-        set removed [remove_rebuffer_cells]
+        set removed [unbuffer_rebuffer_cells]
         global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
         return $removed
