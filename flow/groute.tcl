@@ -132,6 +132,11 @@ if {$timed} {
         global_route -start_incremental
         set removed [unbuffer_rebuffer_cells]
         global_route -end_incremental -allow_congestion
+
+        # Clear the estimator's record of the edited nets. Only a placement
+        # estimate clears it, and repair then stops on a stale record
+        # (EST-0104, inconsistent parasitics state).
+        estimate_parasitics -placement
         estimate_parasitics -global_routing
         return $removed
     }
