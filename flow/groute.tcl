@@ -150,7 +150,7 @@ if {$timed} {
     set before [llength [$block getInsts]]
     progress "removed [unchain_on_routes] rebuffer cells of the earlier stages"
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $route_setup_margin
     foreach corner $repair_corners {
         progress "after setup repair, [timing_summary $corner]"
     }
@@ -159,8 +159,8 @@ if {$timed} {
     # inside remove_buffers) had not ended after 20 minutes and was stopped;
     # the run that gave the layout took under a minute here.
     progress "removed [unchain_on_routes] rebuffer cells"
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
     progress "repair on the global routes added [expr {[llength [$block getInsts]] - $before}] cells"
     global_route -start_incremental
     detailed_placement -max_displacement {1500 1500}

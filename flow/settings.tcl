@@ -105,7 +105,12 @@ set supply_pin_length 10.0
 
 # Placement
 set place_density 0.40
-set setup_margin 0.05
+# Setup margin of the placement and clock tree repairs. Logic-bound paths
+# lost up to 0.14 ns from these estimates to sign-off's parasitics in the
+# clean build of the closure pass (slack correlation record). The ring read
+# paths lose 1 to 4 ns to the global router's detours around the macros,
+# which only the global-route repair sees.
+set setup_margin 0.15
 set scan_chain_count 8
 set scan_cell(sg13g2_dfrbp_1) sg13g2_sdfrbp_1
 set scan_cell(sg13g2_dfrbp_2) sg13g2_sdfrbp_2
@@ -131,9 +136,18 @@ set clock_delay_buffer sg13g2_buf_4
 set clock_corridor_buffer sg13g2_buf_16
 set clock_corridor_step 700.0
 set repair_corners {slow fast}
-set hold_margin 0.03
+# Hold margin of the clock tree and global-route repairs. The global-route
+# estimate gave up to 0.068 ns more hold slack than sign-off's parasitics at
+# the fast corner, 0.044 ns at the 90th percentile of the 50 worst endpoints
+# (slack correlation record).
+set hold_margin 0.05
 
 # Global route
+# Setup margin of the global-route repair. Its estimate gave 0.31 ns more
+# setup slack than sign-off's parasitics at the median of the 50 worst
+# endpoints of the clean build, 0.52 ns at the 90th percentile (slack
+# correlation record).
+set route_setup_margin 0.55
 set route_adjustment(Metal2) 0.65
 # Metal3 at 0.3: the channel mouths have only Metal3 and Metal5 for the
 # buses that leave the channels (about 250 nets a mouth), and at 0.5 the
