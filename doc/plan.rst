@@ -483,7 +483,9 @@ Power
 
 VDD and VSS straps run on Metal5 (horizontal) and TopMetal1 (vertical). Metal5 straps cross the Metal4 supply pins of every
 upright macro. The two record macros are turned, so their Metal4 pins lie east to west, and the TopMetal1 straps reach
-them through stacked vias. In the core each Metal5 strap lies centred on a cell rail of its own net, a VDD and VSS pair every 16 rows
+them through stacked vias. The Metal5 straps of the core run on over each turned macro's west edge to the first TopMetal1
+strap of their net on it, so that the record column is fed from the west and not only through the rows at the notch
+corner. In the core each Metal5 strap lies centred on a cell rail of its own net, a VDD and VSS pair every 16 rows
 (60.48 um), so that no rail runs under a strap of the other net and every rail keeps its via stacks to TopMetal1. TopMetal2 belongs to the chip. Supply enters at six taps per rail from the chip's TopMetal2 ring, as block pins
 on TopMetal1: three on the south edge centred at W/6, W/2 and 5W/6, and three on a TopMetal1 strap along the west edge
 centred at H/6, H/2 and 5H/6. These six points per rail are the sources for the drop analysis.
