@@ -3,8 +3,9 @@ Slack correlation from placement to sign-off
 
 The flow repairs timing on its own estimate of the wires three times before detailed routing. The placement stage
 repairs setup with placement parasitics and ideal clocks, and the clock tree and global-route stages repair setup and
-hold at the slow and fast corners, on placement parasitics and then on the global routes. Every repair works to
-``setup_margin`` (0.05 ns) and ``hold_margin`` (0.03 ns) of ``flow/settings.tcl``. After the detailed route the
+hold at the slow and fast corners, on placement parasitics and then on the global routes. In the build that this
+record compares, every repair worked to a ``setup_margin`` of 0.05 ns and a ``hold_margin`` of 0.03 ns. The margins
+that it derives are now in ``flow/settings.tcl`` (section The margins in the flow). After the detailed route the
 finishing stage extracts the layout and reports its own timing, and sign-off extracts the same layout again and
 scales it for each corner. This record compares those figures endpoint by endpoint on the clean build of 92aba24
 (run record: Closure pass at the frozen RTL, section The clean build), in the functional mode. It sizes the repair
@@ -134,7 +135,7 @@ the same pins 0.06 to 0.20 ns pessimistic, so its repair covers them. The placem
 figures, with ideal clocks, leave out the skew of the clock tree. The worst hold at the fast corner on sign-off's
 parasitics was +0.022 ns with today's margin, so a larger margin adds guard rather than fixing a failure.
 
-The table gives the proposed margins. Each count is the number of endpoints whose slack lies under the margin on
+The table gives the derived margins. Each count is the number of endpoints whose slack lies under the margin on
 the stage's database, from the same sessions:
 
 ====================================  =======  ========  ===========================================  ==================
@@ -153,25 +154,28 @@ global route                                             0.044 ns, largest 0.068
 
 A hold margin that covered the clock tree's own 90th percentile (0.125 ns) would take in well over the 898 endpoints
 that lie under 0.1 ns of hold slack there. It is therefore not proposed, since the global-route repair follows.
-``flow/settings.tcl`` would read as follows, with ``flow/groute.tcl`` using ``$route_setup_margin`` in its two
+``flow/settings.tcl`` now reads as follows, and ``flow/groute.tcl`` uses ``$route_setup_margin`` in its two
 ``repair_timing -setup`` calls and as the ``-setup_margin`` of its hold repair:
 
 ::
 
     # Setup margin of the placement and clock tree repairs. Logic-bound paths
     # lost up to 0.14 ns from these estimates to sign-off's parasitics in the
-    # clean build. The ring read paths lose 1 to 4 ns to the global router's
-    # detours around the macros, which only the global-route repair sees.
+    # clean build of the closure pass (slack correlation record). The ring read
+    # paths lose 1 to 4 ns to the global router's detours around the macros,
+    # which only the global-route repair sees.
     set setup_margin 0.15
 
     # Hold margin of the clock tree and global-route repairs. The global-route
-    # estimate gave up to 0.068 ns more hold slack than sign-off's parasitics
-    # at the fast corner, 0.044 ns at the 90th percentile of the 50 worst.
+    # estimate gave up to 0.068 ns more hold slack than sign-off's parasitics at
+    # the fast corner, 0.044 ns at the 90th percentile of the 50 worst endpoints
+    # (slack correlation record).
     set hold_margin 0.05
 
     # Setup margin of the global-route repair. Its estimate gave 0.31 ns more
     # setup slack than sign-off's parasitics at the median of the 50 worst
-    # endpoints of the clean build, 0.52 ns at the 90th percentile.
+    # endpoints of the clean build, 0.52 ns at the 90th percentile (slack
+    # correlation record).
     set route_setup_margin 0.55
 
 The flow's post-route extraction
@@ -236,6 +240,66 @@ The larger margin closed setup on the global routes before legalization, and the
 and the incremental route of their nets then gave most of it back. That step, not the margin, is what keeps detailed
 routing from starting with positive slack, and it is where the next change belongs.
 
+The margins in the flow
+-----------------------
+
+The margins went into the flow together with two other changes: the Metal5 straps carried onto the record macros (run
+record: IR hot spots under the power virus) and the removal of the rebuffer chains by database edits in the
+global-route stage (same record, section The global-route crash). The release build (run record: Release 1.0) ran
+its stages through the ECO at c450d1c. Slow-corner setup against the clean build of the closure by ECO rounds and the
+trial:
+
+=====================================  =====================  =====================  =====================
+stage                                  clean build, e57887a   trial                  release build
+=====================================  =====================  =====================  =====================
+placement                              -0.476 ns              -0.439 ns              -0.439 ns
+clock tree (hold cells)                -0.352 ns (286)        -0.243 ns (365)        -0.243 ns (365)
+global route, before repair            -7.305 ns              -4.797 ns              -4.797 ns
+global route, after its setup repair   -1.731 ns              -0.006 ns              -0.093 ns
+global route, after all repair         -1.626 ns, TNS -12.95  -1.305 ns, TNS -8.44   -0.209 ns, TNS -0.44
+hold at fast, global route             -0.092 ns              -0.056 ns              0.000 ns
+finishing stage (sign-off's scaling)   -1.296 ns, TNS -14.38  not routed             -0.308 ns, TNS -2.05
+ECO repair rounds to close             2                      not routed             1
+=====================================  =====================  =====================  =====================
+
+Detailed routing now starts 0.2 ns short on the global routes instead of 1.6 ns, and the routed layout reads -0.308 ns
+on sign-off's parasitics. The ECO's first round closed it (round 1 scored -0.251 ns after the clock trim, round 2 was
+closed). The flow does not yet stop before detailed routing when the global-route slack plus the offsets is negative,
+as it still is here, because that gate would stop the release build.
+
+Why the trial lost its slack at legalization
+--------------------------------------------
+
+A probe of the trial's global-route stage at 2 threads (scratch copy, not part of the flow) reproduced the trial
+exactly, from -0.006 ns after the setup repair to -1.305 ns after the legalization and incremental route. The loss is
+in wire detours and not in cell displacement. Of the 116 cells on the 20 worst paths, 5 moved, by 0.96 to 7.62 um,
+and the placement estimate of the design lost 0.017 ns. The incremental route of their nets then ended with
+congestion (GRT-0115, 7 or 8 gcells one track over capacity by the channel mouths), and a few ring read nets came out
+up to 12 times their half-perimeter:
+
+================  ===================  ==============  ===================
+net               route length (um)    half-perimeter  capacitance (pF)
+================  ===================  ==============  ===================
+``net31537``      432 -> 3,895         330             0.086 -> 0.695
+``net35658``      554 -> 3,182         372 -> 376      0.112 -> 0.562
+``net28324``      511 -> 1,555         339             0.100 -> 0.271
+================  ===================  ==============  ===================
+
+::
+
+       0.086    0.547    0.709    5.386 ^ place31537/X (sg13g2_buf_1)      before
+       0.695    4.301    2.749    7.426 ^ place31537/X (sg13g2_buf_1)      after
+                5.032    1.431    8.857 ^ _141633_/A (sg13g2_nand2_1)       after
+
+The same legalization on the database saved just before it, read into a new session, gave no congestion and no
+detour (``net31537`` in 374 um), and setup stayed at 0.000 ns or better. The detours therefore come from the router's
+state after the repairs' many incremental routes in one session, not from the placement. Repairing and legalizing a
+second time in the same session gained back most of it in one probe (-0.251 ns) and lost 5 ns in another, so it is
+not a fix. The fix that the probe supports is to legalize and route incrementally in a session of its own that reads
+the repaired database. It was run once, on the trial's repaired database (setup 0.000 ns or better, fast hold
+-0.103 ns, which nothing yet repairs), and it is not in the flow. The release build's -0.093 to -0.209 ns shows the
+same step at a smaller loss.
+
 Not run or not checked
 ----------------------
 
@@ -243,9 +307,10 @@ Not run or not checked
   hold at slow, the typical corner and the shift and bist modes were not run.
 - The figures rest on one build and on the 50 endpoints of each kind that sign-off finds worst. That choice favours
   endpoints that the estimates saw too kindly, so the offsets lie above what a design-wide sample would give.
-- The proposed margins were not tried in a flow run. Their effect on area, hold cells, congestion and run time is not
-  known. The 0.55 ns margin alone cannot close the seven ``u_extract.capture_mask`` endpoints, which were still at
-  -0.25 to -1.52 ns on the global routes after the stage's repair.
+- The margins were run in one flow build, together with two other changes, so their own share of its figures is not
+  separated.
+- The split of the global-route stage into a repair session and a legalization session was tried on one database
+  only, and its fast-corner hold loss was not repaired.
 - The global-route column is the estimate on the guides stored in ``groute.odb`` after antenna repair, not the
   stage's own last figure before it.
 - The ECO's database and sign-off's parasitics after the ECO were not compared. Sign-off's own timing check was not
