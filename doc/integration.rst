@@ -7,11 +7,11 @@ around the defects of one sensor tap and sends them to the DMA engine. The chip 
 copies are identical, have no connection between them, and each has its own pins, clocks, resets, supply taps and test
 access port.
 
-Every figure in these notes comes from the final clean run (run record: Closure by ECO rounds), that is from its final
+Every figure in these notes comes from the release run of release 1.0 (run record: Release 1.0), that is from its final
 layout, its hand-off views, its sign-off run and its clock report, unless the text names another source. Sign-off passes
-on that layout (``SIGNOFF PASS``, 28 checks passed, with lock, frozen, rebuilt, levels, faults and record not applicable
-in that run), with a worst setup slack of +0.199 ns and a worst hold slack of +0.066 ns over every mode and corner. Of the
-project's own checks in the same run, only the drop maps fail, on the hot spots given under Power and IR drop.
+on that layout (``SIGNOFF PASS``, 28 checks passed, with lock, frozen, rebuilt, levels, faults and record not applicable in that run), with a worst
+setup slack of +0.265 ns and a worst hold slack of +0.019 ns over every mode and corner. Every one of the project's own
+checks passes in the same run.
 
 Outline
 =======
@@ -142,30 +142,30 @@ arrival to latest late arrival), in the functional mode unless stated. Use them 
      - Skew, slow and fast (ns)
    * - ``clk_core``
      - 11,890
-     - 1.947 to 2.671
-     - 0.818 to 1.252
-     - 0.510 and 0.344
+     - 2.053 to 2.784
+     - 0.857 to 1.285
+     - 0.495 and 0.330
    * - ``clk_axil``
      - 116
-     - 2.369 to 2.851
-     - 1.024 to 1.234
-     - 0.220 and 0.098
+     - 2.516 to 2.901
+     - 1.100 to 1.263
+     - 0.091 and 0.036
    * - ``clk_test``
      - 94
-     - 2.502 to 2.847
-     - 1.043 to 1.199
-     - 0.082 and 0.046
+     - 2.523 to 2.861
+     - 1.056 to 1.202
+     - 0.072 and 0.035
    * - ``clk_test``, scan shift mode
      - 12,100
-     - 2.116 to 2.857
-     - 0.894 to 1.336
-     - 0.510 and 0.344
+     - 2.096 to 2.861
+     - 0.880 to 1.311
+     - 0.524 and 0.330
 
 Each clock is within the specification's limits of 3.0 ns insertion and 0.6 ns skew in all three modes at both corners.
-The largest figures are at the slow corner, 2.857 ns insertion for ``clk_test`` in the scan shift mode and 0.510 ns skew
-for ``clk_core`` and for ``clk_test`` in that mode. The BIST mode gives the functional mode's figures. The Liberty views
-carry the same trees without derates as clock tree path arcs, for example ``clk_core`` at 2.029 to 2.518 ns (slow), 1.277
-to 1.666 ns (typical) and 0.855 to 1.184 ns (fast) for a rising edge.
+The largest figures are at the slow corner, 2.901 ns insertion for ``clk_axil`` and 0.524 ns skew for ``clk_test`` in the
+scan shift mode. The BIST mode gives the functional mode's figures. The Liberty views
+carry the same trees without derates as clock tree path arcs, for example ``clk_core`` at 2.141 to 2.626 ns (slow), 1.340
+to 1.731 ns (typical) and 0.895 to 1.216 ns (fast) for a rising edge.
 
 The port list, the protocols, the register map and the port budgets are in the port interface. The budgets count from
 the mean clock arrival at the block's registers, and the view SDC names, for each clock, the register whose arrival is
@@ -225,57 +225,21 @@ two workloads on the final netlist:
      - VDD worst drop
      - VSS worst drop
    * - Power virus
-     - 108.28 mW
-     - 13.91 mV (1.16%)
-     - 13.14 mV (1.09%)
+     - 108.31 mW
+     - 10.17 mV (0.85%)
+     - 10.36 mV (0.86%)
    * - Sustained
-     - 106.48 mW
-     - 11.01 mV (0.92%)
-     - 10.76 mV (0.90%)
+     - 106.50 mW
+     - 9.83 mV (0.82%)
+     - 10.01 mV (0.83%)
 
-The worst point of both rails and both workloads is at the east end of the lower arm, over the record macro
-``u_store.rec[0]``, the farthest point from the taps. At 1.25 times the virus power the block's own drop becomes about
-1.45% on VDD, against its 2% limit.
+The worst point of both rails and both workloads lies in the east half of the lower arm, at x 2,066 um, y 1,459 um on
+VDD and x 2,059 um, y 1,168 um on VSS. At 1.25 times the virus power the block's own drop becomes about 1.06% on VDD and
+1.08% on VSS, against its 2% limit.
 
 The drop maps (``make drop-maps``) mark a hot spot where the drop is over 75% of the 1.6% limit, or over 50% of it and
-1.92 mV above the tiles 60 to 150 um around. They find three on each rail of the virus map, all by the second rule, and
-the check fails on them:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 30 20 40
-
-   * - Rail
-     - Drop (share of the limit)
-     - Rise over the tiles around
-     - Centre (um)
-   * - VDD
-     - 13.91 mV (72.4%)
-     - 6.32 mV
-     - 2,847.88, 362.75, over ``u_store.rec[0]``
-   * - VDD
-     - 13.80 mV (71.9%)
-     - 4.45 mV
-     - 2,847.88, 1,075.59, over ``u_store.rec[1]``
-   * - VDD
-     - 13.28 mV (69.2%)
-     - 2.22 mV
-     - 2,879.04, 1,436.40, beside ``u_store.rec[1]``
-   * - VSS
-     - 13.14 mV (68.4%)
-     - 5.15 mV
-     - 2,821.18, 362.75, over ``u_store.rec[0]``
-   * - VSS
-     - 12.91 mV (67.2%)
-     - 3.16 mV
-     - 2,821.18, 1,075.59, over ``u_store.rec[1]``
-   * - VSS
-     - 12.41 mV (64.6%)
-     - 1.97 mV
-     - 2,848.32, 1,432.62, beside ``u_store.rec[1]``
-
-The sustained map has the first two of VDD and the first of VSS, at 57.3%, 57.0% and 56.1% of the limit, which are
-listed and do not fail the check.
+1.92 mV above the tiles 60 to 150 um around. They find none on either map. The earlier layout's hot spots over the record
+macros, and the grid change that cleared them, are in the run record IR hot spots under the power virus.
 
 .. figure:: drop_virus.png
    :width: 100%
@@ -318,15 +282,15 @@ Hand-off views
 For chip sign-off you time the block flat, from ``dpc.v`` and the SPEF of each corner with the kit's cell and SRAM Liberty
 of that corner and the block's SDC of each mode, one corner at a time. Use the Liberty only to plan, for these reasons:
 
-- It has no derates, while flat timing with the constraints' 5% OCV needs up to 345 ps more at the slow corner
-  (``axil_awready`` clock to output) and 131 ps more at the fast corner.
-- It gives each output its latest clock-to-output only. The earliest change comes up to 1.36 ns sooner at the slow corner
-  (``pix_tready``) and 0.50 ns at the fast corner, which a hold check against the model does not see.
+- It has no derates, while flat timing with the constraints' 5% OCV needs up to 368 ps more at the slow corner
+  (``axil_awready`` clock to output) and 140 ps more at the fast corner.
+- It gives each output its latest clock-to-output only. The earliest change comes up to 1.34 ns sooner at the slow corner
+  (``axil_wready``) and 0.46 ns at the fast corner (``pix_tready``), which a hold check against the model does not see.
 - Its setup and hold values leave out the block's clock uncertainty, and it has no arc of the scan shift mode, since it is
   written from the functional constraints alone.
-- Its clock-to-output tables count the net from the block's output buffer to the pin (up to 0.244 pF on the west-edge
-  outputs) only through the output pin's capacitance. A timer that leaves an output pin's capacitance out of the load is
-  up to 1.07 ns optimistic there. OpenSTA adds it.
+- Its clock-to-output tables count the net from the block's output buffer to the pin only through the output pin's
+  capacitance. On the views of the closure by ECO rounds that net was up to 0.244 pF on the west-edge outputs, and a
+  timer that leaves an output pin's capacitance out of the load was up to 1.07 ns optimistic there. OpenSTA adds it.
 
 ``dpc.gds`` is a link to ``final.gds``, the layout that sign-off checked.
 
@@ -339,11 +303,11 @@ obstructions, under which every wire, strap and macro shape of the block must li
 fast corners it holds every arc of the Liberty view (setup and hold of each input against each clock edge, clock to output
 at the budget's load, clock insertion) to flat timing of ``dpc.v`` with that corner's SPEF and cells, under the functional
 SDC without the port delays, driving cells and derates that the model leaves out. It fails on any arc more than 5 ps from
-flat timing. That tolerance covers the linear interpolation of the model's load tables, which accounts for up to 2.39 ps on
+flat timing. That tolerance covers the linear interpolation of the model's load tables, which accounts for up to 2.16 ps on
 these views, and a fault such as a model of the wrong corner or a driving cell counted into the arcs lies well above it.
 ``make views-check-bad`` runs the check on a copy with one pin moved and one arc changed, and expects it to fail on both.
 
-Run on the final clean run's views, the check ends ``VIEWS CHECK PASS`` after about 3 minutes. The largest difference
+Run on the release build's views, the check ends ``VIEWS CHECK PASS`` after about 3 minutes. The largest difference
 between the model and flat timing in each port group:
 
 .. list-table::
@@ -356,28 +320,28 @@ between the model and flat timing in each port group:
      - Fast corner (ps)
    * - ``axil_*``
      - 246
-     - 2.39 (``axil_rdata[15]`` clock to output)
-     - 2.08
+     - 2.12 (``axil_rdata[15]`` clock to output)
+     - 2.01
    * - ``patch_*``
      - 138
      - 0.36
-     - 0.24
+     - 0.23
    * - ``pix_*``
      - 266
-     - 0.16
-     - 0.17
+     - 0.18
+     - 0.18
    * - ``rst_*``
      - 8
      - 0.00
      - 0.00
    * - ``scan_*``
      - 32
-     - 1.56
-     - 1.24
+     - 2.16 (``scan_out[3]`` clock to output)
+     - 1.92
    * - ``tap_*``
      - 10
-     - 1.55
-     - 1.59
+     - 1.34
+     - 1.00
    * - ``clk_*`` (insertion)
      - 16
      - 0.00

@@ -57,6 +57,9 @@ same routed database, ECO at 9c95ea3, sign-off     final          -0.35     -0.3
 same routed database, ECO rounds (development)     final          +0.24     0.00      +0.07      -         0    -
 clean make signoff at e57887a, finish, extracted   final          -1.30     -14.38    -0.07      -         0    -
 clean make signoff, sign-off after ECO rounds      final          +0.20     0.00      +0.07      -         0    1,392,138
+release build c450d1c, global route and repair     global route   -0.21     -0.44     0.00       0         -    -
+release build, finish, extracted                   final          -0.31     -2.05     0.00       -         0    -
+release build cbd85fa, sign-off after ECO, vias    final          +0.26     0.00      +0.02      -         0    1,393,802
 =================================================  =============  ========  ========  =========  ========  ===  ==========
 
 The trial rows are recorded in the floorplan trial's run record, the design rows in the placement run record.
@@ -84,3 +87,6 @@ The last three rows are in the closure by ECO rounds run record. The development
 layout that the ECO's development run left on the clean build's routed database, with the scripts of that record. The
 other two are the clean ``make signoff`` from a clone of e57887a, whose routed database equals the closure pass's: its
 finishing stage's own extraction, now scaled as sign-off's (hold at the slow corner), and sign-off after the ECO.
+The release build rows are in the run record Release 1.0: the clean ``make signoff`` with the repair margins, the
+carried Metal5 straps and the new chain removal, whose global-route row is the stage's own last figure after repair and
+whose sign-off row is after the ECO and the supply via repair (hold over every mode and corner).
