@@ -135,19 +135,6 @@ $(FLOW_OUT)/eco.done: $(FLOW_OUT)/route.odb flow/eco.sh flow/eco_lib.tcl flow/ec
 	@grep '^gds:' $(FLOW_OUT)/gds_eco.log
 	@touch $@
 
-# Supply via repair after the ECO (flow/eco_vias.tcl): the carried Metal5
-# straps' TopVia1 arrays that stand beside a record macro stack's row go, and
-# the strap joins the stack's pad. Then GDS again.
-.PHONY: vias
-vias: $(FLOW_OUT)/vias.done
-$(FLOW_OUT)/vias.done: $(FLOW_OUT)/eco.done flow/eco_vias.tcl
-	@echo "make: supply via repair in $(FLOW_OUT)"
-	FLOW_OUT=$(FLOW_OUT) $(OPENROAD) flow/eco_vias.tcl > $(FLOW_OUT)/eco_vias.log 2>&1 || { tail -20 $(FLOW_OUT)/eco_vias.log; exit 1; }
-	@grep '^flow: eco_vias:' $(FLOW_OUT)/eco_vias.log
-	FLOW_OUT=$(FLOW_OUT) $(KLAYOUT) -r flow/gds.py > $(FLOW_OUT)/gds_vias.log 2>&1 || { tail -20 $(FLOW_OUT)/gds_vias.log; exit 1; }
-	@grep '^gds:' $(FLOW_OUT)/gds_vias.log
-	@touch $@
-
 # picture of the routed layout, drawn from the GDS
 doc/layout_routed.png: $(FLOW_OUT)/final.gds scripts/routed_picture.py
 	$(KLAYOUT) -r scripts/routed_picture.py -rd gds=$(FLOW_OUT)/final.gds -rd output=$@
@@ -214,17 +201,17 @@ $(VIEWS_OUT)/dpc.gds: $(FLOW_OUT)/final.gds FORCE
 	@mkdir -p $(@D)
 	@if ! [ $< -ef $@ ]; then ln -f $< $@; echo "make: linked $@ to $<"; fi
 
-views: $(FLOW_OUT)/vias.done $(VIEW_FILES)
+views: $(VIEW_FILES)
 	@echo "make: hand-off views in $(VIEWS_OUT): $(notdir $(VIEW_FILES))"
 
-# Sign-off from the sources: the flow to GDS, the ECO, the supply via repair,
-# the views, then the sign-off command in full beside the project's own checks
-# of the final results, which read the same files and write only their own folders. Every
+# Sign-off from the sources: the flow to GDS, the ECO, the views, then the
+# sign-off command in full beside the project's own checks of the final
+# results, which read the same files and write only their own folders. Every
 # part runs even after one has failed, and builds what it can (make -k). Its
 # result and time go to build/signoff_times.txt, and the target fails at the
 # end if any part failed. A dry run (make -n) lists the commands and records
 # nothing.
-SIGNOFF_PARTS := gds eco vias views views-check
+SIGNOFF_PARTS := gds eco views views-check
 SIGNOFF_BESIDE := signoff-run
 SIGNOFF_CHECKS := scan-check-final xcheck xcheck-final check-floorplan clock-report hold-buffers drop-maps
 SIGNOFF_TIMES := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),/dev/null,build/signoff_times.txt)

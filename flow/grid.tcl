@@ -161,6 +161,13 @@ progress "cut $cut_straps Metal5 spread straps and $cut_vias of their vias back 
 # macro's halo, which left the record macros' straps fed only through the
 # rows at the notch corner (the hot spots of the virus map). An extension
 # that would meet a via stack of the other net is left out.
+#
+# Where the strap's TopVia1 array would land beside or across a macro stack's
+# TopVia1 row of the same net, join the strap to the stack's Metal5 pad with a
+# Metal5 patch instead, so that it reaches TopMetal1 through the stack's row.
+# The two cut grids do not line up, and such arrays broke the TopVia1 width
+# and space rules and the Metal5 space rule (sign-off drc on the release
+# candidate: 286 TV1.a, 264 TV1.b and 1 M5.b).
 proc turned_strap {net x} {
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach box [$swire getWires] {
@@ -175,6 +182,7 @@ proc turned_strap {net x} {
 }
 set carried 0
 set blocked 0
+set joined 0
 foreach inst [$block getInsts] {
     if {[lsearch $sram_macros [[$inst getMaster] getName]] < 0} continue
     if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
@@ -188,6 +196,23 @@ foreach inst [$block getInsts] {
                 lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
+
+        # find the net's stack rows on the target strap
+        set rows {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [$box xMin] != $target_x0 || [$box xMax] != $target_x1} continue
+                if {[$box getDY] == [um $spread_width]} continue
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] ne $spread_layer || [[$via getTopLayer] getName] ne $strap_layer} continue
+                lappend rows [list [$box yMin] [$box yMax]]
+            }
+        }
+
+        # carry the net's straps that end west of the macro
         foreach swire [[$block findNet $net] getSWires] {
             set joins {}
             foreach box [$swire getWires] {
@@ -210,6 +235,8 @@ foreach inst [$block getInsts] {
                 error "no $spread_layer to $strap_layer via of $net to reuse over [$inst getName]"
             }
             set gap [um 0.6]
+            set cut_space [um 0.42]
+            set metal5 [[ord::get_db_tech] findLayer $spread_layer]
             foreach join $joins {
                 lassign $join x0 y0 y1 type
                 set clash 0
@@ -224,14 +251,195 @@ foreach inst [$block getInsts] {
                     incr blocked
                     continue
                 }
-                odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $spread_layer] $x0 $y0 $target_x1 $y1 $type
-                odb::dbSBox_create $swire $via [expr {($target_x0 + $target_x1) / 2}] [expr {($y0 + $y1) / 2}] $type
+                odb::dbSBox_create $swire $metal5 $x0 $y0 $target_x1 $y1 $type
                 incr carried
+
+                # reach TopMetal1 through a stack row of the net, or an array
+                set beside 0
+                set patch_y0 $y0
+                set patch_y1 $y1
+                foreach row $rows {
+                    lassign $row row_y0 row_y1
+                    if {$row_y0 < $y1 + $cut_space && $row_y1 > $y0 - $cut_space} {
+                        set beside 1
+                        set patch_y0 [expr {min($patch_y0, $row_y0)}]
+                        set patch_y1 [expr {max($patch_y1, $row_y1)}]
+                    }
+                }
+                if {$beside} {
+                    odb::dbSBox_create $swire $metal5 $target_x0 $patch_y0 $target_x1 $patch_y1 STRIPE
+                    incr joined
+                } else {
+                    odb::dbSBox_create $swire $via [expr {($target_x0 + $target_x1) / 2}] [expr {($y0 + $y1) / 2}] $type
+                }
             }
         }
     }
 }
 progress "carried $carried Metal5 spread straps onto the turned macros' TopMetal1 straps, $blocked left short by the other net's vias"
+progress "joined $joined carried straps to a macro stack's TopVia1 row of their net with Metal5, without an array of their own"
+
+# The rail via stacks run from Metal1 to TopMetal1. Beside a Metal5 spread
+# strap of their own net, which pdngen builds in another grid, they break the
+# Metal5 and TopVia1 rules (sign-off drc on the development layout: 2,710
+# TV1.a, 10,744 TV1.b and 533 M5.b). Where a stack's TopVia1 row overlaps the
+# strap's own TopVia1 array off its grid, remove the row: the strap joins
+# TopMetal1 there. Where a stack's Metal5 pad stands within Metal5 spacing of
+# the strap, or juts out of it, fill the gap with Metal5 of the net from the
+# pad across the strap. Returns the vias removed and the patches added.
+proc mend_rail_stacks_at_straps {} {
+    global spread_layer strap_layer spread_width macro_strap_width
+    # a stack's TopVia1 row is narrower than any strap's array
+    set narrowest_strap [expr {min($spread_width, $macro_strap_width)}]
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set metal5 [$tech findLayer $spread_layer]
+    set space [um 0.21]
+    set removed 0
+    set patched 0
+    foreach net {VDD VSS} {
+        set swire [lindex [[$block findNet $net] getSWires] 0]
+        set straps {}
+        set rail_vias {}
+        set tops {}
+        set via4s {}
+        foreach sw [[$block findNet $net] getSWires] {
+            foreach box [$sw getWires] {
+                if {![$box isVia]} {
+                    if {[$box getTechLayer] eq $metal5} {
+                        for {set bin [expr {[$box xMin] / 20000}]} {$bin <= [$box xMax] / 20000} {incr bin} {
+                            dict lappend straps $bin $box
+                        }
+                    }
+                    continue
+                }
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set bottom [[$via getBottomLayer] getName]
+                set top [[$via getTopLayer] getName]
+                if {$bottom eq "Metal1"} {
+                    for {set bin [expr {[$box xMin] / 20000}]} {$bin <= [$box xMax] / 20000} {incr bin} {
+                        dict lappend rail_vias $bin $box
+                    }
+                } elseif {$bottom eq $spread_layer && $top eq $strap_layer} {
+                    lappend tops $box $via
+                } elseif {$top eq $spread_layer} {
+                    lappend via4s $box $via
+                }
+            }
+        }
+        # a stack's via stands over the stack's Via1 on a rail
+        set on_rail {box {
+            upvar rail_vias rail_vias
+            set bin [expr {([$box xMin] + [$box xMax]) / 40000}]
+            if {![dict exists $rail_vias $bin]} { return 0 }
+            foreach via1 [dict get $rail_vias $bin] {
+                if {[$via1 xMin] < [$box xMax] && [$via1 xMax] > [$box xMin]
+                    && [$via1 yMin] < [$box yMax] && [$via1 yMax] > [$box yMin]} {
+                    return 1
+                }
+            }
+            return 0
+        }}
+        # the strap arrays: TopVia1 arrays that are not a stack's row
+        set arrays {}
+        set stack_tops {}
+        foreach {box via} $tops {
+            if {min([$box getDX], [$box getDY]) < [um $narrowest_strap] && [apply $on_rail $box]} {
+                lappend stack_tops $box $via
+            } else {
+                for {set bin [expr {[$box xMin] / 20000}]} {$bin <= [$box xMax] / 20000} {incr bin} {
+                    dict lappend arrays $bin $box
+                }
+            }
+        }
+        # the stacks' Via4, by place
+        set stack_via4 {}
+        foreach {box via} $via4s {
+            if {[apply $on_rail $box]} {
+                set bin [expr {([$box xMin] + [$box xMax]) / 40000}]
+                dict lappend stack_via4 $bin [list $box $via]
+            }
+        }
+        set pads {}
+        set bridged {}
+        foreach {box via} $stack_tops {
+            set bin [expr {([$box xMin] + [$box xMax]) / 40000}]
+            set doubled 0
+            if {[dict exists $arrays $bin]} {
+                foreach array [dict get $arrays $bin] {
+                    if {[$array xMin] < [$box xMax] && [$array xMax] > [$box xMin]
+                        && [$array yMin] < [$box yMax] && [$array yMax] > [$box yMin]} {
+                        set doubled 1
+                        break
+                    }
+                }
+            }
+            # the Via4 under the row, which must then reach the strap
+            set under {}
+            if {[dict exists $stack_via4 $bin]} {
+                foreach pair [dict get $stack_via4 $bin] {
+                    set via4 [lindex $pair 0]
+                    if {[$via4 xMin] < [$box xMax] && [$via4 xMax] > [$box xMin]
+                        && [$via4 yMin] < [$box yMax] && [$via4 yMax] > [$box yMin]} {
+                        set under $pair
+                        break
+                    }
+                }
+            }
+            if {$doubled && $under ne ""} {
+                odb::dbSBox_destroy $box
+                incr removed
+                dict set bridged [lindex $under 0] 1
+            } else {
+                lappend pads $box $via
+            }
+        }
+        foreach bin [dict keys $stack_via4] {
+            foreach pair [dict get $stack_via4 $bin] {
+                lappend pads {*}$pair
+            }
+        }
+        # Metal5 pads near a strap, as drawn; the Via4 of a removed row are
+        # joined to the strap that the row reached, whatever the gap
+        foreach {box via} $pads {
+            set reach [expr {[dict exists $bridged $box] ? [um 1.5] : $space}]
+            lassign [$box getViaXY] vx vy
+            foreach shape [$via getBoxes] {
+                if {[$shape getTechLayer] ne $metal5} continue
+                set px0 [expr {$vx + [$shape xMin]}]
+                set py0 [expr {$vy + [$shape yMin]}]
+                set px1 [expr {$vx + [$shape xMax]}]
+                set py1 [expr {$vy + [$shape yMax]}]
+                set bin [expr {($px0 + $px1) / 40000}]
+                if {![dict exists $straps $bin]} continue
+                foreach strap [dict get $straps $bin] {
+                    set sx0 [$strap xMin]; set sy0 [$strap yMin]; set sx1 [$strap xMax]; set sy1 [$strap yMax]
+                    # near: the pad and the strap within spacing on both axes
+                    if {$px0 >= $sx1 + $reach || $px1 <= $sx0 - $reach
+                        || $py0 >= $sy1 + $reach || $py1 <= $sy0 - $reach} continue
+                    # inside: nothing to mend
+                    if {$px0 >= $sx0 && $px1 <= $sx1 && $py0 >= $sy0 && $py1 <= $sy1} continue
+                    if {[$strap getDX] >= [$strap getDY]} {
+                        # a horizontal strap: span it across the pad's width
+                        if {$px0 < $sx0 || $px1 > $sx1} continue
+                        set patch [list $px0 [expr {min($py0, $sy0)}] $px1 [expr {max($py1, $sy1)}]]
+                    } else {
+                        if {$py0 < $sy0 || $py1 > $sy1} continue
+                        set patch [list [expr {min($px0, $sx0)}] $py0 [expr {max($px1, $sx1)}] $py1]
+                    }
+                    odb::dbSBox_create $swire $metal5 {*}$patch STRIPE
+                    incr patched
+                }
+            }
+        }
+    }
+    return [list $removed $patched]
+}
+lassign [mend_rail_stacks_at_straps] removed patched
+progress "removed $removed rail-stack TopVia1 rows doubled by a strap's array, added $patched Metal5 patches to the straps"
 
 # A rail stack that meets the other net's Metal5 strap would short the nets,
 # and removing it leaves that rail fed only where no such strap covers it. The
@@ -301,5 +509,12 @@ foreach site $sites {
     progress "supply pin $site"
 }
 close $channel
+
+# Check that every shape of both grids still connects, once pdngen's pins at
+# the cut strap ends are gone. The cells are not placed yet, so only the fixed
+# macros' pins are held to it (-floorplanning).
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
 
 save_stage grid

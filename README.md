@@ -65,7 +65,7 @@ make signoff
 ```
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the timing ECO in rounds (`flow/eco.sh`), the
-supply via repair after it (`flow/eco_vias.tcl`), the hand-off views and their read-back check, then `signoff run signoff/dpc.toml --record` beside the project's checks of
+hand-off views and their read-back check, then `signoff run signoff/dpc.toml --record` beside the project's checks of
 the final results (scan shift through every chain, four-state on both netlists, floorplan, clock insertion and skew,
 hold-buffer share, drop maps with their hot spots). Each part's result and time go to `build/signoff_times.txt`, and the
 target fails if any part failed. Only the sign-off command's SIGNOFF PASS signs the block off.
