@@ -18,10 +18,9 @@ set round $::env(ECO_ROUND)
 open_stage eco_shift $eco_corners
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints
 set_dont_use $place_dont_use
 set_route_layers
-read_eco_parasitics $eco_corners
+read_eco_timing $eco_corners
 
 # score the layout
 set setup 0.0

@@ -51,6 +51,22 @@ proc read_eco_parasitics {corners} {
     }
 }
 
+# Read sign-off's parasitics ahead of the constraints, as sign-off does. The
+# port budgets count from the register that at_mean_arrival picks when the
+# SDC is read. Before the SPEF it was picked on a tree without wires, and on
+# the SPEF that register's clock arrived 44 ps later at the fast corner than
+# sign-off's pick, so the ECO saw every input port's hold 44 ps better than
+# sign-off (pix_tdata[56] in shift, +0.063 ns against +0.019 ns).
+proc read_eco_timing {corners} {
+    global sdc_files platform_dir
+    source $platform_dir/setRC.tcl
+    set_signoff_wire_rc
+    read_eco_parasitics $corners
+    foreach sdc $sdc_files {
+        read_sdc $sdc
+    }
+}
+
 # every cell's master, to find what a repair changes
 proc inst_masters {} {
     set masters {}
@@ -61,8 +77,13 @@ proc inst_masters {} {
 }
 
 # Legalize the cells that are new or resized since BEFORE (inst_masters),
-# with every other cell held where it stands. Returns their number.
+# with every other cell held where it stands. The decaps fill every gap of
+# the routed rows, so all spacer cells come out first and go back wherever no
+# cell landed: the new cells find room at their intended spot, and only the
+# decaps under them are lost. Returns the number of changed cells.
 proc legalize_changed {before} {
+    global decap_cells
+    set spacers [take_out_spacers]
     set changed 0
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -78,11 +99,23 @@ proc legalize_changed {before} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
+    set left_out [put_back_spacers $spacers]
+
+    # count the decaps and fill cells lost under the changed cells
+    set decaps 0
+    set fills 0
+    dict for {name count} $left_out {
+        if {$name in $decap_cells} {
+            incr decaps $count
+        } else {
+            incr fills $count
+        }
+    }
+    progress "legalized $changed new or resized cells, removed $decaps decaps and $fills fill cells under them, put back [expr {[llength $spacers] - $decaps - $fills}] of [llength $spacers] spacers"
     check_placement -verbose
     global_connect
     return $changed
 }
-
 
 # Pins of every signal and clock net, with each pin's cell, master, location
 # and orientation, one net a line. The ECO routes again only the nets whose

@@ -16,10 +16,9 @@ open_stage eco_clock $repair_corners
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set sdc_files constraints/dpc_shift.sdc
-read_constraints
 set_dont_use $place_dont_use
 set_route_layers
-read_eco_parasitics $repair_corners
+read_eco_timing $repair_corners
 
 # record the shift mode's hold on this layout
 set shift_hold 0.0
