@@ -135,6 +135,18 @@ $(FLOW_OUT)/eco.done: $(FLOW_OUT)/route.odb flow/eco.sh flow/eco_lib.tcl flow/ec
 	@grep '^gds:' $(FLOW_OUT)/gds_eco.log
 	@touch $@
 
+# Clock power breakdown of the signed-off layout, from sign-off's power run
+# (virus) and the drop maps' power run (sustained)
+.PHONY: clock-power
+clock-power:
+	@mkdir -p build/clock_power
+	@for run in virus:build/signoff/dpc/power sustained:$(DROP_OUT)/sustained/power; do \
+		CLOCK_POWER_DIR=$${run#*:} CLOCK_POWER_ODB=build/signoff/dpc/layout/final.odb \
+		CLOCK_POWER_REPORT=build/clock_power/$${run%%:*}.txt $(OPENROAD) -threads 4 scripts/clock_power.tcl \
+			> build/clock_power/$${run%%:*}.log 2>&1 || { tail -5 build/clock_power/$${run%%:*}.log; exit 1; }; \
+		grep '^clock_power:' build/clock_power/$${run%%:*}.log | tail -1; \
+	done
+
 # picture of the routed layout, drawn from the GDS
 doc/layout_routed.png: $(FLOW_OUT)/final.gds scripts/routed_picture.py
 	$(KLAYOUT) -r scripts/routed_picture.py -rd gds=$(FLOW_OUT)/final.gds -rd output=$@
