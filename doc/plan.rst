@@ -352,10 +352,35 @@ synchronizer. Its tree is balanced to the ``clk_core`` insertion delay. ``clk_te
 between it and ``clk`` (BIST start, abort, status) passes a ``dpc_sync``.
 
 The ``clk_core`` tree starts at the inner corner of the outline, which is about equally far from the three outer corners.
-Each macro's clock pins and its 64 capture registers hang on one subtree of their own, with a fanout of at most 8 at every
-stage. ``clk_axil`` and ``clk_test`` enter at the west end of the corridor, and ``clk_test`` runs on a buffered route along
-the corridor to the clock muxes at the ``clk_core`` root. The project's own skew script measures insertion delay (at most
-3.0 ns) and skew (at most 0.6 ns) for every clock in every mode at both corners over all sinks, macro clock pins included.
+Both clock muxes sit there, and one 16x buffer beside each drives its tree. The trees are drawn from the floorplan:
+
+* The registers of the two arms hang on the register tree, an H-tree of 8x and 16x buffers whose leaves are 4x buffers
+  driving at most 8 registers within 60 um. A 16x buffer is used only where a trunk wire runs far.
+* The ring column on the west has its own trunk along the column's east edge, with one 16x buffer at the corridor, one
+  for the pairs on each side of it and one at the mouth of each channel for its two macro subtrees.
+* Each macro's clock pins and its capture gate hang on one subtree root of their own, and the clock pins are delayed to
+  the mean arrival of the 64 capture registers behind the gate. The roots of the record and run macros in the south-east
+  and the other clock gates are the sinks of a second H-tree from the same root, which the tree builder makes for them.
+* Each clock gate drives its subtree through a 16x buffer beside it, 16x branch buffers where it has more than 8 leaves,
+  and 8x leaves of at most 8 registers. A gate that is off therefore stops its whole subtree, and the few gated buffers
+  cost little power.
+
+Every net of a tree has a fanout of at most 8. The tree stage balances the trees itself. A gated branch whose sinks
+arrive more than 0.1 ns after the registers is moved up the register tree, a level at a time, while its new net stays
+within the fanout limit. Each branch that is still early, and the register tree at its root, is then delayed with 4x
+buffers to the latest branch. The timing ECO only takes out delay buffers of branches that come out late on the routed
+layout.
+
+``clk_core`` is never delayed to match another clock. ``clk_axil`` and ``clk_test`` enter at the west end of the
+corridor and run on buffered routes along it to the muxes, so they arrive there later than ``clk_core`` by the corridor's
+delay. The ``clk_lite`` tree is made shorter than the core tree by that delay, so that ``clk_axil`` keeps to ``clk_core``
+in the functional modes. The lite mux's ``clk_test`` input is delayed by the same amount, so that in shift every register
+of both trees has one insertion delay on ``clk_test``. The TAP's registers are delayed to the same insertion delay.
+
+On the routed layout with sign-off's extraction, the trees aim at an insertion delay of at most 2.7 ns and a skew of at
+most 0.5 ns for every clock in every mode at the slow corner, inside the limits of 3.0 ns and 0.6 ns. The project's own
+skew script measures insertion delay and skew for every clock in every mode at both corners over all sinks, macro clock
+pins included.
 
 Resets
 ------

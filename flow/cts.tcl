@@ -306,7 +306,10 @@ foreach iterm $test_inputs {
 # held at the root meanwhile.
 $core_mux setPlacementStatus FIRM
 $lite_mux setPlacementStatus FIRM
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+# Build the trees without dummy loads, which drew 2.9 mW of the power virus in
+# release 1.0 and drive nothing.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_buffer $clock_sink_buffer \
+    -dont_use_dummy_load \
     -clk_nets [list [$core_clock getName] [[output_net $lite_mux] getName] clk_test] \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -460,6 +463,46 @@ proc core_branches {net} {
     }
     return [list $plain $branches]
 }
+
+# Hoist each late branch up the core tree while its sinks arrive more than
+# a stage after the registers' mean. A gated branch adds the gate and its own
+# buffers below the leaf it hangs on, and the whole tree would otherwise be
+# delayed to the latest of them. A branch moves to its driver's input net
+# only where that net stays within the fanout limit.
+proc hoist_late_branches {} {
+    global core_tree clock_cluster_size clock_hoist_margin
+    set hoisted 0
+    for {set pass 1} {$pass <= 8} {incr pass} {
+        estimate_parasitics -placement
+        lassign [core_branches $core_tree] plain branches
+        set register_mean [mean_arrival $plain]
+        set moved 0
+        foreach branch [lsort -real -decreasing -index 3 [lmap branch $branches {list {*}$branch [mean_arrival [lindex $branch 2]]}]] {
+            lassign $branch inst pin sinks mean
+            if {$mean - $register_mean < $clock_hoist_margin} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            set driver [[$net getFirstOutput] getInst]
+            if {![string match clkbuf_* [$driver getName]]} continue
+            set parent [[$driver findITerm A] getNet]
+            if {[llength [input_pins $parent]] >= $clock_cluster_size} continue
+            $iterm disconnect
+            $iterm connect $parent
+            if {![llength [input_pins $net]]} {
+                [$driver findITerm A] disconnect
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+            }
+            incr moved
+        }
+        progress [format "hoist pass %d: registers at %.3f ns, %d branches moved up a level" $pass $register_mean $moved]
+        incr hoisted $moved
+        if {!$moved} break
+    }
+    return $hoisted
+}
+progress "hoisted [hoist_late_branches] late branches"
+
 lassign [core_branches $core_tree] plain branches
 set register_roots {}
 foreach pin [input_pins $core_tree] {
@@ -490,13 +533,13 @@ foreach branch $branches {
 }
 balance $jobs $clock_delay_buffer
 
-# Balance the clocks at the muxes. clk_core must reach its mux when clk_axil
-# and clk_test reach theirs, and the trees of clk_lite and of the TAP must
-# match the core tree, so that clk_axil keeps to clk_core in the functional
-# modes and every register has one insertion delay on clk_test in shift. The
-# core input is matched to clk_test, which takes the same corridor as
-# clk_axil, because the placement estimate counts the clk_axil corridor as
-# signal wire (twice the capacitance of the clock layers).
+# Balance the clocks at the muxes without delaying clk_core. clk_axil keeps
+# to clk_core in the functional modes, and every register has one insertion
+# delay on clk_test in shift, so the clk_lite tree is shorter than the core
+# tree by the corridor's delay, and the lite mux's clk_test input is delayed
+# by as much. The corridor's delay is read on clk_test, which takes the same
+# corridor as clk_axil, because the placement estimate counts the clk_axil
+# corridor as signal wire (twice the capacitance of the clock layers).
 set core_input [sta_pin [$core_mux findITerm A0]]
 set lite_input [sta_pin [$lite_mux findITerm A0]]
 set test_input [sta_pin [$core_mux findITerm A1]]
@@ -506,14 +549,19 @@ set tap_sinks {}
 foreach pin $tap_roots {
     lappend tap_sinks {*}[clock_sinks [output_net [[sta::sta_to_db_pin $pin] getInst]]]
 }
+proc corridor_delay {} {
+    return [expr {[clock_arrival $::test_input] - [clock_arrival $::core_input]}]
+}
 proc core_tree_delay {} {
     return [expr {[mean_arrival $::plain] - [clock_arrival $::core_input]}]
 }
 lassign [$core_mux getLocation] x y
 set location [list [dbu $x] [dbu $y]]
+set lite_test_input [sta_pin [$lite_mux findITerm A1]]
 balance [list \
-    [list clk_core_input [list $core_input] [list $core_input] {clock_arrival $::test_input} $location] \
-    [list clk_lite_root $lite_roots $lite_sinks {expr {[clock_arrival $::lite_input] + [core_tree_delay]}} $location] \
+    [list clk_lite_root $lite_roots $lite_sinks {expr {[clock_arrival $::lite_input] + [core_tree_delay] - [corridor_delay]}} $location] \
+    [list clk_lite_test [list $lite_test_input] [list $lite_test_input] \
+        {expr {[clock_arrival $::test_input] + [corridor_delay]}} $location] \
     [list clk_test_tap $tap_roots $tap_sinks {expr {[clock_arrival $::test_input] + [core_tree_delay]}} $location]] \
     $clock_delay_buffer
 

@@ -259,8 +259,8 @@ proc split_clock_net {driver limit} {
 }
 
 proc size_up_clock_drivers {limit} {
-    global clock_buffers clock_leaf_buffer
-    set sizes [concat $clock_leaf_buffer $clock_buffers]
+    global clock_buffers clock_sink_buffer
+    set sizes [concat $clock_sink_buffer $clock_buffers]
     set sized 0
     dict for {name slew} [slow_clock_sinks typ $limit] {
         set master [[[[ord::get_db_block] findInst $name] getMaster] getName]

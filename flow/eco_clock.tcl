@@ -2,15 +2,11 @@
 #
 # The clock tree stage balances every branch of clk_core to its latest one
 # with stacked delay buffers (sg13g2_buf_4, about 0.13 ns each at the slow
-# corner), on placement estimates. On sign-off's parasitics of the clean
-# build's routed layout clk_core then read 3.095 ns insertion and 0.671 ns
-# skew at the slow corner (clock report), against 3.0 and 0.6 ns. This
-# session times the routed layout in the functional mode at the slow corner on
-# sign-off's parasitics, takes out the delay buffers of late branches while
-# their earliest sink stays later than the clock's earliest sink, and then
-# takes the same number of buffers out of the clk_core input chain and the
-# clk_lite root chain, which match clk_core to clk_axil and clk_test at the
-# muxes, to bring the insertion delay down. Every round starts with it, and it
+# corner), on placement estimates. On sign-off's parasitics of the routed
+# layout some branches then arrive late. This session times the routed layout
+# in the functional mode at the slow corner on sign-off's parasitics and takes
+# out the delay buffers of late branches while their earliest sink stays
+# later than the clock's earliest sink. Every round starts with it, and it
 # writes the round's list of net pins for the incremental route.
 
 set stage eco_clock
@@ -34,10 +30,9 @@ set broken [check_antennas -report_file $out_dir/eco_rounds/${round}_antennas.rp
 progress "$broken nets break an antenna rule"
 write_round_figures $round [dict create antenna $broken]
 
-# Goals inside the clock targets (3.0 ns insertion, 0.6 ns skew), so that the
-# ECO's later repairs and the new route keep them
+# Goal inside the clock skew target of 0.6 ns, so that the ECO's later
+# repairs and the new route keep it
 set clock_skew_goal 0.50
-set clock_insertion_goal 2.80
 
 # late arrival of a clock's rising edge at a pin
 proc late_arrival {pin} {
@@ -136,7 +131,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     set trimmed 0
     foreach inst [delay_buffers *_delay*] {
         set name [$inst getName]
-        if {[string match clk_core_input_delay* $name] || [string match clk_lite_root_delay* $name] \
+        if {[string match clk_lite_root_delay* $name] || [string match clk_lite_test_delay* $name] \
                 || [string match clk_test_tap_delay* $name]} continue
         set sinks [tree_sinks [[$inst findITerm X] getNet]]
         if {![llength $sinks]} continue
@@ -170,25 +165,6 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     incr removed $trimmed
     if {!$trimmed} break
 }
-
-# trim the common chains for the insertion delay
-lassign [clock_spread clk_core] earliest latest count
-set core_chain [delay_buffers clk_core_input_delay*]
-set lite_chain [delay_buffers clk_lite_root_delay*]
-set common 0
-if {$round == 1 && $latest > $clock_insertion_goal && [llength $core_chain]} {
-    set step [expr {[late_arrival [get_pins [[lindex $core_chain 0] getName]/X]] \
-        - [late_arrival [get_pins [[lindex $core_chain 0] getName]/A]]}]
-    set common [expr {min(int(ceil(($latest - $clock_insertion_goal) / $step)), [llength $core_chain], [llength $lite_chain])}]
-    foreach inst [lrange $core_chain 0 [expr {$common - 1}]] {
-        remove_chain_buffer $inst
-    }
-    foreach inst [lrange $lite_chain 0 [expr {$common - 1}]] {
-        remove_chain_buffer $inst
-    }
-    progress "took out $common buffers each of the clk_core input chain and the clk_lite root chain"
-}
-incr removed [expr {2 * $common}]
 
 foreach clock {clk_core clk_axil clk_test} {
     lassign [clock_spread $clock] earliest latest count

@@ -119,7 +119,11 @@ set scan_cell(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
 set place_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # Clock tree
+# The leaf buffers of the tree builder drive at most 8 registers within
+# 60 um, which a 4x buffer serves. As 16x buffers they drew 20.3 mW of the
+# power virus's 108.3 mW in release 1.0 (run record: Clock power).
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_sink_buffer sg13g2_buf_4
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
@@ -128,11 +132,15 @@ set clock_buffer_distance 600
 set clock_wire_layers {Metal4 Metal5}
 set clock_gate_offset 25.0
 set clock_subtree_buffer sg13g2_buf_4
-set clock_leaf_buffer sg13g2_buf_4
+# Behind the clock gates the leaves of a gated subtree spread wider than the
+# tree builder's, and 8x leaves and 16x branches bring its sinks 0.13 ns
+# earlier than 4x and 8x, for little power since the gates stop them.
+set clock_leaf_buffer sg13g2_buf_8
 set clock_branch_buffer sg13g2_buf_16
 set clock_trunk_buffer sg13g2_buf_16
 set clock_trunk_offset 15.0
 set clock_delay_buffer sg13g2_buf_4
+set clock_hoist_margin 0.10
 set clock_corridor_buffer sg13g2_buf_16
 set clock_corridor_step 700.0
 set repair_corners {slow fast}

@@ -179,3 +179,9 @@ sources.VSS = [
     ["TopMetal1", 466.08, 5.0], ["TopMetal1", 1466.08, 5.0], ["TopMetal1", 2426.08, 5.0],
     ["TopMetal1", 26.08, 501.58], ["TopMetal1", 26.08, 1504.44], ["TopMetal1", 26.08, 2507.30],
 ]
+
+# Power of release 1.1 under the power virus, 12% below release 1.0's
+# 108.31 mW
+[[goal]]
+figure = "power_mw"
+max = 95.0
