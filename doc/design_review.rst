@@ -139,3 +139,103 @@ A second pass over the revised plan found four more cases. Their fixes are in th
      - Registers that feed the other synchronous domain clear synchronously from a fully synchronized copy of their reset.
      - ``+test=resets`` (resets swept over the cycles of each transfer), AXI4-Lite unit bench (``rst_core_n`` 1 ns before a
        ``clk_axil`` edge). Simulation cannot show a metastable capture, so the structure is what covers it.
+
+Clock plan for release 1.1
+==========================
+
+The clocking section of the plan was rewritten for release 1.1 (trees drawn for power, no padding of ``clk_core``), and
+the new section was worked through with the requirements and the plan alone. Each row is a case that the section as
+first written left open or got wrong. Where the fix is not in the design, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - In shift, ``clk_test`` takes the corridor and then the core tree, so its insertion delay is the corridor's delay
+       plus the core tree's. The section gave neither, and a core tree built to 2.7 ns would put shift over 3.0 ns.
+     - high
+     - The plan gives the corridor's delay (about 0.4 ns at slow) and holds the core tree about that much below the aim.
+       ``clk_core`` is no longer delayed at its mux, so the functional modes gain the corridor's delay.
+     - Clock report of the release 1.1 build, ``clk_test`` in shift at both corners
+   * - 17
+     - Gates, clock pins and hoisting were described on "the register tree", while the gates hang on the tree builder's
+       second tree, and nothing bounded the hoisting.
+     - medium
+     - The plan names the gate tree, moves a branch at most 8 levels and only within the fanout limit. The padding is
+       bounded by the latest branch, which the clock report's insertion figure measures.
+     - Tree stage log (hoisted branches, latest branch), clock report
+   * - 18
+     - ``clk_axil`` and ``clk_core`` enter at different pins and share no clock path, and their match is built at slow
+       with cell delay against a corridor that is partly wire, so it holds less exactly at fast.
+     - medium
+     - The plan says so. Hold between the pair is timed by sign-off in every mode at both corners, with the derates.
+     - Sign-off timing check of the release 1.1 build (func, shift, bist at slow and fast)
+   * - 19
+     - A late branch's delay buffers stand ahead of its gate and toggle every cycle, and a gate sees its clock before its
+       registers by the depth of its subtree.
+     - medium
+     - The plan says where the delay buffers stand. The gates' enables are unchanged RTL, timed as clock-gating checks.
+     - Sign-off timing check (clock-gating setup and hold), clock power record of the release 1.1 build
+   * - 20
+     - A gate that is off during a reset or a BIST would keep its registers from a synchronous clear.
+     - high
+     - Not a change of this release: the gates and their enables are the frozen RTL, which passes the bench.
+     - ``+test=resets`` (``rst_core_n`` alone in mid-traffic, counters read after), ``+test=bist`` (BIST during virus
+       traffic, ``rst_test_n`` during a BIST)
+   * - 21
+     - The patch output registers get the full insertion delay, which eats into the 4.0 ns output budget.
+     - medium
+     - No change of placement. The lower insertion of release 1.1 in the functional modes helps the budget.
+     - Sign-off's port budget check at slow in the functional mode
+   * - 22
+     - Neighbouring scan registers on different trees see the trees' skew and the derate on their unshared clock path in
+       shift, where the scan path is short.
+     - medium
+     - No change of chain order. The shift mode's hold is repaired by the ECO's shift session at both corners.
+     - Sign-off timing check in shift at both corners, hold-buffer share
+   * - 23
+     - The section measured the trees only on the routed layout, while the limits hold after any buffer move, and the
+       ECO can only take out delay buffers.
+     - medium
+     - The clock report runs on the final layout after the ECO, in every mode at both corners.
+     - Clock report of the release 1.1 build
+   * - 24
+     - The section gave no clock slew limit.
+     - medium
+     - The plan gives sign-off's clock pin slew limit (0.15 ns at typical) and the ECO's sizing at 0.135 ns.
+     - Sign-off clocks and electrical checks
+   * - 25
+     - The H-tree's west branch points fall on the ring column, which holds no registers.
+     - medium
+     - No change. The tree builder reads the macros as blockages (10 of them) and places its buffers off them.
+     - Clock report skew of the release 1.1 build
+   * - 26
+     - The TAP's delay chain matches a tree that it shares no scanned path with.
+     - low
+     - Kept, so that every register has one insertion delay on ``clk_test`` and the ``dpc_sync`` paths need no hold
+       buffers.
+     - Sign-off timing check in shift and bist at fast
+   * - 27
+     - The registers that drive a macro's inputs are on the register tree, while the macro's clock pin is on its own
+       subtree, so the two clock paths split at the root.
+     - low
+     - No change. The hold at the macro inputs is repaired at global route and in the ECO.
+     - Sign-off timing check at fast in func and bist
+   * - 28
+     - The section's power figure came from the release 1.0 tree, and "64 capture registers" was wrong for the run and
+       record macros.
+     - low
+     - The plan gives the capture register counts, and the power figures of release 1.1 come from its own build.
+     - Clock power record of the release 1.1 build, sign-off power check (goal of 95.0 mW)
+   * - 29
+     - The ``clk_lite`` registers have no place of their own in the floorplan. If they sat by the west pins, ``clk_axil``
+       would cross the corridor twice and its tree could not be shorter than the core tree by the corridor's delay.
+     - medium
+     - No change of placement. The lite tree's own delay is measured at the tree stage and balanced there.
+     - Tree stage log (``clk_lite_root`` delay buffers), clock report for ``clk_axil``

@@ -358,29 +358,38 @@ Both clock muxes sit there, and one 16x buffer beside each drives its tree. The 
   driving at most 8 registers within 60 um. A 16x buffer is used only where a trunk wire runs far.
 * The ring column on the west has its own trunk along the column's east edge, with one 16x buffer at the corridor, one
   for the pairs on each side of it and one at the mouth of each channel for its two macro subtrees.
-* Each macro's clock pins and its capture gate hang on one subtree root of their own, and the clock pins are delayed to
-  the mean arrival of the 64 capture registers behind the gate. The roots of the record and run macros in the south-east
-  and the other clock gates are the sinks of a second H-tree from the same root, which the tree builder makes for them.
+* Each macro's clock pins and its capture gate hang on one subtree root of their own. The clock pins are delayed to the
+  mean arrival of the capture registers behind the gate (64 for a ring macro, 32 for a run or record macro, whose two
+  clock pins are delayed alike). The subtree roots of the record and run macros in the south-east and the clock gates are
+  the sinks of a second H-tree from the same root, the gate tree, which the tree builder makes for them.
 * Each clock gate drives its subtree through a 16x buffer beside it, 16x branch buffers where it has more than 8 leaves,
-  and 8x leaves of at most 8 registers. A gate that is off therefore stops its whole subtree, and the few gated buffers
-  cost little power.
+  and 8x leaves of at most 8 registers. A gate that is off therefore stops its whole subtree. In release 1.0 the network
+  behind the gates drew 1.4 mW of the clock network's 41.4 mW under the power virus (run record: Clock power).
 
-Every net of a tree has a fanout of at most 8. The tree stage balances the trees itself. A gated branch whose sinks
-arrive more than 0.1 ns after the registers is moved up the register tree, a level at a time, while its new net stays
-within the fanout limit. Each branch that is still early, and the register tree at its root, is then delayed with 4x
-buffers to the latest branch. The timing ECO only takes out delay buffers of branches that come out late on the routed
-layout.
+Every net of a tree has a fanout of at most 8. The tree stage balances the trees itself. A gated branch arrives later
+than the registers, because the gate and its own buffers lie below the gate tree's leaf. Where its sinks arrive more than
+0.1 ns after the registers' mean, the branch is moved up the gate tree, one level at a time for at most 8 levels, while
+its new net stays within the fanout limit. Each branch that is still early, and the register tree at its root, is then
+delayed with 4x buffers to the latest branch. The delay buffers of a gated branch stand ahead of its gate, so they toggle
+in every cycle. The timing ECO only takes out delay buffers of branches that come out late on the routed layout, and the
+clock report measures insertion delay and skew on the final layout, after the ECO.
 
 ``clk_core`` is never delayed to match another clock. ``clk_axil`` and ``clk_test`` enter at the west end of the
-corridor and run on buffered routes along it to the muxes, so they arrive there later than ``clk_core`` by the corridor's
-delay. The ``clk_lite`` tree is made shorter than the core tree by that delay, so that ``clk_axil`` keeps to ``clk_core``
-in the functional modes. The lite mux's ``clk_test`` input is delayed by the same amount, so that in shift every register
-of both trees has one insertion delay on ``clk_test``. The TAP's registers are delayed to the same insertion delay.
+corridor and run on buffered routes along it to the muxes, so they arrive there later than ``clk_core`` by the
+corridor's delay, about 0.4 ns at the slow corner on the tree stage's estimate. The ``clk_lite`` tree is made shorter
+than the core tree by that delay, so that ``clk_axil`` keeps to ``clk_core`` in the functional modes. The lite mux's
+``clk_test`` input is delayed by the same amount, so that in shift every register of both trees has one insertion delay
+on ``clk_test``. The TAP's registers are delayed to the same insertion delay. Both matches are built at the slow corner,
+where the corridor is partly wire and the delay buffers are all cell delay, so they hold less exactly at the fast corner.
+Sign-off's timing of every mode at both corners, hold included, covers the paths between the trees.
 
 On the routed layout with sign-off's extraction, the trees aim at an insertion delay of at most 2.7 ns and a skew of at
-most 0.5 ns for every clock in every mode at the slow corner, inside the limits of 3.0 ns and 0.6 ns. The project's own
-skew script measures insertion delay and skew for every clock in every mode at both corners over all sinks, macro clock
-pins included.
+most 0.5 ns for every clock in every mode at the slow corner, inside the limits of 3.0 ns and 0.6 ns. In shift,
+``clk_test`` takes the corridor and then the core tree, so the core tree's own insertion must stay about 0.4 ns below
+that of ``clk_test``. The clock pins' slew is held to sign-off's clocks check at the typical corner (0.15 ns), and the
+timing ECO sizes up each clock driver whose sinks come within 0.135 ns of it. The project's own skew script measures
+insertion delay and skew for every clock in every mode at both corners over all register and macro clock pins, clock
+gate and mux pins excluded.
 
 Resets
 ------
