@@ -156,12 +156,16 @@ set hold_margin 0.05
 # endpoints of the clean build, 0.52 ns at the 90th percentile (slack
 # correlation record).
 set route_setup_margin 0.55
-set route_adjustment(Metal2) 0.65
+# Metal2 at 0.15 and Metal4 at 0.05, so that the router finds vertical
+# tracks east of the ring column. At 0.65 and 0.15 it took short extractor
+# and ring address nets around the column, up to 8.5 times their
+# half-perimeter (run record: Slack from clock tree to global route).
+set route_adjustment(Metal2) 0.15
 # Metal3 at 0.3: the channel mouths have only Metal3 and Metal5 for the
 # buses that leave the channels (about 250 nets a mouth), and at 0.5 the
 # 5-iteration probe overflowed there (1,544 against 1,170 at 0.3).
 set route_adjustment(Metal3) 0.3
-set route_adjustment(Metal4) 0.15
+set route_adjustment(Metal4) 0.05
 set route_adjustment(Metal5) 0.15
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
