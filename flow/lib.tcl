@@ -418,6 +418,70 @@ proc set_route_layers {} {
     }
 }
 
+# Take every spacer cell (decap and fill, CORE SPACER in the LEF) out of the
+# rows before a legalization, since the legalizer counts them as cells and
+# the decaps leave it no free site. Returns what put_back_spacers needs.
+proc take_out_spacers {} {
+    set spacers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE_SPACER"} continue
+        lappend spacers [list [$inst getName] [$master getName] {*}[$inst getLocation] \
+            [$inst getOrient] [$inst getPlacementStatus]]
+        odb::dbInst_destroy $inst
+    }
+    return $spacers
+}
+
+# Put each spacer back where it stood unless a cell now overlaps it, and
+# connect them to the supplies. Only put back, never move: a spacer in a new
+# place could short the Metal1 of the routed wires. Returns the number of
+# spacers left out, by master.
+proc put_back_spacers {spacers} {
+    set block [ord::get_db_block]
+    # cell extents filed by row and by 20 um of x
+    set bin_width [um 20]
+    set taken {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} continue
+        set box [$inst getBBox]
+        for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= ([$box xMax] - 1) / $bin_width} {incr bin} {
+            dict lappend taken [$box yMin],$bin [list [$box xMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set left_out {}
+    foreach spacer $spacers {
+        lassign $spacer name master_name x y orient status
+        set master [[ord::get_db] findMaster $master_name]
+        set x1 [expr {$x + [$master getWidth]}]
+        set free 1
+        for {set bin [expr {$x / $bin_width}]} {$bin <= ($x1 - 1) / $bin_width && $free} {incr bin} {
+            if {![dict exists $taken $y,$bin]} continue
+            foreach extent [dict get $taken $y,$bin] {
+                lassign $extent cell_x0 cell_x1
+                if {$cell_x0 < $x1 && $cell_x1 > $x} {
+                    set free 0
+                    break
+                }
+            }
+        }
+        if {!$free} {
+            dict incr left_out $master_name
+            continue
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        if {$inst eq "NULL"} {
+            error "could not put back spacer $name ($master_name)"
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+    }
+    global_connect
+    return $left_out
+}
+
 # Detailed route, then repair the antennas that it breaks (90 nets on Metal4 in
 # the first routed layout, sign-off's antenna check) and route the diodes in
 # the same session. Writes NAME_drc.rpt and NAME_antennas.rpt.
@@ -432,10 +496,14 @@ proc detailed_route_with_antennas {name} {
     # passed after three rounds in the clean build.
     for {set round 1} {$round <= 3} {incr round} {
         set broken [check_antennas]
+        # the diodes need free sites beside their gates
+        set spacers [take_out_spacers]
         set cells [llength [[ord::get_db_block] getInsts]]
         repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
         set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
+        set left_out [put_back_spacers $spacers]
         progress "antenna round $round: $broken nets over the rule, $added diodes added within a margin of $antenna_ratio_margin%"
+        progress "antenna round $round: put back [expr {[llength $spacers] - [tcl::mathop::+ 0 {*}[dict values $left_out]]}] of [llength $spacers] spacer cells, left out under the diodes: [expr {[dict size $left_out] ? $left_out : "none"}]"
         if {$added == 0} break
         check_placement -verbose
         global_connect
