@@ -4,8 +4,7 @@ Slack from clock tree to global route
 The clock tree stage repairs setup on placement parasitics, and the global-route stage repairs it again on the global
 routes. On the release build's clock tree database (stages of c450d1c, run record: Release 1.0) the two estimates lie
 4.55 ns apart at the slow corner, so the repair that counts is the global route's. This record finds the nets behind
-that jump and tries a change of the global router's layer adjustments. It is a draft: the trial reaches global route
-before repair, and nothing after it has been run.
+that jump and changes the global router's layer adjustments, which release 1.1 takes.
 
 How the figures were made
 -------------------------
@@ -121,16 +120,32 @@ run on a copy of ``cts.odb`` with the same override, reads the same figure befor
     flow: groute: before repair, slow corner: setup WNS -1.403 ns, TNS -95.67 ns, hold WNS -0.029 ns
     flow: groute: before repair, fast corner: setup WNS 0.000 ns, TNS 0.00 ns, hold WNS -0.106 ns
 
-The proposed change sets ``route_adjustment(Metal2)`` to 0.15 and ``route_adjustment(Metal4)`` to 0.05 in
-``flow/settings.tcl``. It is not in the flow.
+The change sets ``route_adjustment(Metal2)`` to 0.15 and ``route_adjustment(Metal4)`` to 0.05 in
+``flow/settings.tcl``, from release 1.1 on.
+
+In the release 1.1 build
+------------------------
+
+On the trees of release 1.1 the clock tree stage reads -0.305 ns, and the global routes -1.714 ns before repair, a jump
+of 1.41 ns against 4.55 ns. With the release 1.0 adjustments the same trees read -5.998 ns (run record: Clock trees for
+power). After repair the stage reads -0.281 ns (TNS -0.28 ns), and +0.099 ns at its end. The stage took 8 minutes. The
+router needed 6 extra congestion iterations to reach no overflow, and Metal2 and Metal4 ended at 36.45% and 13.73% of
+their derated capacity.
+
+The detailed router pays for the fuller Metal2. It started from 59,426 violations, against 29,870 in release 1.0, and
+needed 13 iterations to reach none, against 7. Its antenna repair took three rounds (141, 19 and 0 nets over the rule,
+against 76 nets in one round), and the route stage ended after 69 minutes, beside another build for its first 36. It
+ended clean:
+
+::
+
+    flow: route: 0 nets break an antenna rule after the detailed route
+    flow: route: 0 routing violations left
 
 What stays open
 ---------------
 
-- The detailed router has not been run with the new adjustments. Metal2 carries more of the routes, and pin access on
-  Metal2 is the risk. The repository gives no reason for the 0.65 on Metal2.
-- The global-route stage with its repair was started on the trial's settings and had not finished when this record
-  was written, so no figure after repair, overflow after the incremental routes or hold after repair is given.
+- The jump is 1.41 ns on the release 1.1 trees, above the aim of about 1 ns.
 - The logic-bound paths lose 0.3 to 1.0 ns between the two estimates with no detour. On the counter path
   ``u_regs.counter[5][1]`` to ``[5][6]`` the data arrival grows from 10.590 to 11.713 ns over about 40 short nets of
   up to 0.045 ns each. The global routes give such nets 1.5 to 3 times the placement estimate's wire capacitance
