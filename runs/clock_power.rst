@@ -260,3 +260,31 @@ their wires are long, so their switching power stays whatever buffer drives them
 fixed by the tree. They take about 28 mW on the 5,632 ungated registers and about 3 mW behind the gates, which is
 about 28% of the virus's 108.3 mW. Only more clock gating of the register tree's 5,422 registers, not a change to the
 tree, can reduce that part.
+
+Release 1.1
+-----------
+
+The same script on the sign-off power run of release 1.1's layout after the ECO's first round (run record: Release
+1.1, not its final layout), virus workload:
+
+::
+
+    clock_power: clock network 23.883 mW, registers 32.154 mW, of 89.985 mW
+
+======================================  ============  ============
+virus workload (mW)                     release 1.0   release 1.1
+======================================  ============  ============
+clock network                           41.391        23.883
+registers                               32.309        32.154
+combinational                           9.163         8.496
+macros                                  25.451        25.452
+total                                   108.314       89.985
+network ahead of the gates              39.687        21.045
+clock gates                             0.337         0.337
+network behind the gates                1.366         1.782
+887 ``clkbuf_leaf_*_clk_regs``          20.3          8.596
+256 ``clkbuf_*__f_clk_regs``            8.4           5.938
+======================================  ============  ============
+
+The leaves are now ``sg13g2_buf_4`` and there are no dummy loads. The network behind the gates draws 0.4 mW more with
+its 16x branches and 8x leaves. The sustained workload was not run on this layout.

@@ -178,10 +178,17 @@ Worst hold, shift                                      +0.019 ns       +0.062 ns
 Recommendation
 --------------
 
-Release 1.1 should take the change to the ECO's reading order in ``flow/eco_lib.tcl``, ``flow/eco_shift.tcl`` and
+Release 1.1 takes the change to the ECO's reading order in ``flow/eco_lib.tcl``, ``flow/eco_shift.tcl`` and
 ``flow/eco.tcl``. It makes the ECO's port budgets equal to sign-off's at no cost to other paths, and with it the
 existing 0.08 ns margin covers the ``pix_tdata`` family. A separate port margin is not worth its cost. The constraints
 stay as they are.
+
+In release 1.1
+--------------
+
+On the layout of release 1.1's first ECO round (run record: Release 1.1), sign-off reads the worst hold at +0.052 ns,
+in shift at the fast corner from ``axil_wdata[9]``, and the worst ``pix_tdata`` input at +0.054 ns (``pix_tdata[49]``),
+against +0.019 ns in release 1.0. The input ports remain the worst hold endpoints, now at about 0.05 ns.
 
 What was not checked
 --------------------

@@ -60,6 +60,10 @@ clean make signoff, sign-off after ECO rounds      final          +0.20     0.00
 release build c450d1c, global route and repair     global route   -0.21     -0.44     0.00       0         -    -
 release build, finish, extracted                   final          -0.31     -2.05     0.00       -         0    -
 release build cbd85fa, sign-off after ECO, vias    final          +0.26     0.00      +0.02      -         0    1,393,802
+1.1 trees on the release placement, clock tree     clock tree     -0.31     -0.52     0.00       -         -    1,330,888
+1.1 build 55dabfc, clock tree                      clock tree     -0.31     -0.52     0.00       -         -    1,330,888
+1.1 build, global route and repair                 global route   +0.10     0.00      -0.01      0         -    -
+1.1 build, finish, extracted                       final          -0.74     -2.41     -0.06      -         0    -
 =================================================  =============  ========  ========  =========  ========  ===  ==========
 
 The trial rows are recorded in the floorplan trial's run record, the design rows in the placement run record.
@@ -90,3 +94,7 @@ finishing stage's own extraction, now scaled as sign-off's (hold at the slow cor
 The release build rows are in the run record Release 1.0: the clean ``make signoff`` with the repair margins, the
 carried Metal5 straps and the new chain removal, whose global-route row is the stage's own last figure after repair and
 whose sign-off row is after the ECO and the supply via repair (hold over every mode and corner).
+The release 1.1 rows are in the run records Clock trees for power and Release 1.1. The first is the tree stage of the
+release 1.1 flow on the release build's placement, the others the clean ``make signoff`` of 55dabfc. Its global-route
+row is the stage's figure at its end (hold at the fast corner), and its finishing row is the flow's extraction with
+sign-off's scaling.

@@ -1,0 +1,97 @@
+Release 1.1
+===========
+
+Release 1.1 is the block's first power recovery, on the outline, macros, limits and frozen RTL of release 1.0. It is the
+flow of commit 55dabfc. Later commits add only records, documents and pictures. The release run is one ``make signoff``
+from an empty build folder in a clean clone of 55dabfc, started at 02:24 UTC on 15 cores with the flow pinned to 8
+threads. Until 03:31 a second clean build (the same flow with decap cells, run record: Decoupling capacitance) ran beside
+it and was then stopped.
+
+What changed from release 1.0
+-----------------------------
+
+* Clock trees redrawn for power: 4x leaves on the register tree, no dummy loads, 16x and 8x buffers only behind the
+  gates, late gated branches hoisted, and no padding of ``clk_core`` at its mux (run record: Clock trees for power).
+* Global-route layer adjustments of 0.15 on Metal2 and 0.05 on Metal4 (run record: Slack from clock tree to global
+  route).
+* The grid stage draws the carried straps' supply vias right, so the supply via repair after the ECO is gone.
+* The ECO reads sign-off's parasitics ahead of the constraints (run record: Port hold in shift mode).
+* The power virus's power is a goal of at most 95.0 mW in ``signoff/dpc.toml``.
+
+Stages
+------
+
+=============================  ===========  ==============================================================
+stage                          ended (UTC)  figures (slow corner unless stated)
+=============================  ===========  ==============================================================
+synthesis                      02:25        52,588 cells besides 59,195 buffers and ties, 12,064 registers
+placement                      02:32        setup -0.439 ns, TNS -0.47 ns (ideal clocks)
+clock tree                     02:38        setup -0.305 ns, TNS -0.52 ns, 288 hold cells (0.4% of area)
+global route                   02:46        -1.714 ns before repair, -0.281 ns after, +0.099 ns at the end
+detailed route                 03:55        13 iterations to no violation, 3 antenna rounds (141, 19, 0 nets)
+finishing (sign-off scaling)   03:57        setup -0.743 ns, TNS -2.41 ns, hold -0.057 ns
+=============================  ===========  ==============================================================
+
+The ECO's first round scored the layout at -0.743 ns setup and -0.144 ns shift-mode hold with 80 pins over a slew or
+capacitance limit. Its clock session took out no delay buffer, since ``clk_core`` already arrived within 1.984 to
+2.430 ns (spread 0.447 ns) on sign-off's parasitics. The second round read 0.000 ns setup and hold in every mode, with 7
+pins over a slew or capacitance limit, and repaired those.
+
+Sign-off of the first round's layout
+------------------------------------
+
+So that the figures of release 1.1 could be read before its build ended, the sign-off command ran on the layout of the
+ECO's first round (``eco_rounds/2_final.*`` of the build, kept at the start of the second round), streamed to GDS with
+``flow/gds.py`` in a separate clone of 55dabfc, with the project's own configuration. It is not the final layout, and
+its verdict is not the release's. Every check that had ended when this record was written passed but electrical,
+which failed on the 7 pins that the second round repairs:
+
+::
+
+    FAIL  electrical   13 of 28 items passed, 317 s
+            fail slew/func/slow_1p08V_125C: 6 pins over; worst u_ring.bank[9].u_bank.u_sram.u_macro/A_DIN[23] 0.7259 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout41821/X 368.9 fF (at most 300)
+    PASS  slack        63 of 63 items passed, 326 s
+    PASS  clocks       27 of 27 items passed, 749 s
+    PASS  routing      6 of 6 items passed, 838 s
+    PASS  power        5 of 5 items passed, 844 s
+    PASS  ir           2 of 2 items passed, 978 s
+
+==============================================  ==========================  ==========================================
+figure                                          release 1.0 (release run)   release 1.1 (first round's layout)
+==============================================  ==========================  ==========================================
+power virus, sign-off power check               108.31 mW                   89.99 mW (goal at most 95.0 mW)
+internal, switching, leakage                    86.80, 21.49, 0.024 mW      72.16, 17.80, 0.023 mW
+clock network, registers, macros, other         41.39, 32.31, 25.45, 9.16   23.88, 32.15, 25.45, 8.50 mW
+worst setup                                     +0.265 ns (func, slow)      +0.121 ns (func and bist, slow)
+worst hold                                      +0.019 ns (shift, fast)     +0.052 ns (shift, fast, ``axil_wdata[9]``)
+worst input-port hold in shift, fast            +0.019 ns (``pix_tdata``)   +0.052 ns, ``pix_tdata[49]`` +0.054 ns
+static drop at the virus power, VDD / VSS       10.17 / 10.36 mV            7.84 / 8.05 mV (0.65% / 0.67%)
+==============================================  ==========================  ==========================================
+
+The power groups come from ``scripts/clock_power.tcl`` on that run's power folder (run record: Clock power). The worst
+setup path runs from ``u_link.runbuf[0].u_sram.expect_stage2[0]`` to ``u_ring.bank[11].u_bank.bist_fail``.
+
+The ECO's clock session reads the trees on sign-off's parasitics at the slow corner in the functional mode:
+
+=========  ===================================  ===================================
+clock      release 1.0 (late arrival, spread)   release 1.1, second round
+=========  ===================================  ===================================
+clk_core   2.290 to 2.789 ns, 0.499 ns          1.981 to 2.421 ns, 0.440 ns
+clk_axil   2.821 to 2.904 ns, 0.083 ns          2.562 to 2.640 ns, 0.078 ns
+clk_test   2.794 to 2.870 ns, 0.076 ns          2.888 to 2.966 ns, 0.079 ns
+=========  ===================================  ===================================
+
+``clk_core`` and ``clk_axil`` meet the aim of 2.7 ns. The TAP's registers on ``clk_test`` are balanced to the core
+registers' insertion delay in shift, which is the corridor's delay longer than ``clk_core``'s in the functional mode, so
+``clk_test`` stays at 2.966 ns, inside the 3.0 ns limit and above the aim. The clock report of the final layout, in
+every mode at both corners, is not in yet.
+
+Not run or not checked
+----------------------
+
+- The release build had reached the second round of the ECO when this record was written: its sign-off run, the
+  project's checks, the views and their check, the drop maps and ``--release`` have no result here.
+- The ECO's rounds took much longer than in release 1.0. Each round's detailed route of the changed nets, after its
+  antenna diodes, needed up to 13 iterations and about an hour.
+- The sign-off run of the first round's layout had not ended its drc and lvs when this record was written.

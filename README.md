@@ -8,22 +8,32 @@ chip carries four copies.
 
 ![Routed layout](doc/layout_routed.png)
 
-Release 1.0. The block is signed off. Release 1.0 is the flow of commit cbd85fa at the frozen RTL; later commits add
-only records and documents. The release run is `make signoff` in one clean clone, in three invocations as the flow was
-mended on the way (a global-route stop, then drc on new supply vias), each keeping the stages whose inputs had not
-changed (`runs/release.rst`). Its last sign-off run ended `SIGNOFF PASS dpc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, and every project check of the run passed.
-`signoff run signoff/dpc.toml --release` on the same results, with nothing pending, ended
-`SIGNOFF PASS dpc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`.
+Release 1.0 is signed off: it is the flow of commit cbd85fa at the frozen RTL, and its release run (`runs/release.rst`)
+ended `SIGNOFF PASS dpc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, with
+`signoff run signoff/dpc.toml --release` then ending `SIGNOFF PASS dpc: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults`. The targets table below gives its figures.
 
-The figures below are from that run unless the row says otherwise: the final layout holds 74,654 standard cells and the 16
-macros beside fill, in the L-shaped core. The flow repairs to margins set from the slack correlation record, so detailed
-routing starts 0.21 ns short on the global routes, and the ECO closes timing in one round on sign-off's parasitics after
-the clock trees' balancing delay is trimmed on the routed layout. The power-virus hot spots of the earlier candidate
-layout were cleared by carrying the Metal5 straps onto the record macros (`runs/hot_spots.rst`).
+Release 1.1, the clock power recovery on the same outline, macros, limits and RTL, is the flow of commit 55dabfc and
+is not yet signed off. Its trees are drawn for power (`runs/clock_trees_power.rst`), its global routes take the
+vertical tracks east of the ring column (`runs/groute_jump.rst`), the grid draws the carried straps' supply vias right,
+and the ECO times the input ports as sign-off does (`runs/port_hold.rst`). Its release build, one `make signoff` from an
+empty build folder, had reached the second round of the ECO when this commit was made, so there is no sign-off verdict
+of its final layout (`runs/release_1_1.rst`). Sign-off run on the layout of the ECO's first round passed every check
+but electrical, which failed on 7 pins over a slew or capacitance limit that the second round repairs:
 
-What is still open on the way there, though not a miss of any target: the flow does not yet stop ahead of detailed
-routing when the global-route slack plus the measured offsets is negative (it was -0.209 ns on the global routes), and
-the loss at global route's legalization has its cause found but not its fix in the flow (`runs/slack_correlation.rst`).
+| Figure (release 1.1 build, layout after the ECO's first round) | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Power virus, sign-off power check | 108.31 mW | 89.99 mW (goal at most 95.0 mW) |
+| Clock network under the power virus | 41.39 mW | 23.88 mW |
+| Worst setup and hold, every mode and corner | +0.265 ns, +0.019 ns (shift, fast, `pix_tdata[56]`) | +0.121 ns (func and bist, slow), +0.052 ns (shift, fast, `axil_wdata[9]`) |
+| Static drop at the virus power, VDD and VSS | 10.17 mV, 10.36 mV | 7.84 mV (0.65%), 8.05 mV (0.67%) |
+| clk_core, clk_axil, clk_test late arrival at slow (func, ECO's clock session) | 2.789, 2.904, 2.870 ns | 2.421, 2.640, 2.966 ns |
+| clk_core spread at slow (func, ECO's clock session) | 0.499 ns | 0.440 ns |
+
+What is still open for release 1.1: its sign-off verdict and the project's checks on the final layout, the hand-off
+views and their check, the drop maps, and `--release`. The route stage does not yet stop ahead of detailed routing when
+the global-route slack less the measured offset is negative (it is -0.209 ns for this build), and the block has no decap
+cells (`runs/decap.rst`). The clock insertion aim of 2.7 ns is not met by clk_test (2.966 ns against the 3.0 ns limit).
 
 ## Targets and results
 
