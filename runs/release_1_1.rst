@@ -32,10 +32,26 @@ detailed route                 03:55        13 iterations to no violation, 3 ant
 finishing (sign-off scaling)   03:57        setup -0.743 ns, TNS -2.41 ns, hold -0.057 ns
 =============================  ===========  ==============================================================
 
+The build's first parts took 5,588 s from synthesis to the GDS and 9,909 s for the ECO (``build/signoff_times.txt``).
 The ECO's first round scored the layout at -0.743 ns setup and -0.144 ns shift-mode hold with 80 pins over a slew or
 capacitance limit. Its clock session took out no delay buffer, since ``clk_core`` already arrived within 1.984 to
-2.430 ns (spread 0.447 ns) on sign-off's parasitics. The second round read 0.000 ns setup and hold in every mode, with 7
-pins over a slew or capacitance limit, and repaired those.
+2.430 ns (spread 0.447 ns) on sign-off's parasitics. The later rounds read 0.000 ns setup and hold in every mode and
+repaired the pins over a limit, but each round's new route moved other ring write nets:
+
+=====  ==========================  ===========================================  =================
+round  setup, hold, shift hold     pins over a slew or capacitance limit        verdict
+=====  ==========================  ===========================================  =================
+1      -0.743, 0.000, -0.144 ns    80                                           repaired
+2      0.000, 0.000, 0.000 ns      7                                            repaired
+3      0.000, 0.000, 0.000 ns      4 (``A_DIN[57]`` of banks 4 and 5, 0.81 ns)  repaired
+4      0.000, 0.000, 0.000 ns      2 (``A_DIN[57]`` of banks 4 and 5, 0.61 ns)  last, no repair
+=====  ==========================  ===========================================  =================
+
+The slew limit of the ring macros' ``A_DIN`` pins is 0.5952 ns at the slow corner. After its third repair round the
+ECO stops (``eco_round_limit``), so the release build's final layout keeps two pins 0.01 ns over it, and sign-off's
+electrical check is expected to fail on them. The first round alone took about 75 minutes, because the detailed route of the
+changed nets after their antenna diodes needed up to 13 iterations on the fuller Metal2. Release 1.0's ECO closed in
+one repair round.
 
 Sign-off of the first round's layout
 ------------------------------------
@@ -43,8 +59,16 @@ Sign-off of the first round's layout
 So that the figures of release 1.1 could be read before its build ended, the sign-off command ran on the layout of the
 ECO's first round (``eco_rounds/2_final.*`` of the build, kept at the start of the second round), streamed to GDS with
 ``flow/gds.py`` in a separate clone of 55dabfc, with the project's own configuration. It is not the final layout, and
-its verdict is not the release's. Every check that had ended when this record was written passed but electrical,
-which failed on the 7 pins that the second round repairs:
+its verdict is not the release's. It ended
+
+::
+
+    SIGNOFF FAIL dpc (not signed off): 27 passed; failed: electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check passed, drc (3 of 3 items, 3,049 s), lvs (12 of 12) and the goals (4 of 4, the power goal among them)
+included, but two. Electrical failed on the 7 pins that the second round repairs, and record failed because the
+figures committed in ``runs/signoff.csv`` are release 1.0's (for example ``power_mw`` 108.31), since this run did not
+record its own:
 
 ::
 
@@ -90,8 +114,8 @@ every mode at both corners, is not in yet.
 Not run or not checked
 ----------------------
 
-- The release build had reached the second round of the ECO when this record was written: its sign-off run, the
-  project's checks, the views and their check, the drop maps and ``--release`` have no result here.
-- The ECO's rounds took much longer than in release 1.0. Each round's detailed route of the changed nets, after its
-  antenna diodes, needed up to 13 iterations and about an hour.
-- The sign-off run of the first round's layout had not ended its drc and lvs when this record was written.
+- The release build's ECO had ended (round 4, last) and its views were being written when this record was made. Its
+  sign-off run, the project's checks, the views check, the drop maps and ``--release`` have no result here, and
+  release 1.1 is not signed off.
+- The two ``A_DIN[57]`` pins over their slew limit are a miss of the ECO, which needs either a fourth repair round or
+  a repair that does not move the ring write nets, and of the layer adjustments, which slow each round's route.
