@@ -111,11 +111,34 @@ registers' insertion delay in shift, which is the corridor's delay longer than `
 ``clk_test`` stays at 2.966 ns, inside the 3.0 ns limit and above the aim. The clock report of the final layout, in
 every mode at both corners, is not in yet.
 
+Project checks of the final layout
+----------------------------------
+
+The views, their check and the first project checks had ended when this record was written. The views check passed
+(largest difference 2.31 ps, slow, ``axil_*``), as did scan shift on the final netlist, both four-state checks, the
+floorplan check and the hold-buffer share (678 cells, 0.82% of 1,355,983 um2). The clock report failed:
+
+::
+
+    clock_report: table clk_core  func   slow   11890     36   1.786   2.423   0.442   0.281 PASS
+    clock_report: table clk_axil  func   slow     116      0   2.308   2.637   0.078   0.205 PASS
+    clock_report: table clk_test  func   slow      94      0   2.606   2.959   0.078   0.129 PASS
+    clock_report: table clk_test  shift  slow   12100     36   2.073   2.959   0.660   0.281 FAIL
+    clock_report: table clk_test  shift  fast   12100     36   0.866   1.249   0.290   0.195 PASS
+    clock_report: FAIL: clk_test skew 0.660 ns is over 0.6 ns
+
+In shift at the slow corner the TAP's registers arrive at 2.959 ns while the earliest core registers arrive at
+2.073 ns, so ``clk_test`` spreads 0.660 ns against the 0.6 ns limit (release 1.0: 0.524 ns). The tree stage delays the
+TAP to the core tree's mean arrival through the corridor on placement estimates, and on sign-off's parasitics the TAP
+came out at 2.959 ns, 0.09 ns later than in release 1.0 (2.870 ns), against the earliest core register at 2.073 ns
+(2.096 ns). This is a miss of the specification's
+skew limit, so release 1.1's layout cannot be signed off as built. The fix belongs in the tree stage (the TAP's delay
+target) or in the ECO's clock session, which today trims only late branches of ``clk_core``.
+
 Not run or not checked
 ----------------------
 
-- The release build's ECO had ended (round 4, last) and its views were being written when this record was made. Its
-  sign-off run, the project's checks, the views check, the drop maps and ``--release`` have no result here, and
-  release 1.1 is not signed off.
+- The release build's sign-off run and its drop maps were still running when this record was made, and ``--release``
+  was not run. Release 1.1 is not signed off.
 - The two ``A_DIN[57]`` pins over their slew limit are a miss of the ECO, which needs either a fourth repair round or
   a repair that does not move the ring write nets, and of the layer adjustments, which slow each round's route.

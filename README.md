@@ -17,8 +17,9 @@ Release 1.1, the clock power recovery on the same outline, macros, limits and RT
 is not yet signed off. Its trees are drawn for power (`runs/clock_trees_power.rst`), its global routes take the
 vertical tracks east of the ring column (`runs/groute_jump.rst`), the grid draws the carried straps' supply vias right,
 and the ECO times the input ports as sign-off does (`runs/port_hold.rst`). Its release build, one `make signoff` from an
-empty build folder, had finished its ECO and was writing its views when this commit was made, so there is no sign-off
-verdict of its final layout (`runs/release_1_1.rst`). The ECO stopped after its third repair round with two ring macro
+empty build folder, had finished its ECO, views and their check when this commit was made, but not its sign-off run
+(`runs/release_1_1.rst`). Its clock report fails: `clk_test` in shift at the slow corner spreads 0.660 ns against the
+0.6 ns limit, because the TAP's registers arrive at 2.959 ns and the earliest core registers at 2.073 ns. The ECO stopped after its third repair round with two ring macro
 data pins (`A_DIN[57]` of banks 4 and 5) 0.01 ns over their 0.595 ns slew limit at the slow corner, so that layout is
 expected to fail sign-off's electrical check. Sign-off run on the layout of the ECO's first round ended
 `SIGNOFF FAIL dpc (not signed off): 27 passed; failed: electrical, record`: electrical on the 7 pins that the later
@@ -34,8 +35,8 @@ power, IR and goals passed:
 | clk_core, clk_axil, clk_test late arrival at slow (func, ECO's clock session) | 2.789, 2.904, 2.870 ns | 2.421, 2.640, 2.966 ns |
 | clk_core spread at slow (func, ECO's clock session) | 0.499 ns | 0.440 ns |
 
-What is still open for release 1.1: the two slew pins, its sign-off verdict and the project's checks on the final
-layout, the hand-off views and their check, the drop maps, the integration notes' figures, and `--release`. The route stage does not yet stop ahead of detailed routing when
+What is still open for release 1.1: the `clk_test` shift skew, the two slew pins, its sign-off verdict and the project's checks on the final
+layout, the drop maps, the integration notes' figures, and `--release`. The route stage does not yet stop ahead of detailed routing when
 the global-route slack less the measured offset is negative (it is -0.209 ns for this build), and the block has no decap
 cells (`runs/decap.rst`). The clock insertion aim of 2.7 ns is not met by clk_test (2.966 ns against the 3.0 ns limit).
 
