@@ -111,12 +111,17 @@ proc buffer_slow_stages {corner stage_delay buffer max_paths margin} {
     return [dict size $done]
 }
 
-# Buffer at its driving pin each data net that breaks a slew or capacitance
-# limit on sign-off's parasitics. repair_design judges a net by its own
-# estimate of the wire, so on the frozen layout it left 11 slew and 19
-# capacitance pins over at the slow corner that sign-off's extraction reads
-# heavier (rdata registers of the far banks at 333.8 fF against 300 fF, a
-# gate at 3.298 ns against 2.507 ns).
+# Buffer each data net that breaks a slew or capacitance limit on sign-off's
+# parasitics. repair_design judges a net by its own estimate of the wire, so
+# on the frozen layout it left 11 slew and 19 capacitance pins over at the
+# slow corner that sign-off's extraction reads heavier (rdata registers of the
+# far banks at 333.8 fF against 300 fF, a gate at 3.298 ns against 2.507 ns).
+# A driver over a limit gets a buffer at its pin, which takes all its loads.
+# A load over the slew limit gets a buffer beside it, which takes the loads
+# over the limit on that net: the wire's resistance sets their slew, and in
+# the release 1.1 build A_DIN[57] of ring banks 4 and 5 stayed over the limit
+# (0.68, 0.64, 0.81 and 0.61 ns against 0.595 ns) through three rounds that
+# stacked sg13g2_buf_8 at its driver.
 proc buffer_electrical_violators {buffer} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
@@ -140,6 +145,8 @@ proc buffer_electrical_violators {buffer} {
         }
     }
     progress "$near nets at $::eco_cap_ratio of their capacitance limit or more"
+    # loads over the slew limit, by net
+    set far {}
     foreach line [split $report "\n"] {
         if {![string match "*(VIOLATED)" [string trim $line]]} continue
         set pin [get_pins -quiet [lindex $line 0]]
@@ -147,15 +154,32 @@ proc buffer_electrical_violators {buffer} {
             error "no pin [lindex $line 0] for the limit report line '$line'"
         }
         if {[llength [get_property $pin clocks]]} continue
-        if {[get_property $pin direction] ne "output"} {
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net eq ""} continue
-            set pin [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-            if {$pin eq ""} continue
+        if {[get_property $pin direction] eq "output"} {
+            dict set drivers [get_full_name $pin] 1
+            continue
         }
-        dict set drivers [get_full_name $pin] 1
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} continue
+        dict set far [get_full_name $net] [get_full_name $pin] 1
     }
     set buffered 0
+    dict for {net pins} $far {
+        set loads [lmap name [dict keys $pins] {get_pins $name}]
+        set x 0
+        set y 0
+        foreach load $loads {
+            set box [[sta::sta_to_db_pin $load] getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set count [llength $loads]
+        insert_buffer -buffer_cell $buffer -load_pins $loads \
+            -location [list [dbu [expr {$x / $count}]] [dbu [expr {$y / $count}]]] -buffer_name eco_limit
+        progress [format "  buffered %d loads of %s over the slew limit beside them (%s)" $count $net [join [dict keys $pins] " "]]
+        incr buffered
+    }
     foreach name [dict keys $drivers] {
         set iterm [sta::sta_to_db_pin [get_pins $name]]
         set inst [$iterm getInst]

@@ -6,8 +6,10 @@
 # layout some branches then arrive late. This session times the routed layout
 # in the functional mode at the slow corner on sign-off's parasitics and takes
 # out the delay buffers of late branches while their earliest sink stays
-# later than the clock's earliest sink. Every round starts with it, and it
-# writes the round's list of net pins for the incremental route.
+# later than the clock's earliest sink. The clk_axil and TAP trees keep their
+# delay buffers here: the shift session (eco_shift.tcl) trims the TAP's. Every
+# round starts with it, and it writes the round's list of net pins for the
+# incremental route.
 
 set stage eco_clock
 source flow/lib.tcl
@@ -33,72 +35,6 @@ write_round_figures $round [dict create antenna $broken]
 # Goal inside the clock skew target of 0.6 ns, so that the ECO's later
 # repairs and the new route keep it
 set clock_skew_goal 0.50
-
-# late arrival of a clock's rising edge at a pin
-proc late_arrival {pin} {
-    set times {}
-    foreach transition {rise fall} {
-        set value [get_property $pin arrival_max_$transition]
-        if {[string is double -strict $value] && abs($value) < 1e6} {
-            lappend times $value
-        }
-    }
-    if {![llength $times]} {
-        return ""
-    }
-    return [tcl::mathfunc::min {*}$times]
-}
-
-# Sinks of a net's tree below it (register clock pins and macro clock pins),
-# through buffers and clock gates
-proc tree_sinks {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-            if {$pin eq ""} continue
-            if {[[$inst getMaster] isBlock] || [get_property $pin is_register_clock]} {
-                lappend sinks $pin
-                continue
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            }
-        }
-    }
-    return $sinks
-}
-
-# Take a single-fanout buffer out of its chain: its loads move to its input net.
-proc remove_chain_buffer {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
-# delay buffers of the tree stage, by clock
-proc delay_buffers {pattern} {
-    global clock_delay_buffer
-    set buffers {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $clock_delay_buffer} continue
-        if {![string match $pattern [$inst getName]]} continue
-        lappend buffers $inst
-    }
-    return $buffers
-}
 
 proc clock_spread {clock} {
     set arrivals {}

@@ -76,11 +76,15 @@ proc inst_masters {} {
     return $masters
 }
 
+# The flow places no decap cells (run record: Decoupling capacitance), so the
+# spacers that a legalization takes out are fill cells alone.
+set decap_cells {}
+
 # Legalize the cells that are new or resized since BEFORE (inst_masters),
-# with every other cell held where it stands. The decaps fill every gap of
-# the routed rows, so all spacer cells come out first and go back wherever no
-# cell landed: the new cells find room at their intended spot, and only the
-# decaps under them are lost. Returns the number of changed cells.
+# with every other cell held where it stands. Spacer cells, where the layout
+# has them, come out first and go back wherever no cell landed: the new cells
+# find room at their intended spot, and only the spacers under them are lost.
+# Returns the number of changed cells.
 proc legalize_changed {before} {
     global decap_cells
     set spacers [take_out_spacers]
@@ -257,4 +261,73 @@ proc round_score {figures} {
     return [expr {max(0.0, -[dict get $figures setup]) + max(0.0, -[dict get $figures hold]) \
         + max(0.0, -[dict get $figures shift_hold]) \
         + 0.01 * ([dict get $figures electrical] + [dict get $figures clock_slew] + [dict get $figures antenna])}]
+}
+
+# Clock tree procedures of the clock session (eco_clock.tcl) and the shift
+# session (eco_shift.tcl)
+
+# late arrival of a clock's rising edge at a pin
+proc late_arrival {pin} {
+    set times {}
+    foreach transition {rise fall} {
+        set value [get_property $pin arrival_max_$transition]
+        if {[string is double -strict $value] && abs($value) < 1e6} {
+            lappend times $value
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [tcl::mathfunc::min {*}$times]
+}
+
+# Sinks of a net's tree below it (register clock pins and macro clock pins),
+# through buffers and clock gates
+proc tree_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} continue
+            if {[[$inst getMaster] isBlock] || [get_property $pin is_register_clock]} {
+                lappend sinks $pin
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# Take a single-fanout buffer out of its chain: its loads move to its input net.
+proc remove_chain_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# delay buffers of the tree stage, by clock
+proc delay_buffers {pattern} {
+    global clock_delay_buffer
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $clock_delay_buffer} continue
+        if {![string match $pattern [$inst getName]]} continue
+        lappend buffers $inst
+    }
+    return $buffers
 }

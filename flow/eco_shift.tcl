@@ -4,7 +4,9 @@
 # TAP's synchronizers) gets no hold repair from them; sign-off read -0.019 ns
 # there in shift at the fast corner on the frozen layout. This session repairs
 # hold on the shift mode's constraints, with sign-off's parasitics of the
-# routed layout, legalizes the new cells and routes their nets globally. The
+# routed layout, legalizes the new cells and routes their nets globally. In
+# the first round it takes out delay buffers of the TAP's tree first, where
+# the TAP's registers arrive after every core register in the shift mode. The
 # second session (eco.tcl) repairs the functional mode after it. It starts
 # from the clock session's database (eco_clock.tcl).
 
@@ -33,6 +35,61 @@ foreach corner $repair_corners {
 write_round_figures $round [dict create shift_hold [format %.4f $shift_hold]]
 set before [inst_masters]
 global_route -start_incremental
+
+# Bring the TAP's registers back inside the core's spread on clk_test. The
+# tree stage delays the TAP to the core registers' mean arrival in shift on
+# placement estimates, and on sign-off's parasitics of the release 1.1
+# build's routed layout they came out after every core register (2.880 to
+# 2.959 ns against 2.299 to about 2.75 ns, slow), so that clk_test spread
+# 0.660 ns in shift against the 0.6 ns limit. In the first round only, take
+# out the TAP's delay buffers one at a time while its latest register is later
+# than the latest core register and its earliest stays later than the
+# earliest core register. The hold repair below then works on the new tree.
+proc clk_test_spread {sinks} {
+    set times {}
+    foreach pin $sinks {
+        set time [late_arrival $pin]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        error "no clk_test sink of the list has a late arrival in the shift mode"
+    }
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+set tap_buffers [delay_buffers clk_test_tap_delay*]
+set tap_trimmed 0
+if {$round == 1 && [llength $tap_buffers]} {
+    set tap_sinks [tree_sinks [[[lindex $tap_buffers 0] findITerm X] getNet]]
+    set tap_names [dict create]
+    foreach pin $tap_sinks {
+        dict set tap_names [get_full_name $pin] 1
+    }
+    set core_sinks {}
+    foreach pin [tree_sinks [[$block findBTerm clk_test] getNet]] {
+        if {![dict exists $tap_names [get_full_name $pin]]} {
+            lappend core_sinks $pin
+        }
+    }
+    lassign [clk_test_spread $core_sinks] core_first core_last
+    while {[llength $tap_buffers]} {
+        lassign [clk_test_spread $tap_sinks] tap_first tap_last
+        progress [format "shift mode: TAP registers %d at %.3f to %.3f ns, core registers %d at %.3f to %.3f ns (late, slow)" \
+            [llength $tap_sinks] $tap_first $tap_last [llength $core_sinks] $core_first $core_last]
+        if {$tap_last <= $core_last} break
+        set inst [lindex $tap_buffers end]
+        set name [$inst getName]
+        set gain [expr {[late_arrival [get_pins $name/X]] - [late_arrival [get_pins $name/A]]}]
+        if {$tap_first - $gain < $core_first} break
+        remove_chain_buffer $inst
+        set tap_buffers [lrange $tap_buffers 0 end-1]
+        incr tap_trimmed
+        progress [format "shift mode: took out TAP delay buffer %s (%.3f ns)" $name $gain]
+    }
+}
+progress "shift mode: took out $tap_trimmed of the TAP's delay buffers"
+
 repair_timing -hold -hold_margin $eco_hold_margin
 set changed [legalize_changed $before]
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/eco_shift_congestion.rpt

@@ -92,7 +92,9 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-# fill the empty sites, with no decap cells
+# Fill the empty sites with the filler cells. The flow places no decap cells:
+# placed before detailed routing they doubled its CPU time (run record:
+# Decoupling capacitance).
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
