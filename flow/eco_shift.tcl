@@ -89,6 +89,12 @@ if {$round == 1 && [llength $tap_buffers]} {
     }
 }
 progress "shift mode: took out $tap_trimmed of the TAP's delay buffers"
+if {$tap_trimmed} {
+    # The trim edits the database under the timer, and repair_timing then
+    # stops on the estimator's state (EST-0104): estimate again and read
+    # sign-off's parasitics again, as the next session does.
+    read_eco_parasitics $repair_corners
+}
 
 repair_timing -hold -hold_margin $eco_hold_margin
 set changed [legalize_changed $before]
