@@ -239,3 +239,11 @@ first written left open or got wrong. Where the fix is not in the design, the ro
      - medium
      - No change of placement. The lite tree's own delay is measured at the tree stage and balanced there.
      - Tree stage log (``clk_lite_root`` delay buffers), clock report for ``clk_axil``
+   * - 30
+     - Found in the first release 1.1 build, after the review: the TAP's delay chain is matched on the tree stage's
+       placement estimates, and on the routed layout the TAP's registers arrived after every core register in shift
+       (2.959 ns against 2.304 to 2.847 ns at slow), so that ``clk_test`` spread 0.660 ns against the 0.6 ns limit.
+     - high
+     - The ECO's first round takes out the TAP's delay buffers in the shift mode on sign-off's parasitics while the TAP
+       arrives after every core register (plan, Clocking).
+     - Clock report of the release 1.1 build (``clk_test`` in shift at slow)

@@ -379,7 +379,10 @@ corridor and run on buffered routes along it to the muxes, so they arrive there 
 corridor's delay, about 0.4 ns at the slow corner on the tree stage's estimate. The ``clk_lite`` tree is made shorter
 than the core tree by that delay, so that ``clk_axil`` keeps to ``clk_core`` in the functional modes. The lite mux's
 ``clk_test`` input is delayed by the same amount, so that in shift every register of both trees has one insertion delay
-on ``clk_test``. The TAP's registers are delayed to the same insertion delay. Both matches are built at the slow corner,
+on ``clk_test``. The TAP's registers are delayed to the same insertion delay. On sign-off's parasitics of the routed layout
+the TAP's delay chain can come out longer than the estimate, so the ECO's first round, in the shift mode at the slow
+corner, takes out the TAP's delay buffers one at a time while its registers arrive after every core register and its
+earliest register stays after the earliest core register. Both matches are built at the slow corner,
 where the corridor is partly wire and the delay buffers are all cell delay, so they hold less exactly at the fast corner.
 Sign-off's timing of every mode at both corners, hold included, covers the paths between the trees.
 
