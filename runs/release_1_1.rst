@@ -2,10 +2,14 @@ Release 1.1
 ===========
 
 Release 1.1 is the block's first power recovery, on the outline, macros, limits and frozen RTL of release 1.0. It is the
-flow of commit 55dabfc. Later commits add only records, documents and pictures. The release run is one ``make signoff``
-from an empty build folder in a clean clone of 55dabfc, started at 02:24 UTC on 15 cores with the flow pinned to 8
-threads. Until 03:31 a second clean build (the same flow with decap cells, run record: Decoupling capacitance) ran beside
-it and was then stopped.
+flow of commit 86a26b7. Later commits add only records, documents, pictures and a probe script. The release run is one
+``make signoff`` from an empty build folder in a clean clone of 86a26b7, started at 07:37 UTC on 15 cores with the flow
+pinned to 8 threads. For its first 100 minutes a test of the ECO's changes (4 threads), two probes and a CI run shared
+the machine with it.
+
+The first release build, of commit 55dabfc, failed its clock report (``clk_test`` in shift) and its ECO left two macro
+pins over their slew limit. Commit 86a26b7 changes the ECO alone for both, so the release run's stages up to the GDS
+repeat the first build's exactly: their logs' ``flow:`` lines are equal, and so is the netlist that the ECO starts from.
 
 What changed from release 1.0
 -----------------------------
@@ -17,9 +21,90 @@ What changed from release 1.0
 * The grid stage draws the carried straps' supply vias right, so the supply via repair after the ECO is gone.
 * The ECO reads sign-off's parasitics ahead of the constraints (run record: Port hold in shift mode).
 * The power virus's power is a goal of at most 95.0 mW in ``signoff/dpc.toml``.
+* The ECO's first round takes out delay buffers of the TAP's tree in the shift mode on sign-off's parasitics, and a load
+  over the slew limit gets its buffer beside it (below, The ECO's two fixes).
+
+Release run
+-----------
+
+The stages up to the GDS took 6,195 s (``build/signoff_times.txt``) and gave the first build's figures (below, First
+release build, Stages). The ECO's rounds on sign-off's parasitics:
+
+=====  ===========================  =====================================================  =========================
+round  setup, hold, shift hold      pins over a slew or capacitance limit                  repair
+=====  ===========================  =====================================================  =========================
+1      -0.743, 0.000, -0.144 ns     80                                                     303 cells, 1 TAP buffer out
+2      -0.042, 0.000, 0.000 ns      1 (``fanout41817/X``, 0.33 pF against 0.30 pF)         32 cells
+3      0.000, 0.000, 0.000 ns       5 (``A_BIST_DIN`` of bank 3, 0.5952 ns + 0.00)         10 cells
+=====  ===========================  =====================================================  =========================
+
+The first round's repair session took 102 minutes (09:31 to 11:13 UTC), most of it in the detailed route of the changed
+nets and two antenna rounds: 34 router iterations, one of 41 minutes and one of 36 minutes, the second on a single
+thread. The ECO's clock session read the trees at
+the start of round 3 (slow, functional mode, sign-off's parasitics): ``clk_core`` 1.983 to 2.423 ns (spread
+0.440 ns), ``clk_axil`` 2.564 to 2.642 ns, and the TAP on ``clk_test`` 2.734 to 2.812 ns, 0.147 ns earlier than before
+the trim.
+
+When this record was committed the ECO's third round was routing its 10 changed cells. The release run's sign-off
+verdict, the project's checks on its final layout, the drop maps and ``--release`` are not in yet.
+
+The ECO's two fixes
+------------------
+
+**The TAP's tree.** The tree stage delays the TAP's registers to the core registers' insertion delay on ``clk_test`` in
+shift, on placement estimates. ``scripts/tap_chain_probe.tcl`` reads the TAP's chain of 15 delay buffers against the
+core registers in shift at the slow corner, on the first build's tree-stage database (estimate) and on its routed
+database with sign-off's parasitics:
+
+::
+
+    tap_probe: cts, shift mode, slow corner
+    tap_probe: TAP registers 94 pins at 3.127 to 3.202 ns, mean 3.140 ns
+    tap_probe: core registers 12006 pins at 2.781 to 3.216 ns, mean 2.950 ns
+    tap_probe: chain of 15 buffers from 0.405 to 2.611 ns (2.207 ns, 0.147 ns a buffer)
+    tap_probe: route, shift mode, slow corner
+    tap_probe: TAP registers 94 pins at 2.880 to 2.959 ns, mean 2.901 ns
+    tap_probe: core registers 12006 pins at 2.304 to 2.847 ns, mean 2.533 ns
+    tap_probe: chain of 15 buffers from 0.293 to 2.411 ns (2.118 ns, 0.141 ns a buffer)
+
+On the routed wires the core tree, which is mostly wire, arrives 0.42 ns earlier on average than the estimate, while the
+TAP's chain, which is nearly all cell delay, is only 0.09 ns shorter. The TAP already stood 0.19 ns after the core's mean
+at the tree stage, and on the routed layout it came out after every core register. The tree stage's estimate is not
+changed in release 1.1. Instead the ECO's shift session, in its first round, takes out the TAP's delay buffers one at a
+time while the TAP's latest register is later than the latest core register and its earliest stays later than the
+earliest core register, and then repairs shift-mode hold on the new tree. In the release run:
+
+::
+
+    flow: eco_shift: shift mode: TAP registers 94 at 2.880 to 2.959 ns, core registers 12006 at 2.304 to 2.847 ns (late, slow)
+    flow: eco_shift: shift mode: took out TAP delay buffer clk_test_tap_delay39839 (0.208 ns)
+    flow: eco_shift: shift mode: TAP registers 94 at 2.619 to 2.698 ns, core registers 12006 at 2.304 to 2.847 ns (late, slow)
+    flow: eco_shift: shift-mode hold repair added or resized 223 cells
+
+**Loads over the slew limit.** The first build's ECO buffered a net with a load over its slew limit at the driver. The
+ring banks' write data nets run from the write registers to a pair of macros, and their slew at the macro pins is set
+by the wire, so ``A_DIN[57]`` of banks 4 and 5 stayed over the 0.5952 ns limit through three rounds (0.68, 0.64, 0.81 and
+0.61 ns) while an ``sg13g2_buf_8`` was stacked at its driver in each. The ECO now puts the buffer at the centre of the
+loads over the limit and gives it those loads alone. Its first round in the release run did so for 25 nets, among them
+the ring pairs' write data:
+
+::
+
+    flow: eco:   buffered 2 loads of net31993 over the slew limit beside them (u_ring.bank[5].u_bank.u_sram.u_macro/A_DIN[57] u_ring.bank[4].u_bank.u_sram.u_macro/A_DIN[57])
+
+The loads so moved include antenna diodes where a diode sat beside a gate over the limit (``ANTENNA_192/A`` with
+``place30161/A``), which then protect the buffer's short output net, and the antenna repair of the same round adds
+diodes on the long net where it needs them. Leaving the diodes on the long net would be better, and is not done.
+
+First release build (55dabfc)
+-----------------------------
+
+The first release build was one ``make signoff`` from an empty build folder in a clean clone of 55dabfc, started at
+02:24 UTC. Until 03:31 a second clean build (the same flow with decap cells, run record: Decoupling capacitance) ran
+beside it and was then stopped.
 
 Stages
-------
+~~~~~~
 
 =============================  ===========  ==============================================================
 stage                          ended (UTC)  figures (slow corner unless stated)
@@ -54,7 +139,7 @@ changed nets after their antenna diodes needed up to 13 iterations on the fuller
 one repair round.
 
 Sign-off of the first round's layout
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 So that the figures of release 1.1 could be read before its build ended, the sign-off command ran on the layout of the
 ECO's first round (``eco_rounds/2_final.*`` of the build, kept at the start of the second round), streamed to GDS with
@@ -112,7 +197,7 @@ registers' insertion delay in shift, which is the corridor's delay longer than `
 every mode at both corners, is not in yet.
 
 Project checks of the final layout
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The views, their check and the first project checks had ended when this record was written. The views check passed
 (largest difference 2.31 ps, slow, ``axil_*``), as did scan shift on the final netlist, both four-state checks, the
@@ -132,13 +217,15 @@ In shift at the slow corner the TAP's registers arrive at 2.959 ns while the ear
 TAP to the core tree's mean arrival through the corridor on placement estimates, and on sign-off's parasitics the TAP
 came out at 2.959 ns, 0.09 ns later than in release 1.0 (2.870 ns), against the earliest core register at 2.073 ns
 (2.096 ns). This is a miss of the specification's
-skew limit, so release 1.1's layout cannot be signed off as built. The fix belongs in the tree stage (the TAP's delay
-target) or in the ECO's clock session, which today trims only late branches of ``clk_core``.
+skew limit, so that build's layout cannot be signed off. Commit 86a26b7 fixes it in the ECO (above, The ECO's two
+fixes).
 
 Not run or not checked
 ----------------------
 
-- The release build's sign-off run and its drop maps were still running when this record was made, and ``--release``
-  was not run. Release 1.1 is not signed off.
-- The two ``A_DIN[57]`` pins over their slew limit are a miss of the ECO, which needs either a fourth repair round or
-  a repair that does not move the ring write nets, and of the layer adjustments, which slow each round's route.
+- The release run's sign-off verdict, the project's checks on its final layout, its drop maps and ``--release`` were
+  not in when this record was committed. Release 1.1 is not signed off.
+- The tree stage still matches the TAP's chain to the core tree on placement estimates, which read the core tree about
+  0.4 ns slower at the slow corner than sign-off's parasitics of the routed layout; the ECO corrects the TAP on the
+  routed layout instead.
+- The ECO moves antenna diodes with the loads over a slew limit that sit beside them (above).
