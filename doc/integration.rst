@@ -366,6 +366,68 @@ It found no fault. What it notes, and what these views still lack:
 - The check compares the Liberty without derates and at the latest clock-to-output, so it does not fail on the limits of
   the model for planning that are listed under Hand-off views.
 
+Release 1.1 candidate
+=====================
+
+Release 1.1 redraws the clock trees for power on the same outline, pins, macros and RTL. It is not signed off: the
+layout of its release run (flow of commit 86a26b7, run record: Release 1.1) fails sign-off's slack check by 0.031 ns on
+one BIST path and its electrical check on one net (330.1 fF against 300 fF). Use release 1.0's figures in the sections
+above until release 1.1 is signed off. These are release 1.1's figures on that layout, so that you can see what changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Clock
+     - Sinks
+     - Slow corner (ns)
+     - Fast corner (ns)
+     - Skew, slow and fast (ns)
+   * - ``clk_core``
+     - 11,890
+     - 1.787 to 2.423
+     - 0.741 to 1.076
+     - 0.440 and 0.254
+   * - ``clk_axil``
+     - 116
+     - 2.311 to 2.643
+     - 1.002 to 1.150
+     - 0.078 and 0.039
+   * - ``clk_test``
+     - 94
+     - 2.473 to 2.811
+     - 1.036 to 1.190
+     - 0.078 and 0.045
+   * - ``clk_test``, scan shift mode
+     - 12,100
+     - 2.078 to 2.843
+     - 0.868 to 1.220
+     - 0.538 and 0.257
+
+Every clock arrives 0.02 to 0.36 ns earlier at the slow corner than in release 1.0, so a chip tree balanced to release
+1.0's latencies must be balanced again. Power and static drop at the typical corner, from the release run's drop maps
+(sign-off's power and ir checks, one run for each workload):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Workload
+     - Power
+     - VDD worst drop
+     - VSS worst drop
+   * - Power virus
+     - 90.02 mW (release 1.0: 108.31 mW)
+     - 7.84 mV (0.65%)
+     - 8.05 mV (0.67%)
+   * - Sustained
+     - 88.17 mW (release 1.0: 106.50 mW)
+     - 7.50 mV (0.63%)
+     - 7.71 mV (0.64%)
+
+The worst points lie in the east half of the lower arm, at x 2,050 um, y 1,164 um on VDD and x 1,991 um, y 1,319 um on
+VSS, and neither map has a hot spot. The hand-off views of that layout pass the views check within 2.20 ps.
+
 Estimates
 =========
 

@@ -36,6 +36,7 @@ round  setup, hold, shift hold      pins over a slew or capacitance limit       
 1      -0.743, 0.000, -0.144 ns     80                                                     303 cells, 1 TAP buffer out
 2      -0.042, 0.000, 0.000 ns      1 (``fanout41817/X``, 0.33 pF against 0.30 pF)         32 cells
 3      0.000, 0.000, 0.000 ns       5 (``A_BIST_DIN`` of bank 3, 0.5952 ns + 0.00)         10 cells
+4      -0.031, 0.000, 0.000 ns      1 (``fanout41907/X``, 0.33 pF against 0.30 pF)         none, round limit
 =====  ===========================  =====================================================  =========================
 
 The first round's repair session took 102 minutes (09:31 to 11:13 UTC), most of it in the detailed route of the changed
@@ -45,8 +46,142 @@ the start of round 3 (slow, functional mode, sign-off's parasitics): ``clk_core`
 0.440 ns), ``clk_axil`` 2.564 to 2.642 ns, and the TAP on ``clk_test`` 2.734 to 2.812 ns, 0.147 ns earlier than before
 the trim.
 
-When this record was committed the ECO's third round was routing its 10 changed cells. The release run's sign-off
-verdict, the project's checks on its final layout, the drop maps and ``--release`` are not in yet.
+The ECO took 12,844 s. Its third repair round closed the five ``A_BIST_DIN`` pins, and its new route left one path
+0.031 ns short and one net over its capacitance limit, which the ECO, at its round limit (``eco_round_limit`` 3), did not
+repair. The run's part times (``build/signoff_times.txt``):
+
+::
+
+    # make signoff at 86a26b7, started 2026-12-26 07:37 UTC
+    part               result  seconds
+    gds                pass    6195
+    eco                pass    12844
+    views              pass    454
+    views-check        pass    196
+    scan-check-final   pass    103
+    xcheck             pass    13
+    xcheck-final       pass    14
+    check-floorplan    pass    6
+    clock-report       pass    440
+    hold-buffers       pass    5
+    drop-maps          pass    1034
+    signoff-run        fail    3156
+    total              fail    22845
+
+Sign-off of the release run's final layout ended
+
+::
+
+    SIGNOFF FAIL dpc (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with drc (3 of 3 items, 3,147 s), lvs (12 of 12), clocks, power, ir, routing, antenna and the goals (4 of 4, the power
+goal among them) passing, and record not applicable because ``make signoff`` records the run's figures. The two
+failures are the path and the net that the ECO's fourth scoring found:
+
+::
+
+    FAIL  electrical   25 of 28 items passed, 325 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout41907/X 330.1 fF (at most 300)
+    FAIL  slack        61 of 63 items passed, 344 s
+            fail setup/func/slow_1p08V_125C: -0.031181 ns (at least 0), u_link.runbuf[0].u_sram.expect_stage2[0]$_DFF_PN0_/Q to u_ring.bank[9].u_bank.bist_fail$_DFFE_PN0P_/D; 1 of 25289 endpoints miss, by 0.03118 ns in all
+            fail setup/bist/slow_1p08V_125C: -0.031181 ns (at least 0), u_link.runbuf[0].u_sram.expect_stage2[0]$_DFF_PN0_/Q to u_ring.bank[9].u_bank.bist_fail$_DFFE_PN0P_/D; 1 of 25294 endpoints miss, by 0.03118 ns in all
+    PASS  power        5 of 5 items passed, 863 s
+    PASS  ir           2 of 2 items passed, 1003 s
+    PASS  lvs          12 of 12 items passed, 1297 s
+    PASS  drc          3 of 3 items passed, 3147 s
+    PASS  goals        4 of 4 items passed, 0 s
+
+Release 1.1 is therefore not signed off. The failing path is the BIST compare of the run buffer 0 into ring bank 9's
+fail flag, the path family that was worst (+0.121 ns) on the first build's first-round layout, and ``fanout41907`` is a
+buffer that an earlier round's repair made.
+
+The project's checks of the final layout all passed:
+
+::
+
+    views-check: largest difference between model and flat timing 2.20 ps (slow: axil_*)
+    VIEWS CHECK PASS
+    SCAN PASS
+    check_floorplan: pass: 11970 scan registers on 8 chains (1496 1497 1496 1496 1496 1497 1496 1496)
+    hold_buffers: pass: hold cells take 0.81% of the standard-cell area, under 10%
+    clock_report: table clk_core  func   slow   11890     36   1.787   2.423   0.440   0.279 PASS
+    clock_report: table clk_axil  func   slow     116      0   2.311   2.643   0.078   0.204 PASS
+    clock_report: table clk_test  func   slow      94      0   2.473   2.811   0.078   0.125 PASS
+    clock_report: table clk_test  shift  slow   12100     36   2.078   2.843   0.538   0.279 PASS
+    clock_report: table clk_core  func   fast   11890     36   0.741   1.076   0.254   0.194 PASS
+    clock_report: table clk_axil  func   fast     116      0   1.002   1.150   0.039   0.113 PASS
+    clock_report: table clk_test  func   fast      94      0   1.036   1.190   0.045   0.059 PASS
+    clock_report: table clk_test  shift  fast   12100     36   0.868   1.220   0.257   0.194 PASS
+    drop_map: VDD: maximum drop 7.84 mV (0.653% of 1.20 V) at x 2049.60, y 1164.24 um, lower arm, east half (pin VDD of FILLER_305_4245)
+    drop_map: VSS: maximum drop 8.05 mV (0.671% of 1.20 V) at x 1990.56, y 1319.22 um, lower arm, east half (pin VSS of FILLER_346_4122)
+    drop_map: HOT SPOTS 0 on the virus map (VDD 0, VSS 0); hot spots fail this run
+    drop_map: HOT SPOTS 0 on the sustained map (VDD 0, VSS 0); hot spots are listed only for this run
+
+The TAP's trim brought ``clk_test`` in shift at the slow corner from a spread of 0.660 ns to 0.538 ns, inside the
+0.6 ns limit and above the 0.5 ns aim; its insertion of 2.843 ns is inside the 3.0 ns limit and above the 2.7 ns aim.
+The bist mode gives the functional mode's figures. The drop maps' power runs read 90.021 mW for the power virus and
+88.165 mW for the sustained workload, with static drops of 7.50 mV (0.625%) on VDD and 7.71 mV (0.643%) on VSS for
+the sustained one.
+
+Against release 1.0, from sign-off's figures (``build/signoff/dpc/report.json``) and the project's checks of each
+release run:
+
+================================================  ===========================  ===========================================
+figure                                            release 1.0 (release run)    release 1.1 (release run, not signed off)
+================================================  ===========================  ===========================================
+power virus, sign-off power check                 108.31 mW                    90.02 mW (goal at most 95.0 mW)
+internal, switching, leakage                      86.80, 21.49, 0.024 mW       72.18, 17.82, 0.023 mW
+clock network, registers, macros, combinational   41.39, 32.31, 25.45, 9.16    23.88, 32.15, 25.45, 8.53 mW
+sustained workload (drop maps' power run)         106.50 mW                    88.17 mW
+worst setup                                       +0.265 ns (func, slow)       -0.031 ns (func and bist, slow)
+worst hold                                        +0.019 ns (shift, fast)      +0.053 ns (shift, fast)
+static drop at the virus power, VDD / VSS         10.17 / 10.36 mV             7.84 / 8.05 mV (0.65% / 0.67%)
+hot spots, virus and sustained maps               none                         none
+clk_core insertion and skew, slow / fast          2.784, 0.495 / 1.285, 0.330  2.423, 0.440 / 1.076, 0.254 ns
+clk_axil insertion and skew, slow / fast          2.901, 0.091 / 1.263, 0.036  2.643, 0.078 / 1.150, 0.039 ns
+clk_test (func) insertion and skew, slow / fast   2.861, 0.072 / 1.202, 0.035  2.811, 0.078 / 1.190, 0.045 ns
+clk_test (shift) insertion and skew, slow / fast  2.861, 0.524 / 1.311, 0.330  2.843, 0.538 / 1.220, 0.257 ns
+worst clock-pin slew at typical (clocks check)    met                          102.0 ps
+hold cells                                        891, 1.06%                   670, 0.81%
+standard-cell area (sign-off placement)           1,393,802 um2                1,356,291 um2
+wire length                                       7,415,200 um                 6,959,463 um
+views check, largest difference                   2.16 ps                      2.20 ps
+================================================  ===========================  ===========================================
+
+.. figure:: release_1_1_routed.png
+   :width: 60%
+
+   The release run's final layout, drawn from its GDS by ``scripts/routed_picture.py`` (``make routed-picture``).
+
+.. figure:: release_1_1_drop_virus.png
+   :width: 100%
+
+   Static drop of the power virus on the release run's final layout, VDD and VSS, drawn by ``scripts/drop_map.py``
+   (``make drop-maps``).
+
+Release 1.0's column is the one in the README's targets table and the integration notes (its release record). The clock
+network's 23.88 mW is sign-off's clock group; the breakdown of the same power files by tree and level is in the run
+record Clock power.
+
+A fourth repair round
+---------------------
+
+To see whether one more repair round closes the ECO, a trial copy of the release run's build folder, with
+``eco_round_limit`` raised to 4 and the flow at 6 threads in the copy alone, ran the fourth round's repair and scored
+the result. Its repair buffered the slow stages of the failing path, among them ``fanout41907``, changed 6 cells, and
+routed them clean, and the next scoring found nothing left:
+
+::
+
+    flow: eco: round 4: setup -0.031 ns, hold 0.000 ns, shift-mode hold 0.000 ns, 1 pins over a slew or capacitance limit, 0 clock drivers over 0.150 ns at typical, score 0.0412
+    flow: eco:   buffered fanout41907/X (sg13g2_buf_1), 1.512 ns, 8 loads
+    flow: eco: ECO added or resized 6 cells
+    flow: eco: round 5: setup 0.000 ns, hold 0.000 ns, shift-mode hold 0.000 ns, 0 pins over a slew or capacitance limit, 0 clock drivers over 0.150 ns at typical, score 0.0000
+    flow: eco: round 5: closed, no repair
+
+The sign-off run of that layout was still in its drc check when this record was committed; its slack, electrical,
+clocks, power, ir and routing checks had passed. The trial is not a release run: it is not one invocation, and its
+fourth round ran at 6 threads instead of the flow's 8.
 
 The ECO's two fixes
 ------------------
@@ -223,8 +358,8 @@ fixes).
 Not run or not checked
 ----------------------
 
-- The release run's sign-off verdict, the project's checks on its final layout, its drop maps and ``--release`` were
-  not in when this record was committed. Release 1.1 is not signed off.
+- The release run ended ``SIGNOFF FAIL`` on slack (-0.031 ns) and electrical (one net at 330.1 fF), so release 1.1 is
+  not signed off and ``--release`` was not run on it.
 - The tree stage still matches the TAP's chain to the core tree on placement estimates, which read the core tree about
   0.4 ns slower at the slow corner than sign-off's parasitics of the routed layout; the ECO corrects the TAP on the
   routed layout instead.

@@ -64,6 +64,7 @@ release build cbd85fa, sign-off after ECO, vias    final          +0.26     0.00
 1.1 build 55dabfc, clock tree                      clock tree     -0.31     -0.52     0.00       -         -    1,330,888
 1.1 build, global route and repair                 global route   +0.10     0.00      -0.01      0         -    -
 1.1 build, finish, extracted                       final          -0.74     -2.41     -0.06      -         0    -
+1.1 release run 86a26b7, sign-off after ECO       final          -0.03     -0.03     +0.05      -         0    1,356,291
 =================================================  =============  ========  ========  =========  ========  ===  ==========
 
 The trial rows are recorded in the floorplan trial's run record, the design rows in the placement run record.
@@ -95,6 +96,7 @@ The release build rows are in the run record Release 1.0: the clean ``make signo
 carried Metal5 straps and the new chain removal, whose global-route row is the stage's own last figure after repair and
 whose sign-off row is after the ECO and the supply via repair (hold over every mode and corner).
 The release 1.1 rows are in the run records Clock trees for power and Release 1.1. The first is the tree stage of the
-release 1.1 flow on the release build's placement, the others the clean ``make signoff`` of 55dabfc. Its global-route
+release 1.1 flow on the release build's placement, the next three the clean ``make signoff`` of 55dabfc, and the last
+the release run of 86a26b7 (sign-off's slack and TNS at the slow corner, hold over every mode and corner). Its global-route
 row is the stage's figure at its end (hold at the fast corner), and its finishing row is the flow's extraction with
 sign-off's scaling.

@@ -14,27 +14,31 @@ ended `SIGNOFF PASS dpc: 28 passed; not applicable: lock, frozen, rebuilt, level
 rebuilt, levels, faults`. The targets table below gives its figures.
 
 Release 1.1, the clock power recovery on the same outline, macros, limits and RTL, is the flow of commit 86a26b7 and
-is not yet signed off. Its trees are drawn for power (`runs/clock_trees_power.rst`), its global routes take the
-vertical tracks east of the ring column (`runs/groute_jump.rst`), the grid draws the carried straps' supply vias right,
-the ECO times the input ports as sign-off does (`runs/port_hold.rst`), and the ECO's first round trims the TAP's delay
-chain on sign-off's parasitics and buffers a load over its slew limit beside it (`runs/release_1_1.rst`). The first
-release build, of commit 55dabfc, failed its clock report (`clk_test` in shift spread 0.660 ns against 0.6 ns) and kept
-two ring macro pins 0.01 ns over their slew limit; commit 86a26b7 changes the ECO alone for both. Its release run, one
-`make signoff` from an empty build folder started at 07:37 UTC, was in its ECO when this commit was made: the TAP came
-in from 2.959 to 2.812 ns (slow), and the third round started with setup and hold met in every mode and 5 pins at
-their slew limit. Sign-off of the first build's first-round layout read (runs/release_1_1.rst, First release build):
+is not signed off. Its trees are drawn for power (`runs/clock_trees_power.rst`), its global routes take the vertical
+tracks east of the ring column (`runs/groute_jump.rst`), the grid draws the carried straps' supply vias right, the ECO
+times the input ports as sign-off does (`runs/port_hold.rst`), and the ECO's first round trims the TAP's delay chain on
+sign-off's parasitics and buffers a load over its slew limit beside it. Its release run, one `make signoff` from an
+empty build folder (22,845 s, `runs/release_1_1.rst`), ended `SIGNOFF FAIL dpc (not signed off): 26 passed; failed:
+slack, electrical`: after its third and last repair round the ECO's new route left one BIST path 0.031 ns short
+(`runbuf[0]` into ring bank 9's fail flag, func and bist at slow) and one net at 330.1 fF against 300 fF. Every other
+sign-off check and every project check passed, the clock report included (`clk_test` in shift 0.538 ns against the
+first build's 0.660 ns). `--release` was not run.
 
-| Figure (first release build, layout after the ECO's first round) | Release 1.0 | Release 1.1 |
+| Figure (release 1.1 release run, not signed off) | Release 1.0 | Release 1.1 |
 |---|---|---|
-| Power virus, sign-off power check | 108.31 mW | 89.99 mW (goal at most 95.0 mW) |
+| Power virus, sign-off power check | 108.31 mW | 90.02 mW (goal at most 95.0 mW) |
 | Clock network under the power virus | 41.39 mW | 23.88 mW |
-| Worst setup and hold, every mode and corner | +0.265 ns, +0.019 ns (shift, fast, `pix_tdata[56]`) | +0.121 ns (func and bist, slow), +0.052 ns (shift, fast, `axil_wdata[9]`) |
-| Static drop at the virus power, VDD and VSS | 10.17 mV, 10.36 mV | 7.84 mV (0.65%), 8.05 mV (0.67%) |
+| Sustained workload | 106.50 mW | 88.17 mW |
+| Worst setup and hold, every mode and corner | +0.265 ns, +0.019 ns | -0.031 ns (func and bist, slow), +0.053 ns (shift, fast) |
+| Static drop at the virus power, VDD and VSS | 10.17 mV, 10.36 mV | 7.84 mV (0.65%), 8.05 mV (0.67%), no hot spot |
+| Insertion and skew at slow: clk_core, clk_axil, clk_test in shift | 2.784/0.495, 2.901/0.091, 2.861/0.524 ns | 2.423/0.440, 2.643/0.078, 2.843/0.538 ns |
+| Hold cells | 1.06% (891 cells) | 0.81% (670 cells) |
 
-What is still open for release 1.1: its sign-off verdict, the project's checks on the final layout, the drop maps, the
-integration notes' figures, and `--release`. The route stage does not yet stop ahead of detailed routing when the
-global-route slack less the measured offset is negative (it is -0.209 ns for this build), and the block has no decap
-cells (`runs/decap.rst`).
+What is still open for release 1.1: closing the ECO without a last miss, then one `make signoff` that passes and
+`--release`. The clock aims of the redesign (2.7 ns insertion, 0.5 ns skew at slow) are missed by `clk_test` in shift
+(2.843 ns, 0.538 ns), inside the specification's 3.0 ns and 0.6 ns. The route stage does not yet stop ahead of detailed
+routing when the global-route slack less the measured offset is negative (it is -0.209 ns for this build), and the
+block has no decap cells (`runs/decap.rst`).
 
 ## Targets and results
 
