@@ -288,3 +288,15 @@ network behind the gates                1.366         1.782
 
 The leaves are now ``sg13g2_buf_4`` and there are no dummy loads. The network behind the gates draws 0.4 mW more with
 its 16x branches and 8x leaves. The sustained workload was not run on this layout.
+
+On the release run's final layout (run record: Release 1.1, Release run; ``make clock-power`` on its sign-off power run
+and its drop maps' sustained power run) the figures stay within 0.04 mW of the first-round layout's:
+
+::
+
+    clock_power: clock network 23.883 mW, registers 32.152 mW, of 90.021 mW
+    clock_power: clock network 23.946 mW, registers 32.391 mW, of 88.165 mW
+
+The first line is the virus workload and the second the sustained one. The network ahead of the gates draws
+21.048 mW (90.9%) under the virus, the gates 0.337 mW and the network behind them 1.780 mW; the 887 register-tree
+leaves draw 8.596 mW.
