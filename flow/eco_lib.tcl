@@ -25,8 +25,12 @@ set clock_slew_limit 0.150
 # Rounds of the ECO, each on the layout of the round before and sign-off's
 # parasitics of it. The first ECO of the clean build's routed database met
 # setup on its own estimates, and sign-off then read -0.077 ns on the new
-# route, so one round cannot close it.
-set eco_round_limit 3
+# route, so one round cannot close it. In the release 1.1 release run each
+# round's new route left a little for the next (80, 1, 5 and 1 pins over a
+# limit, setup -0.743, -0.042, 0.000 and -0.031 ns), and after its third
+# repair round sign-off failed on the last path and net; a fourth repair round
+# on a copy of that build closed the ECO (run record: Release 1.1).
+set eco_round_limit 4
 
 # Sign-off's parasitics of the routed layout for the ECO, one SPEF a corner
 # from the folder that ECO_SPEF names. The placement estimates come first, so

@@ -179,9 +179,23 @@ routed them clean, and the next scoring found nothing left:
     flow: eco: round 5: setup 0.000 ns, hold 0.000 ns, shift-mode hold 0.000 ns, 0 pins over a slew or capacitance limit, 0 clock drivers over 0.150 ns at typical, score 0.0000
     flow: eco: round 5: closed, no repair
 
-The sign-off run of that layout was still in its drc check when this record was committed; its slack, electrical,
-clocks, power, ir and routing checks had passed. The trial is not a release run: it is not one invocation, and its
-fourth round ran at 6 threads instead of the flow's 8.
+Its layout, streamed to GDS with ``flow/gds.py``, then passed sign-off (``signoff run signoff/dpc.toml --record`` in the
+copy, 14:25 UTC):
+
+::
+
+    PASS  electrical   28 of 28 items passed, 575 s
+    PASS  slack        63 of 63 items passed, 627 s
+    PASS  lvs          12 of 12 items passed, 1149 s
+    PASS  drc          3 of 3 items passed, 3153 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS dpc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with setup +0.232 ns, hold +0.053 ns, the power virus at 90.02 mW (clock network 23.88 mW) and a static drop of
+8.05 mV. The figures that this run recorded are the ones committed in ``runs/signoff.csv``. The trial is not a release
+run: it is not one invocation from an empty build folder, its fourth round ran at 6 threads instead of the flow's 8, and
+``--release`` was not run on it. The flow now allows four repair rounds (``eco_round_limit`` 4 in
+``flow/eco_lib.tcl``), and one ``make signoff`` of that commit is what release 1.1 still needs.
 
 The ECO's two fixes
 ------------------
@@ -359,8 +373,12 @@ Not run or not checked
 ----------------------
 
 - The release run ended ``SIGNOFF FAIL`` on slack (-0.031 ns) and electrical (one net at 330.1 fF), so release 1.1 is
-  not signed off and ``--release`` was not run on it.
+  not signed off and ``--release`` was not run on it. The trial's fourth repair round passed sign-off but is not a
+  release run, and no ``make signoff`` of the flow with four repair rounds has run.
 - The tree stage still matches the TAP's chain to the core tree on placement estimates, which read the core tree about
   0.4 ns slower at the slow corner than sign-off's parasitics of the routed layout; the ECO corrects the TAP on the
   routed layout instead.
 - The ECO moves antenna diodes with the loads over a slew limit that sit beside them (above).
+- In its later rounds the ECO counts nets at 0.8 of their capacitance limit and buffers few of them (round 3: 8 nets
+  counted, 1 driver buffered; the trial's fourth round: 6 counted, none buffered). The cause is not traced.
+- The ECO's first repair round took 102 minutes, with detailed-route iterations of 36 and 41 minutes.

@@ -34,7 +34,10 @@ first build's 0.660 ns). `--release` was not run.
 | Insertion and skew at slow: clk_core, clk_axil, clk_test in shift | 2.784/0.495, 2.901/0.091, 2.861/0.524 ns | 2.423/0.440, 2.643/0.078, 2.843/0.538 ns |
 | Hold cells | 1.06% (891 cells) | 0.81% (670 cells) |
 
-What is still open for release 1.1: closing the ECO without a last miss, then one `make signoff` that passes and
+A fourth ECO repair round, run as a trial on a copy of that build, closed the ECO, and its layout passed sign-off
+(`SIGNOFF PASS dpc: 28 passed`, setup +0.232 ns, hold +0.053 ns, 90.02 mW; `runs/release_1_1.rst`, A fourth repair
+round). The flow now allows four repair rounds (`flow/eco_lib.tcl`), and `runs/signoff.csv` holds that trial's
+figures. What is still open for release 1.1: one `make signoff` of the flow with four repair rounds that passes, and
 `--release`. The clock aims of the redesign (2.7 ns insertion, 0.5 ns skew at slow) are missed by `clk_test` in shift
 (2.843 ns, 0.538 ns), inside the specification's 3.0 ns and 0.6 ns. The route stage does not yet stop ahead of detailed
 routing when the global-route slack less the measured offset is negative (it is -0.209 ns for this build), and the
