@@ -285,6 +285,39 @@ proc late_arrival {pin} {
     return [tcl::mathfunc::min {*}$times]
 }
 
+# The sinks of clk_test split into the TAP's registers, below BUFFER of the
+# TAP's delay chain, and the core registers and macros, the rest
+proc clk_test_sinks {buffer} {
+    set tap_sinks [tree_sinks [[$buffer findITerm X] getNet]]
+    set tap_names [dict create]
+    foreach pin $tap_sinks {
+        dict set tap_names [get_full_name $pin] 1
+    }
+    set core_sinks {}
+    foreach pin [tree_sinks [[[ord::get_db_block] findBTerm clk_test] getNet]] {
+        if {![dict exists $tap_names [get_full_name $pin]]} {
+            lappend core_sinks $pin
+        }
+    }
+    return [list $tap_sinks $core_sinks]
+}
+
+# Earliest, latest and mean late arrival over PINS, and how many have one
+proc arrival_range {pins} {
+    set times {}
+    foreach pin $pins {
+        set time [late_arrival $pin]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        error "none of [llength $pins] clock pins has a late arrival"
+    }
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}] [llength $times]]
+}
+
 # Sinks of a net's tree below it (register clock pins and macro clock pins),
 # through buffers and clock gates
 proc tree_sinks {net} {

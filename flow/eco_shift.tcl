@@ -45,36 +45,13 @@ global_route -start_incremental
 # out the TAP's delay buffers one at a time while its latest register is later
 # than the latest core register and its earliest stays later than the
 # earliest core register. The hold repair below then works on the new tree.
-proc clk_test_spread {sinks} {
-    set times {}
-    foreach pin $sinks {
-        set time [late_arrival $pin]
-        if {$time ne ""} {
-            lappend times $time
-        }
-    }
-    if {![llength $times]} {
-        error "no clk_test sink of the list has a late arrival in the shift mode"
-    }
-    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
 set tap_buffers [delay_buffers clk_test_tap_delay*]
 set tap_trimmed 0
 if {$round == 1 && [llength $tap_buffers]} {
-    set tap_sinks [tree_sinks [[[lindex $tap_buffers 0] findITerm X] getNet]]
-    set tap_names [dict create]
-    foreach pin $tap_sinks {
-        dict set tap_names [get_full_name $pin] 1
-    }
-    set core_sinks {}
-    foreach pin [tree_sinks [[$block findBTerm clk_test] getNet]] {
-        if {![dict exists $tap_names [get_full_name $pin]]} {
-            lappend core_sinks $pin
-        }
-    }
-    lassign [clk_test_spread $core_sinks] core_first core_last
+    lassign [clk_test_sinks [lindex $tap_buffers 0]] tap_sinks core_sinks
+    lassign [arrival_range $core_sinks] core_first core_last
     while {[llength $tap_buffers]} {
-        lassign [clk_test_spread $tap_sinks] tap_first tap_last
+        lassign [arrival_range $tap_sinks] tap_first tap_last
         progress [format "shift mode: TAP registers %d at %.3f to %.3f ns, core registers %d at %.3f to %.3f ns (late, slow)" \
             [llength $tap_sinks] $tap_first $tap_last [llength $core_sinks] $core_first $core_last]
         if {$tap_last <= $core_last} break

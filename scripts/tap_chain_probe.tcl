@@ -55,31 +55,10 @@ for {set inst $first} {$inst ne ""} {} {
 }
 
 # the TAP's registers below the chain, the core registers the rest of clk_test
-set tap_sinks [tree_sinks [[[lindex $chain end] findITerm X] getNet]]
-set tap_names [dict create]
-foreach pin $tap_sinks {
-    dict set tap_names [get_full_name $pin] 1
-}
-set core_sinks {}
-foreach pin [tree_sinks [[$block findBTerm clk_test] getNet]] {
-    if {![dict exists $tap_names [get_full_name $pin]]} {
-        lappend core_sinks $pin
-    }
-}
+lassign [clk_test_sinks [lindex $chain end]] tap_sinks core_sinks
 proc arrivals {pins} {
-    set times {}
-    foreach pin $pins {
-        set time [late_arrival $pin]
-        if {$time ne ""} {
-            lappend times $time
-        }
-    }
-    if {![llength $times]} {
-        error "tap_probe: no late arrival on the pins"
-    }
-    set sum [tcl::mathop::+ 0.0 {*}$times]
-    return [format "%d pins at %.3f to %.3f ns, mean %.3f ns" [llength $times] \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {$sum / [llength $times]}]]
+    lassign [arrival_range $pins] first last mean count
+    return [format "%d pins at %.3f to %.3f ns, mean %.3f ns" $count $first $last $mean]
 }
 puts "tap_probe: $probe_stage, shift mode, slow corner"
 puts "tap_probe: TAP registers [arrivals $tap_sinks]"
