@@ -198,7 +198,7 @@ run: it is not one invocation from an empty build folder, its fourth round ran a
 ``flow/eco_lib.tcl``), and one ``make signoff`` of that commit is what release 1.1 still needs.
 
 The ECO's two fixes
-------------------
+-------------------
 
 **The TAP's tree.** The tree stage delays the TAP's registers to the core registers' insertion delay on ``clk_test`` in
 shift, on placement estimates. ``scripts/tap_chain_probe.tcl`` reads the TAP's chain of 15 delay buffers against the

@@ -64,7 +64,7 @@ release build cbd85fa, sign-off after ECO, vias    final          +0.26     0.00
 1.1 build 55dabfc, clock tree                      clock tree     -0.31     -0.52     0.00       -         -    1,330,888
 1.1 build, global route and repair                 global route   +0.10     0.00      -0.01      0         -    -
 1.1 build, finish, extracted                       final          -0.74     -2.41     -0.06      -         0    -
-1.1 release run 86a26b7, sign-off after ECO       final          -0.03     -0.03     +0.05      -         0    1,356,291
+1.1 release run 86a26b7, sign-off after ECO        final          -0.03     -0.03     +0.05      -         0    1,356,291
 =================================================  =============  ========  ========  =========  ========  ===  ==========
 
 The trial rows are recorded in the floorplan trial's run record, the design rows in the placement run record.
