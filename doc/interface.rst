@@ -273,8 +273,8 @@ the next ``pix_tuser`` beat comes before its 256th beat, is outside normal opera
 patch rows taken from it carry unspecified values in the missing columns.
 
 Line time t starts in the cycle that accepts the ``pix_tuser`` beat of line t and ends when line time t+1 starts. Line
-numbers are 16 bits. The first line after a reset or a BIST is number 0, and every line start adds 1 (modulo 65,536). A write
-of LINE_NUMBER gives the next line start the written number instead, and numbering continues from there.
+numbers are 16 bits. The first line after a reset or a BIST is number 0, and every line start adds 1 (modulo 65,536). A
+write of LINE_NUMBER gives the next line start the written number instead, and numbering continues from there.
 
 Line distances (line minus top, height, "line y-1") count line starts, not line numbers. The two differ only across a
 LINE_NUMBER write.
@@ -334,16 +334,16 @@ closure. A region of exactly 8 lines is not oversized.
 Labels
 ------
 
-The block has ``LABELS`` labels. A new region (a run that touches nothing above) takes a free label. If none is free, the run
-is dropped, counts in LABEL_DROP and takes no part in linking, so it does not join other regions of its line either. A run
-that touches only dropped runs touches nothing.
+The block has ``LABELS`` labels. A new region (a run that touches nothing above) takes a free label. If none is free, the
+run is dropped, counts in LABEL_DROP and takes no part in linking, so it does not join other regions of its line either. A
+run that touches only dropped runs touches nothing.
 
 A region's label is in use from the line where the region starts until its batch is closed. A region that closes in batch y
-frees its label for the linking of line y+1. When two regions merge while line y is linked, the merged region keeps one label
-(the winner). The other label (the loser) stays in use until the linking of line y+1 has finished. Which label wins is not
-visible at the ports. LABEL_PEAK holds the largest number of labels in use. Because labels are taken only while a line is
-linked and freed only after it, this maximum is reached at the end of the linking of some line, and you can compute it from
-these rules.
+frees its label for the linking of line y+1. When two regions merge while line y is linked, the merged region keeps one
+label (the winner). The other label (the loser) stays in use until the linking of line y+1 has finished. Which label wins is
+not visible at the ports. LABEL_PEAK holds the largest number of labels in use. Because labels are taken only while a line
+is linked and freed only after it, this maximum is reached at the end of the linking of some line, and you can compute it
+from these rules.
 
 Patches
 =======
@@ -354,11 +354,11 @@ Batches
 Every closure of batch y that is not oversized gives a patch request. A batch gives at most 15 requests. Each closure beyond
 15 counts once in BATCH_DROP, and which ones are dropped is free.
 
-The requests of batch y are sent during line time y+7. Patches inside a batch go out in any order, and batches go out in line
-order. A patch that has started (its header beat presented) is always completed. A request whose header beat has not been
-presented when line time y+7 ends is dropped and counts once in LATE. Because the block sees the start of a line time up to
-two cycles late, a header first presented in the first two cycles of line time y+8 may either be completed or dropped as
-LATE. Every later request of batch y is dropped.
+The requests of batch y are sent during line time y+7. Patches inside a batch go out in any order, and batches go out in
+line order. A patch that has started (its header beat presented) is always completed. A request whose header beat has not
+been presented when line time y+7 ends is dropped and counts once in LATE. Because the block sees the start of a line time
+up to two cycles late, a header first presented in the first two cycles of line time y+8 may either be completed or dropped
+as LATE. Every later request of batch y is dropped.
 
 At the end of a scan you flush the block with 8 blank lines (every pixel at or below the threshold). The patches of the last
 line of the scan go out during the 8th of them.
@@ -372,8 +372,9 @@ beat. ``patch_tuser`` is low on data beats and ``patch_tlast`` is low on every o
 Data beat 2r + h (r = 0 to 15, h = 0 or 1) carries row R = (cy - 8 + r) mod 65,536, columns cx - 8 + 8h + j (j = 0 to 7) in
 ``patch_tdata[8j+7:8j]``. A pixel in a column outside 0 to 2047 is 0.
 
-Each row is taken from the ring. Let Y be the line number of the batch's line y and d = R - Y taken modulo 65,536 as a signed
-number (-32,768 to 32,767). The row is taken from the line started d line starts after line y (before it when d is negative).
+Each row is taken from the ring. Let Y be the line number of the batch's line y and d = R - Y taken modulo 65,536 as a
+signed number (-32,768 to 32,767). The row is taken from the line started d line starts after line y (before it when d is
+negative).
 
 .. list-table::
    :header-rows: 1
@@ -433,9 +434,11 @@ Throughput and latency
 ----------------------
 
 The crop engine takes the first request of batch y within 2 cycles of the start of line time y+7 and presents its header
-within 8 cycles of taking it. Without backpressure, one patch takes 33 cycles and the next header follows in the cycle after
-the previous ``patch_tlast`` beat is taken. A batch of 15 patches is then complete 505 cycles after its line time starts,
-inside the 512 cycles of a line time at the full input rate.
+within 8 cycles of taking it. Leftover requests of batch y-1, after backpressure, are dropped first (LATE), one every 4
+cycles, then the first request of batch y is taken, and its header follows the patch on the output. Without backpressure,
+one patch takes 33 cycles and the next header follows in the cycle after the previous ``patch_tlast`` beat is taken. A batch
+of 15 patches is then complete 505 cycles after its line time starts, inside the 512 cycles of a line time at the full input
+rate.
 
 For every input of full lines (256 beats each, one beat every other cycle) with ``patch_tready`` held high, LATE and
 LINK_DROP stay 0 and every patch takes 33 cycles. LINK_DROP counts runs of line y that were not linked by the end of line
@@ -444,10 +447,10 @@ time y+6, so only line times shorter than 512 cycles can cause it.
 Registers
 =========
 
-The AXI4-Lite slave runs on ``clk_axil`` with a 12-bit byte address and 32-bit data. Address bits [1:0] are ignored. It holds
-one outstanding read and one outstanding write, and AW and W may arrive in either order or together. WSTRB is honoured per
-byte. BRESP and RRESP are always OKAY. Unmapped addresses read 0. Writes to read-only or unmapped addresses, and to unused
-bits, are ignored. Bits not listed read 0.
+The AXI4-Lite slave runs on ``clk_axil`` with a 12-bit byte address and 32-bit data. Address bits [1:0] are ignored. It
+holds one outstanding read and one outstanding write, and AW and W may arrive in either order or together. WSTRB is honoured
+per byte. BRESP and RRESP are always OKAY. Unmapped addresses read 0. Writes to read-only or unmapped addresses, and to
+unused bits, are ignored. Bits not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +479,8 @@ bits, are ignored. Bits not listed read 0.
      - RW
      - 0x0000_0000
      - ``rst_core_n``
-     - Read: [15:0] number of the last line started. Write: [15:0] number of the next line start
+     - Read: [15:0] number of the last line started; a write shows here from the next line start. Write: [15:0] number
+       of the next line start
    * - 0x00C
      - STATUS
      - RO
@@ -502,9 +506,9 @@ bits, are ignored. Bits not listed read 0.
      - ``rst_core_n``
      - 32-bit event counter, n = 0 to 8 as listed below
 
-A LINE_NUMBER write loads a number only when WSTRB[0] or WSTRB[1] is set. A byte of the number that the write does not enable
-keeps its value from the previous LINE_NUMBER write (0 after ``rst_axil_n``). COUNTER_CLEAR acts only on the bits of the
-enabled bytes.
+A LINE_NUMBER write loads a number only when WSTRB[0] or WSTRB[1] is set. A byte of the number that the write does not
+enable keeps its value from the previous LINE_NUMBER write (0 after ``rst_axil_n``). COUNTER_CLEAR acts only on the bits of
+the enabled bytes.
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +555,9 @@ enabled bytes.
      - LINK_DROP
      - Runs dropped because their line was not linked by the end of line time y+6
 
-Counters count in ``clk_core`` and saturate at 0xFFFF_FFFF. They are kept through a BIST. LABEL_PEAK is kept through a BIST
-as well. After a clear, LABEL_PEAK is the largest number of labels in use in any cycle after the clear, so within a few cycles
+Counters count in ``clk_core`` and saturate at 0xFFFF_FFFF. LINES and LINE_NUMBER show a line start, and PATCHES a taken
+``patch_tlast`` beat, within 4 ``clk_core`` cycles. Counters are kept through a BIST. LABEL_PEAK is kept through a BIST as
+well. After a clear, LABEL_PEAK is the largest number of labels in use in any cycle after the clear, so within a few cycles
 it reads at least the number in use at that time.
 
 Access timing
@@ -560,9 +565,8 @@ Access timing
 
 A write acts in one cycle from the handshake of the later of AW and W up to 2 ``clk_axil`` cycles after the first cycle in
 which ``axil_bvalid`` is high. This window holds for its effect in the core too (THRESHOLD for the next line start,
-LINE_NUMBER, COUNTER_CLEAR). A read samples its register in one cycle between its AR handshake and the first cycle in which
-``axil_rvalid`` is high. A read whose AR handshake comes 2 or more ``clk_axil`` cycles after the write's BVALID rose
-therefore returns the new value. The ready
+LINE_NUMBER, COUNTER_CLEAR). A read samples its register in the ``clk_axil`` cycle after its AR handshake. A read whose AR
+handshake comes 2 or more ``clk_axil`` cycles after the write's BVALID rose therefore returns the new value. The ready
 signals are low while ``rst_axil_n`` is asserted and rise within 4 ``clk_axil`` cycles after its release. A request that you
 present in the first cycle after the release waits for them and then completes normally.
 
@@ -589,7 +593,8 @@ block that are not visible at the ports are listed too, with the reason.
        A line start in the write's window (see access timing) takes either value.
    * - LINE_NUMBER written during a line
      - The line keeps its number. The next line start after the write acts takes the written number. A line start in the
-       write's window takes either the written number or the old numbering, and numbering continues from the one it took.
+       write's window takes either the written number or the old numbering, and in the second case the next line start takes
+       the written number.
        Regions that span the write keep distances in line starts, so their patch rows can fall outside the ring and count
        in STALE.
    * - LINE_NUMBER read in the cycle of a line start
@@ -637,7 +642,8 @@ during the AXI4-Lite reset. While ``rst_test_n`` is asserted the TAP stays in Te
      - The whole core, its counters and LINE_NUMBER, the TAP
    * - ``rst_test_n``
      - The TAP (Test-Logic-Reset, instruction IDCODE). A running BIST is aborted and the datapath then restarts as after a
-       BIST.
+       BIST. ``rst_test_n`` asserted less than 16 ``clk_core`` cycles before STATUS[0] falls may find the BIST finished, and
+       it then reads done 1.
      - Everything else, including counters and configuration
 
 Effects across domains during a reset of one domain:
@@ -645,8 +651,9 @@ Effects across domains during a reset of one domain:
 * While the core is in reset, the AXI4-Lite slave still answers. A read of a core register (LINE_NUMBER, STATUS, LABEL_PEAK,
   a counter) returns its value before the reset or 0. A LINE_NUMBER or COUNTER_CLEAR write that acts while the core is in
   reset, or within 6 ``clk_core`` cycles after the release, may be lost. THRESHOLD writes act normally.
-* While the core is in reset, the TAP still works. An MBIST_CTRL start made in that time either is lost or runs after the
-  release.
+* While the core is in reset, the TAP still works. An MBIST_CTRL start whose Update-DR falls while ``rst_core_n`` is
+  asserted, or less than 9 ``clk_core`` cycles before it is asserted, either is lost or runs after the release. A BIST that
+  has already held the datapath stops and does not run again.
 * A patch in progress when ``rst_core_n`` is asserted is cut short without ``patch_tlast`` and is not counted. The receiver
   must discard it.
 * When ``rst_axil_n`` is asserted during a write, whether the write acted is free. THRESHOLD is reset in either case.
@@ -690,17 +697,20 @@ Memory BIST
 ===========
 
 You start and read the memory BIST through the TAP. A start holds the datapath: ``pix_tready`` goes low within 8
-``clk_core`` cycles after the falling edge of ``clk_test`` in Update-DR, a patch whose header has been presented is completed (under backpressure the BIST
-waits for it), and no further beat is presented. Patch requests not yet started, open regions and the line in progress are
-discarded without counting. Then every SRAM functional port falls quiet and March C- runs on all 16 macros at ``clk_core``
-speed, at most 4 ring macros at once. From the hold to the restart a BIST takes at most 40,000 ``clk_core`` cycles, plus the
-wait for the patch in progress.
+``clk_core`` cycles after the falling edge of ``clk_test`` in Update-DR. The patch on the output is completed, and so is
+at most one more patch of the same batch whose request the crop engine had already taken. Its header comes within 8 cycles
+after ``pix_tready`` falls, or directly after the patch on the output. Under backpressure the BIST waits for both, and no
+further header is presented. Patch requests not yet started, open regions and the line in progress are discarded without
+counting in any drop counter, and a line start taken before the hold counts in LINES. Then every SRAM functional port falls
+quiet and March C- runs on all 16 macros at ``clk_core`` speed, at most 4 ring macros at once. From the hold to the restart
+a BIST takes at most 40,000 ``clk_core`` cycles, plus the wait for these patches.
 
 At the end the datapath restarts as after ``rst_core_n``, with ring tags, labels and queue cleared and line number 0, except
-that counters, LABEL_PEAK and configuration are kept. STATUS[0] is high from the hold until the restart, and ``pix_tready``
-is high again within 6 ``clk_core`` cycles after STATUS[0] falls. Busy in the TAP follows STATUS[0], and done rises when busy
-falls at the end of a BIST that was not aborted. Status reaches the TAP through a two-flop synchronizer, so a capture shows
-the state of up to 3 ``clk_test`` cycles earlier.
+that counters, LABEL_PEAK and configuration are kept. A LINE_NUMBER write that has not reached a line start when the hold
+begins, or that acts during the BIST, is lost, and the first line after the BIST is 0. STATUS[0] is high from the hold until
+the restart, and ``pix_tready`` is high again within 6 ``clk_core`` cycles after STATUS[0] falls. Busy in the TAP follows
+STATUS[0], and done rises when busy falls at the end of a BIST that was not aborted. Status reaches the TAP through a
+two-flop synchronizer, so a capture shows the state of up to 3 ``clk_test`` cycles earlier.
 
 Test access port
 ================

@@ -168,8 +168,8 @@ Crop queue
 Addresses 192 to 255 of the record macros hold the crop queue, 64 entries of 64 bits (cx 11, cy 16, count 15, peak 8,
 height 4, sequence 8, 62 bits). Because extraction of line y starts no earlier than line time y+4, during line time s the
 queue can hold only batches s-7 (being sent), s-6, s-5 and s-4, four batches of at most 15, 60 entries. At the start of line
-time s+1 the crop engine takes off what is left of batch s-7 at one a cycle (LATE), and the close unit may then wait on the
-full queue for at most 15 cycles before writing batch s-3. ``LABELS`` stays at or below 192, so the record addresses never
+time s+1 the crop engine takes off what is left of batch s-7 at one every 4 cycles (LATE), and the close unit may then wait
+on the full queue for at most 60 cycles before writing batch s-3. ``LABELS`` stays at or below 192, so the record addresses never
 reach the queue.
 
 Budgets
