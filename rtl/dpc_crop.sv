@@ -727,7 +727,9 @@ module dpc_crop (
             beats_issued <= '0;
             ev_stale     <= 1'b0;
         end else begin
-            ev_stale <= issue_data && !beat_half && row_stale;
+            // Count a stale row at its second beat. A patch whose header is
+            // dropped at the line start has issued its first beat at most.
+            ev_stale <= issue_data && beat_half && row_stale;
             if (finish) begin
                 beat_id      <= !beat_id;
                 beat_header  <= 1'b1;

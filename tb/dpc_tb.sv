@@ -1882,6 +1882,8 @@ module dpc_tb;
     expect_model("run drops of the 1024-run lines", model.total[C_RUN_DROP] - prior[C_RUN_DROP], 8 * 896);
     flush();
     check_counters("after the 1024-run lines");
+
+    stale_late(20);
   endtask
 
   // image edges
@@ -1966,6 +1968,169 @@ module dpc_tb;
     flush();
     check(model.total[C_STALE] == 0 && stale_total == 0, "wrap: stale rows");
     check_counters("after the wrap");
+  endtask
+
+  // Patch rows and patch rate across LINE_NUMBER writes
+
+  // number of line k of a renumbered phase whose first line is numbered first
+  function automatic int renumbered(string pattern, int first, int k);
+    int number;
+    case (pattern)
+      "pairs": number = first + k + k % 2;
+      "bank row 3": number = first + k + ((k % 5 == 4) ? 1 : 0);
+      "bank row 0": number = first + k + ((k % 5 == 4) ? 4 : 0);
+      "odd low": number = first + k - ((k % 2 == 1) ? 22 : 0);
+      default: number = first + 100 * k;
+    endcase
+    return number & 16'hFFFF;
+  endfunction
+
+  function automatic dpc_line renumbered_line(int k);
+    dpc_line line = scene_blank();
+    for (int i = 0; i < 15; i++)
+      paint(line, 130 * i + 17 + 60 * (k % 2), 130 * i + 17 + 60 * (k % 2));
+    return line;
+  endfunction
+
+  // Write the number of line k of the phase during line k-1, in the middle of the line.
+  task automatic renumber_next(input string pattern, input int first, input int base, input int k);
+    wait_line_index(base + k - 1);
+    wait_mid_line();
+    write_register(A_LINE_NUMBER, renumbered(pattern, first, k));
+  endtask
+
+  // Full lines with 15 one-pixel regions each and patch_tready high, numbered by a pattern. With "pairs" line k is
+  // numbered k + (k mod 2), so that half the batches have cy = Y; "bank row 3" and "bank row 0" put a row with a
+  // matching tag in the slot that shares the bank being written at row 3 or row 0 of every patch of every fifth batch.
+  // Every patch must take 33 cycles, with back-to-back headers and the first header within 10 cycles of its line start.
+  task automatic renumbered_rate(input string pattern, input int lines);
+    int base;
+    int first = model.line_next;
+    int patches_before = patches_done;
+    int late_before = late_total;
+    phase($sformatf("%0d full lines of 15 one-pixel regions, numbered by pattern \"%s\", patch_tready high", lines,
+                    pattern));
+    wait_source_idle();
+    write_register(A_LINE_NUMBER, renumbered(pattern, first, 0));
+    base = line_index + 1;
+    for (int k = 0; k < lines; k++)
+      send(renumbered_line(k));
+    start_window(base + 8, base + lines + 6);
+    for (int k = 1; k < lines; k++)
+      renumber_next(pattern, first, base, k);
+    flush();
+    $display("  %0d patches in %0d batches: %0d..%0d a batch, header to header %0d..%0d cycles, first header at most %0d cycles after the line start",
+             patches_done - patches_before, window_lines, window_min_patches, window_max_patches,
+             window_min_interval, window_max_interval, window_max_first_header);
+    check(window_lines == lines - 1 && window_min_patches == 15,
+          $sformatf("pattern %s: %0d batches seen, fewest patches in a batch %0d", pattern, window_lines,
+                    window_min_patches));
+    check(window_min_interval == 33 && window_max_interval == 33,
+          $sformatf("pattern %s: headers %0d..%0d cycles apart, want 33", pattern, window_min_interval,
+                    window_max_interval));
+    check(window_max_first_header <= 10, $sformatf("pattern %s: first header %0d cycles after its line start",
+                                                   pattern, window_max_first_header));
+    check(late_total == late_before, $sformatf("pattern %s: %0d requests dropped as LATE", pattern,
+                                               late_total - late_before));
+    window_first = 1 << 30;
+    window_last = -1;
+    check_counters($sformatf("after lines numbered by pattern %s", pattern));
+  endtask
+
+  // Number the odd lines 22 below the even ones and put 15 one-pixel regions on each odd line. A patch of an even
+  // batch y then has rows 0 to 14 outside the ring and row 15 on line y-16, whose slot the line start of y+8
+  // rewrites. A stall of 34 to 42 cycles at every line start sends the 15th patch of a batch into line time y+8.
+  task automatic oldest_row_late(input int lines);
+    int base;
+    int first = model.line_next;
+    int oldest = 0;
+    int batches = 0;
+    int late_before = late_total;
+    dpc_line line;
+    phase($sformatf("%0d lines, odd lines numbered 22 below the even ones, a stall of 34 to 42 cycles at each line start",
+                    lines));
+    wait_source_idle();
+    write_register(A_LINE_NUMBER, renumbered("odd low", first, 0));
+    base = line_index + 1;
+    for (int k = 0; k < lines + 8; k++) begin
+      line = scene_blank();
+      if (k % 2 == 1 && k < lines)
+        line = renumbered_line(k / 2);
+      send(line);
+    end
+    for (int k = 1; k <= lines + 8; k++) begin
+      wait_line_index(base + k - 1);
+      sink_low_until = cycle + 34 + (k / 2) % 9;
+      // The model must give row 15 of every patch of batch 16 on as the pixels of its line.
+      if (active_on && line_index - base - 7 >= 16) begin
+        batches++;
+        foreach (active.request[i])
+          if (active.request[i].stale_rows == 15)
+            oldest++;
+      end
+      if (k < lines + 8) begin
+        wait_mid_line();
+        write_register(A_LINE_NUMBER, renumbered("odd low", first, k));
+      end
+    end
+    wait_source_idle();
+    flush();
+    $display("  %0d batches with the oldest row in the ring, %0d patches whose only row in the ring is the oldest, %0d LATE",
+             batches, oldest, late_total - late_before);
+    expect_model("patches of the oldest row", oldest, 15 * ((lines - 16) / 2 + 1));
+    check_counters("after the oldest rows at the line end");
+  endtask
+
+  // Number every line 100 above the last, so that every row of every patch is stale, with 15 one-pixel regions on each
+  // even line. In the line time of batch j, patch_tready is low from 40 + j cycles before its end until 10 cycles after
+  // it, which in one batch leaves the 15th header waiting in the output stages with data beat 0 behind it.
+  task automatic stale_late(input int batch_count);
+    int base;
+    int first = model.line_next;
+    int lines = 2 * batch_count;
+    int patches_before = patches_done;
+    int stale_before = stale_total;
+    int late_before = late_total;
+    int all_stale = 0;
+    int requests = 0;
+    phase($sformatf("%0d batches of stale patches, each lines numbered 100 apart, patch_tready low across the line end",
+                    batch_count));
+    wait_source_idle();
+    write_register(A_LINE_NUMBER, renumbered("hundreds", first, 0));
+    base = line_index + 1;
+    for (int k = 0; k < lines + 8; k++)
+      send((k % 2 == 0 && k < lines) ? renumbered_line(k / 2) : scene_blank());
+    for (int k = 1; k <= lines + 8; k++) begin
+      int j = (k - 1 - 8) / 2;
+      wait_line_index(base + k - 1);
+      if (active_on) begin
+        foreach (active.request[i]) begin
+          requests++;
+          if (active.request[i].stale_rows == 16)
+            all_stale++;
+        end
+      end
+      if (k < lines + 8) begin
+        wait_mid_line();
+        write_register(A_LINE_NUMBER, renumbered("hundreds", first, k));
+      end
+      // line time k-1 sends the batch of line k-8, whose regions lie on line k-9
+      if (k - 9 >= 0 && (k - 9) % 2 == 0 && j < batch_count) begin
+        longint stop = start_cycle[line_index] + 512 - (40 + j);
+        while (cycle < stop)
+          @(posedge clk_core);
+        sink_low_until = cycle + 40 + j + 10;
+      end
+    end
+    wait_source_idle();
+    flush();
+    $display("  %0d patches sent with %0d stale rows, %0d requests dropped as LATE", patches_done - patches_before,
+             stale_total - stale_before, late_total - late_before);
+    expect_model("requests with every row stale", all_stale, requests);
+    check(late_total > late_before, "stale patches: no request dropped as LATE");
+    check(stale_total - stale_before == 16 * (patches_done - patches_before),
+          "stale patches: stale rows of the sent patches are not 16 a patch");
+    check_counters("after stale patches dropped as LATE");
   endtask
 
   // merge cases
