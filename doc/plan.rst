@@ -56,6 +56,9 @@ front drops the remaining runs (LINK_DROP) and presents the end-of-line token at
 A region is at most 8 lines tall, so its bottom row is y-1, its top at least y-8, and its centroid row cy lies in y-8 to y-1.
 The window rows cy-8 to cy+7 therefore lie in y-16 to y+6. In line time y+7 the newest of these rows is complete, and the
 oldest (slot of y-16) is overwritten only in line time y+8. Every crop therefore has the whole line time y+7 as its deadline.
+After a LINE_NUMBER write the row of line y-16 can be any row of the window, so the crop engine reads the rows that the ring
+can hold from the oldest one on and presents a header only after the reads of that row. A patch that runs into line time y+8
+has then read the row whose slot that line time rewrites.
 
 Ring
 ----
@@ -111,9 +114,15 @@ Crop engine
 
 A window row of 16 pixels starting at cx-8 spans 3 words unless cx-8 is a multiple of 8, so a patch reads up to 48 words for
 32 output beats. Consecutive rows sit in consecutive banks, so the crop engine issues reads to up to three banks a cycle and
-keeps two rows read ahead, which also covers a bank held by a write. A window can hold both lines of one bank (rows r and
-r+12), so one bank sees up to 6 crop reads a patch. The header beat needs no ring data and is presented while the first rows
-are read.
+keeps up to two rows a lane read ahead, which also covers a bank held by a write. A window can hold both lines of one bank
+(rows r and r+12), so one bank sees up to 6 crop reads a patch. The header beat needs no ring data and is presented while the
+first rows are read.
+
+Rows that the ring cannot hold (d outside -16 to 6) take no row buffer and go out as 0. A row whose tag shows another line
+issues no further reads and does not wait for those already issued. The row in the bank being written gets every other cycle
+of that bank, so its three reads take up to 6 cycles. A row goes into a row buffer in the cycle that releases the buffer, and
+the rows of the next request start as soon as those of the patch on the output are all in buffers, ahead of its take, which
+keeps that row in time at the start of a patch. A line start before the take drops those rows, and the request goes as LATE.
 
 Layouts
 =======
@@ -229,9 +238,10 @@ Crop batch
 A batch of 15 patches takes 15 x 33 + 8 = 503 cycles of the 512 in its line time. The crop engine sees the line start up to
 2 cycles late, which leaves 7 cycles. At 48 reads a patch the ring delivers up to 1.5 reads a cycle.
 
-The first output beat of a request leaves within 8 cycles: 1 cycle to take the request from the queue register, 1 to form the
-addresses of the first row, 2 for the SRAM read and capture, 1 to align the 16 pixels from three words, and 1 to register
-the output, 6 cycles, with the header presented meanwhile. The remaining 2 cycles absorb one bank held by a write.
+The first request of a batch is taken in the cycle in which the crop engine sees the line start. Its first row goes into a
+row buffer in that cycle, from values that the crop engine computes in the line time before, with the number of the batch
+line read from its slot tag. The row's reads are granted in the next 5 cycles even in the bank being written, the header is
+issued in the next cycle and presented 2 cycles later, within 8 cycles of the take.
 
 Labels
 ------

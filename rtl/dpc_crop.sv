@@ -58,6 +58,10 @@ module dpc_crop (
     logic        request_current;
     logic        request_old;
     logic        take_window;
+    logic        rows_window;
+    logic        take_head;
+    logic        head_started;
+    logic        start_rows;
     logic        take_patch;
     logic        take_late;
     logic        abort;
@@ -65,6 +69,36 @@ module dpc_crop (
     logic        header_waiting;
     logic        drop_current;
     logic        cancel_header;
+    logic [15:0] take_distance;
+    logic        take_rows;
+    logic        take_deep;
+    logic [3:0]  take_first;
+    logic [3:0]  take_last;
+    logic [4:0]  first_distance;
+    logic [15:0] first_line;
+    logic [1:0]  first_lane;
+    logic [2:0]  take_need;
+    logic [7:0]  take_first_word;
+    logic [4:0]  next_slot;
+    logic [15:0] next_number;
+    logic        next_known;
+    logic [15:0] ahead_distance;
+    logic        ahead_deep;
+    logic [4:0]  ahead_first_distance;
+    logic        early_ok;
+    logic        early_rows;
+    logic [3:0]  early_first;
+    logic [3:0]  early_last;
+    logic [4:0]  early_distance;
+    logic [15:0] early_line;
+    logic [1:0]  early_lane;
+    logic        take_early;
+    logic        pick_rows;
+    logic [3:0]  pick_first;
+    logic [3:0]  pick_last;
+    logic [4:0]  pick_distance;
+    logic [15:0] pick_line;
+    logic [1:0]  pick_lane;
 
     // patch descriptors, two in flight
     logic [1:0]  desc_valid;
@@ -75,27 +109,34 @@ module dpc_crop (
     logic [14:0] desc_count [2];
     logic [7:0]  desc_peak [2];
     logic [3:0]  desc_height [2];
+    logic [1:0]  desc_rows;
+    logic [3:0]  desc_first [2];
+    logic [3:0]  desc_last [2];
     logic        take_id;
 
     // row generator
     logic        row_valid;
     logic        row_id;
     logic [3:0]  row_index;
-    logic [15:0] row_distance;
+    logic [3:0]  row_last;
+    logic [4:0]  row_distance;
     logic [15:0] row_line;
     logic [2:0]  row_need;
     logic [7:0]  row_first_word;
     logic [4:0]  row_write_slot;
-    logic        row_in_range;
     logic [5:0]  row_slot_sum;
     logic [4:0]  row_slot;
     logic [3:0]  row_bank;
     logic        row_half;
     logic [1:0]  row_bank_lane;
     logic [1:0]  row_lane;
-    logic [5:0]  start_distance;
-    logic [6:0]  start_offset;
-    logic [1:0]  start_lane;
+    logic        dispatch_id;
+    logic [15:0] dispatch_line;
+    logic [2:0]  dispatch_need;
+    logic [7:0]  dispatch_first_word;
+    logic [4:0]  dispatch_distance;
+    logic [4:0]  dispatch_write_slot;
+    logic [1:0]  dispatch_lane;
     logic [2:0]  dispatch_buffer;
     logic        dispatch;
 
@@ -111,13 +152,14 @@ module dpc_crop (
     logic [1:0]  buf_next_index [6];
     logic [4:0]  buf_slot [6];
     logic [5:0]  buf_meta;
-    logic [5:0]  buf_in_range;
     logic [5:0]  buf_tag_valid;
     logic [5:0]  buf_mismatch;
     logic [5:0]  buf_overwritten;
     logic [63:0] buf_word [6][3];
     logic [5:0]  buf_all_issued;
     logic [5:0]  buf_passed;
+    logic [5:0]  buf_pending;
+    logic [5:0]  buf_free;
     logic [2:0]  alloc_pointer;
     logic [2:0]  read_pointer;
 
@@ -137,13 +179,12 @@ module dpc_crop (
     logic        tag1_valid;
     logic [2:0]  tag1_buffer;
     logic [15:0] tag1_line;
-    logic        tag1_in_range;
     logic        tag2_valid;
     logic [2:0]  tag2_buffer;
     logic [15:0] tag2_line;
-    logic        tag2_in_range;
     logic        tag2_tag_valid;
     logic [15:0] tag2_tag_line;
+    logic        tag2_zero;
 
     // row order
     logic [2:0]  order_buffer [8];
@@ -157,6 +198,7 @@ module dpc_crop (
     logic        beat_header;
     logic [3:0]  beat_row;
     logic        beat_half;
+    logic        beat_in_range;
     logic [5:0]  beats_issued;
     logic [2:0]  head;
     logic        head_here;
@@ -167,6 +209,7 @@ module dpc_crop (
     logic [2:0]  data_required;
     logic        row_zero;
     logic        row_stale;
+    logic        beat_zero;
     logic        x_free;
     logic        issue_header;
     logic        issue_data;
@@ -209,13 +252,34 @@ module dpc_crop (
     assign batch_distance  = line_seq - 8'd7 - req_seq;
     assign request_current = batch_distance == 8'd0;
     assign request_old     = (batch_distance != 8'd0) && !batch_distance[7];
-    assign take_window     = (desc_valid == 2'b00)
-                          || ((desc_valid[beat_id] != desc_valid[!beat_id]) && desc_valid[beat_id]
-                              && !beat_header && (beats_issued >= TAKE_BEAT));
-    assign take_late  = req_valid && started && request_old && !bist_hold && !line_start;
-    assign take_patch = req_valid && started && request_current && !bist_hold && !line_start
-                     && take_window && !row_valid;
-    assign req_ready  = take_late || take_patch;
+    assign rows_window     = (desc_valid == 2'b00)
+                          || ((desc_valid[beat_id] != desc_valid[!beat_id]) && desc_valid[beat_id] && !beat_header);
+    assign take_window     = rows_window && ((desc_valid == 2'b00) || (beats_issued >= TAKE_BEAT));
+    assign take_head       = req_valid && started && request_current && !bist_hold;
+    assign take_late       = req_valid && started && request_old && !bist_hold && !line_start;
+    assign req_ready       = take_late || take_patch;
+
+    // Start the rows of the head request as soon as the patch on the output
+    // has its rows in buffers, ahead of the take, so that a row in the bank
+    // being written is read in time at the start of its patch. A line start
+    // before the take turns them into a dropped patch, and the request then
+    // goes as LATE.
+    assign start_rows = take_head && rows_window && !row_valid && !head_started;
+    assign take_patch = take_head && take_window && (head_started || start_rows);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_started <= 1'b0;
+        end else if (dp_clear) begin
+            head_started <= 1'b0;
+        end else if (take_patch) begin
+            head_started <= 1'b0;
+        end else if (start_rows) begin
+            head_started <= 1'b1;
+        end else if (line_start) begin
+            head_started <= 1'b0;
+        end
+    end
 
     // A patch whose header is not on the output when its line time ends is
     // dropped. line_start comes one cycle after the pix_tuser beat, so a
@@ -253,6 +317,9 @@ module dpc_crop (
         logic [14:0] count;
         logic [7:0]  peak;
         logic [3:0]  height;
+        logic        rows;
+        logic [3:0]  first;
+        logic [3:0]  last;
 
         dpc_clock_gate u_desc_gate (
             .clk         (clk),
@@ -268,12 +335,18 @@ module dpc_crop (
                 count  <= '0;
                 peak   <= '0;
                 height <= '0;
+                rows   <= 1'b0;
+                first  <= '0;
+                last   <= '0;
             end else begin
                 cx     <= req_cx;
                 cy     <= req_cy;
                 count  <= req_count;
                 peak   <= req_peak;
                 height <= req_height;
+                rows   <= pick_rows;
+                first  <= pick_first;
+                last   <= pick_last;
             end
         end
 
@@ -282,6 +355,9 @@ module dpc_crop (
         assign desc_count[p]  = count;
         assign desc_peak[p]   = peak;
         assign desc_height[p] = height;
+        assign desc_rows[p]   = rows;
+        assign desc_first[p]  = first;
+        assign desc_last[p]   = last;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -302,6 +378,12 @@ module dpc_crop (
                 desc_aborted[take_id] <= 1'b0;
                 desc_headed[take_id]  <= 1'b0;
             end
+            if (line_start && head_started) begin
+                take_id               <= !take_id;
+                desc_valid[take_id]   <= 1'b1;
+                desc_aborted[take_id] <= 1'b1;
+                desc_headed[take_id]  <= 1'b0;
+            end
             if (abort) begin
                 desc_aborted[abort_id] <= 1'b1;
             end
@@ -314,13 +396,95 @@ module dpc_crop (
         end
     end
 
-    // Map each window row to its ring slot. The row distance counts line
-    // starts back from the line being written. The batch line lies 7 back,
-    // so a row R sits 7 - (R - batch_number) back, and only 1..23 can still
-    // be in the ring. The slot tag check then catches a renumbered line.
-    assign row_in_range = (row_distance[15:5] == 11'd0) && (row_distance[4:0] != 5'd0)
-                       && (row_distance[4:0] <= 5'd23);
-    assign row_slot_sum = {1'b0, row_write_slot} - {1'b0, row_distance[4:0]};
+    // Find the rows that the ring can still hold. The row distance counts
+    // line starts back from the line being written. The batch line lies 7
+    // back, so row r sits batch_number - req_cy + 15 - r back, and only 1..23
+    // can be in the ring. These rows form one run, read from its first row,
+    // which is the oldest line and so the slot that is rewritten soonest.
+    // The other rows take no row buffer and go out as 0.
+    assign take_distance  = batch_number - req_cy + 16'd15;
+    assign take_rows      = (take_distance != 16'd0) && (take_distance <= 16'd38);
+    assign take_deep      = take_distance > 16'd23;
+    assign take_first     = take_deep ? 4'(take_distance[4:0] - 5'd23) : 4'd0;
+    assign take_last      = (take_distance > 16'd16) ? 4'd15 : 4'(take_distance[4:0] - 5'd1);
+    assign first_distance = take_deep ? 5'd23 : take_distance[4:0];
+    assign first_line     = take_deep ? batch_number - 16'd16 : req_cy - 16'd8;
+    assign first_lane     = take_deep ? 2'((7'(line_slot) + 7'd49) % 7'd3)
+                                      : 2'((7'(line_slot) + 7'd72 - 7'(take_distance[4:0])) % 7'd3);
+
+    // words of each row
+    assign take_need       = {(req_cx[2:0] != 3'd0) && (req_cx[10:3] != 8'd255), 1'b1, req_cx[10:3] != 8'd0};
+    assign take_first_word = (req_cx[10:3] == 8'd0) ? 8'd0 : req_cx[10:3] - 8'd1;
+
+    // Place the head request for the next line time as well, from the
+    // number of its batch line, which the slot tag port reads while the tag
+    // check leaves it idle. A request taken at the line start then puts its
+    // first row into a row buffer in that cycle from these registers, so a
+    // first row in the bank being written still gets its three reads in time
+    // for a header within 8 cycles.
+    assign next_slot            = (line_slot >= 5'd6) ? line_slot - 5'd6 : line_slot + 5'd18;
+    assign ahead_distance       = next_number - req_cy + 16'd15;
+    assign ahead_deep           = ahead_distance > 16'd23;
+    assign ahead_first_distance = ahead_deep ? 5'd23 : ahead_distance[4:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_number    <= '0;
+            next_known     <= 1'b0;
+            early_ok       <= 1'b0;
+            early_rows     <= 1'b0;
+            early_first    <= '0;
+            early_last     <= '0;
+            early_distance <= '0;
+            early_line     <= '0;
+            early_lane     <= '0;
+        end else if (dp_clear) begin
+            next_number    <= '0;
+            next_known     <= 1'b0;
+            early_ok       <= 1'b0;
+            early_rows     <= 1'b0;
+            early_first    <= '0;
+            early_last     <= '0;
+            early_distance <= '0;
+            early_line     <= '0;
+            early_lane     <= '0;
+        end else begin
+            if (line_start) begin
+                next_known <= 1'b0;
+            end else if (!tag2_valid) begin
+                next_number <= tag2_tag_line;
+                next_known  <= 1'b1;
+            end
+            early_ok       <= next_known && req_valid && !line_start;
+            early_rows     <= (ahead_distance != 16'd0) && (ahead_distance <= 16'd38);
+            early_first    <= ahead_deep ? 4'(ahead_distance[4:0] - 5'd23) : 4'd0;
+            early_last     <= (ahead_distance > 16'd16) ? 4'd15 : 4'(ahead_distance[4:0] - 5'd1);
+            early_distance <= ahead_first_distance;
+            early_line     <= ahead_deep ? next_number - 16'd16 : req_cy - 16'd8;
+            early_lane     <= ahead_deep ? 2'((7'(line_slot) + 7'd50) % 7'd3)
+                                         : 2'((7'(line_slot) + 7'd73 - 7'(ahead_distance[4:0])) % 7'd3);
+        end
+    end
+
+    assign take_early    = line_start && early_ok;
+    assign pick_rows     = take_early ? early_rows : take_rows;
+    assign pick_first    = take_early ? early_first : take_first;
+    assign pick_last     = take_early ? early_last : take_last;
+    assign pick_distance = take_early ? early_distance : first_distance;
+    assign pick_line     = take_early ? early_line : first_line;
+    assign pick_lane     = take_early ? early_lane : first_lane;
+
+    assign dispatch_id         = row_valid ? row_id : take_id;
+    assign dispatch_line       = row_valid ? row_line : early_line;
+    assign dispatch_need       = row_valid ? row_need : take_need;
+    assign dispatch_first_word = row_valid ? row_first_word : take_first_word;
+    assign dispatch_distance   = row_valid ? row_distance : early_distance;
+    assign dispatch_write_slot = row_valid ? row_write_slot : line_slot;
+    assign dispatch_lane       = row_valid ? row_lane : early_lane;
+
+    // Map each row to its ring slot. The slot tag check then catches a
+    // renumbered line.
+    assign row_slot_sum = {1'b0, dispatch_write_slot} - {1'b0, dispatch_distance};
     assign row_slot     = row_slot_sum[5] ? 5'(row_slot_sum + 6'd24) : row_slot_sum[4:0];
     assign row_half     = row_slot >= 5'd12;
     assign row_bank     = row_half ? 4'(row_slot - 5'd12) : row_slot[3:0];
@@ -334,16 +498,11 @@ module dpc_crop (
     end
 
     // Step the lane by one per row, from the lane of the first row's slot.
-    // A row out of range takes no reads, but its bank from the truncated
-    // distance can repeat a lane, and three rows on two buffers cost an
-    // output cycle. The first slot is exact for first distances up to 63,
-    // which covers every patch with a row in range.
-    assign start_distance = batch_number[5:0] - req_cy[5:0] + 6'd15;
-    assign start_offset   = {2'b00, line_slot} + 7'd63 - {1'b0, start_distance};
-    assign start_lane     = 2'(start_offset % 7'd3);
-
-    assign dispatch_buffer = {row_lane, alloc_pointer[row_lane]};
-    assign dispatch        = row_valid && !buf_valid[dispatch_buffer];
+    // A row can go into a buffer in the cycle that releases it, which the
+    // row in the bank being written needs at the start of a patch. A buffer
+    // released before its reads have returned waits for them.
+    assign dispatch_buffer = {dispatch_lane, alloc_pointer[dispatch_lane]};
+    assign dispatch        = (row_valid || (start_rows && take_early && early_rows)) && buf_free[dispatch_buffer];
 
     // generate rows, one a cycle
     always_ff @(posedge clk or negedge rst_n) begin
@@ -351,6 +510,7 @@ module dpc_crop (
             row_valid      <= 1'b0;
             row_id         <= 1'b0;
             row_index      <= '0;
+            row_last       <= '0;
             row_distance   <= '0;
             row_line       <= '0;
             row_need       <= '0;
@@ -361,41 +521,52 @@ module dpc_crop (
             row_valid      <= 1'b0;
             row_id         <= 1'b0;
             row_index      <= '0;
+            row_last       <= '0;
             row_distance   <= '0;
             row_line       <= '0;
             row_need       <= '0;
             row_first_word <= '0;
             row_write_slot <= '0;
             row_lane       <= '0;
-        end else if (take_patch) begin
-            row_valid      <= 1'b1;
+        end else if (start_rows) begin
             row_id         <= take_id;
-            row_index      <= '0;
-            row_distance   <= batch_number - req_cy + 16'd15;
-            row_line       <= req_cy - 16'd8;
-            row_need       <= {(req_cx[2:0] != 3'd0) && (req_cx[10:3] != 8'd255), 1'b1, req_cx[10:3] != 8'd0};
-            row_first_word <= (req_cx[10:3] == 8'd0) ? 8'd0 : req_cx[10:3] - 8'd1;
+            row_last       <= pick_last;
+            row_need       <= take_need;
+            row_first_word <= take_first_word;
             row_write_slot <= line_slot;
-            row_lane       <= start_lane;
-        end else if (abort && (abort_id == row_id)) begin
+            if (dispatch) begin
+                row_valid    <= early_first != early_last;
+                row_index    <= early_first + 4'd1;
+                row_distance <= early_distance - 5'd1;
+                row_line     <= early_line + 16'd1;
+                row_lane     <= (early_lane == 2'd2) ? 2'd0 : early_lane + 2'd1;
+            end else begin
+                row_valid    <= pick_rows;
+                row_index    <= pick_first;
+                row_distance <= pick_distance;
+                row_line     <= pick_line;
+                row_lane     <= pick_lane;
+            end
+        end else if ((abort && (abort_id == row_id)) || (line_start && head_started)) begin
             row_valid <= 1'b0;
         end else if (dispatch) begin
             row_index    <= row_index + 4'd1;
-            row_distance <= row_distance - 16'd1;
+            row_distance <= row_distance - 5'd1;
             row_line     <= row_line + 16'd1;
             row_lane     <= (row_lane == 2'd2) ? 2'd0 : row_lane + 2'd1;
-            if (row_index == 4'd15) begin
+            if (row_index == row_last) begin
                 row_valid <= 1'b0;
             end
         end
     end
 
-    // check the stepped lane against the bank of a row in range
+    // check the stepped lane and the distance of every dispatched row
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
         end else if (!dp_clear) begin
-            if (dispatch && row_in_range) begin
-                assert (row_lane == row_bank_lane);
+            if (dispatch) begin
+                assert (dispatch_lane == row_bank_lane);
+                assert ((dispatch_distance != 5'd0) && (dispatch_distance <= 5'd23));
             end
         end
     end
@@ -407,7 +578,7 @@ module dpc_crop (
         end else if (dp_clear) begin
             alloc_pointer <= '0;
         end else if (dispatch) begin
-            alloc_pointer[row_lane] <= !alloc_pointer[row_lane];
+            alloc_pointer[dispatch_lane] <= !alloc_pointer[dispatch_lane];
         end
     end
 
@@ -432,7 +603,7 @@ module dpc_crop (
         end else begin
             if (dispatch) begin
                 order_buffer[order_write] <= dispatch_buffer;
-                order_id[order_write]     <= row_id;
+                order_id[order_write]     <= dispatch_id;
                 order_write               <= order_write + 3'd1;
             end
             if (release_row) begin
@@ -452,6 +623,15 @@ module dpc_crop (
             crop_rd_req[k]  = buf_valid[lane_buffer[k]] && !buf_all_issued[lane_buffer[k]];
             crop_rd_bank[k] = buf_bank[lane_buffer[k]];
             crop_rd_addr[k] = {buf_half[lane_buffer[k]], buf_next_word[lane_buffer[k]]};
+        end
+    end
+
+    // find the buffers that can take a row in this cycle
+    always_comb begin
+        for (int b = 0; b < 6; b++) begin
+            buf_pending[b] = (return1_valid[b / 2] && (return1_buffer[b / 2] == 3'(b)))
+                          || (return2_valid[b / 2] && (return2_buffer[b / 2] == 3'(b)));
+            buf_free[b]    = (!buf_valid[b] || (release_row && (head == 3'(b)))) && !buf_pending[b];
         end
     end
 
@@ -516,44 +696,40 @@ module dpc_crop (
     end
 
     // look up the slot tag of each dispatched row
-    assign crop_tag_slot = buf_slot[tag1_buffer];
+    assign crop_tag_slot = tag1_valid ? buf_slot[tag1_buffer] : next_slot;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tag1_valid     <= 1'b0;
             tag1_buffer    <= '0;
             tag1_line      <= '0;
-            tag1_in_range  <= 1'b0;
             tag2_valid     <= 1'b0;
             tag2_buffer    <= '0;
             tag2_line      <= '0;
-            tag2_in_range  <= 1'b0;
             tag2_tag_valid <= 1'b0;
             tag2_tag_line  <= '0;
         end else if (dp_clear) begin
             tag1_valid     <= 1'b0;
             tag1_buffer    <= '0;
             tag1_line      <= '0;
-            tag1_in_range  <= 1'b0;
             tag2_valid     <= 1'b0;
             tag2_buffer    <= '0;
             tag2_line      <= '0;
-            tag2_in_range  <= 1'b0;
             tag2_tag_valid <= 1'b0;
             tag2_tag_line  <= '0;
         end else begin
             tag1_valid     <= dispatch;
             tag1_buffer    <= dispatch_buffer;
-            tag1_line      <= row_line;
-            tag1_in_range  <= row_in_range;
+            tag1_line      <= dispatch_line;
             tag2_valid     <= tag1_valid;
             tag2_buffer    <= tag1_buffer;
             tag2_line      <= tag1_line;
-            tag2_in_range  <= tag1_in_range;
             tag2_tag_valid <= crop_tag_valid;
             tag2_tag_line  <= crop_tag_line;
         end
     end
+
+    assign tag2_zero = !tag2_tag_valid || (tag2_tag_line != tag2_line);
 
     // keep the row buffers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -562,7 +738,6 @@ module dpc_crop (
             buf_half        <= '0;
             buf_issued_late <= '0;
             buf_meta        <= '0;
-            buf_in_range    <= '0;
             buf_tag_valid   <= '0;
             buf_mismatch    <= '0;
             buf_overwritten <= '0;
@@ -581,7 +756,6 @@ module dpc_crop (
             buf_half        <= '0;
             buf_issued_late <= '0;
             buf_meta        <= '0;
-            buf_in_range    <= '0;
             buf_tag_valid   <= '0;
             buf_mismatch    <= '0;
             buf_overwritten <= '0;
@@ -612,14 +786,14 @@ module dpc_crop (
 
             if (dispatch) begin
                 buf_valid[dispatch_buffer]       <= 1'b1;
-                buf_need[dispatch_buffer]        <= row_in_range ? row_need : 3'b000;
-                buf_issued[dispatch_buffer]      <= row_in_range ? ~row_need : 3'b111;
-                buf_arrived[dispatch_buffer]     <= row_in_range ? ~row_need : 3'b111;
-                buf_issued_late[dispatch_buffer] <= !row_in_range;
+                buf_need[dispatch_buffer]        <= dispatch_need;
+                buf_issued[dispatch_buffer]      <= ~dispatch_need;
+                buf_arrived[dispatch_buffer]     <= ~dispatch_need;
+                buf_issued_late[dispatch_buffer] <= 1'b0;
                 buf_bank[dispatch_buffer]        <= row_bank;
                 buf_half[dispatch_buffer]        <= row_half;
-                buf_next_word[dispatch_buffer]   <= row_first_word;
-                buf_next_index[dispatch_buffer]  <= row_need[0] ? 2'd0 : 2'd1;
+                buf_next_word[dispatch_buffer]   <= dispatch_first_word;
+                buf_next_index[dispatch_buffer]  <= dispatch_need[0] ? 2'd0 : 2'd1;
                 buf_slot[dispatch_buffer]        <= row_slot;
                 buf_meta[dispatch_buffer]        <= 1'b0;
                 buf_overwritten[dispatch_buffer] <= 1'b0;
@@ -640,11 +814,14 @@ module dpc_crop (
                 end
             end
 
+            // A row that goes out as 0 by its tag issues no further reads.
             if (tag2_valid) begin
                 buf_meta[tag2_buffer]      <= 1'b1;
-                buf_in_range[tag2_buffer]  <= tag2_in_range;
                 buf_tag_valid[tag2_buffer] <= tag2_tag_valid;
                 buf_mismatch[tag2_buffer]  <= tag2_tag_line != tag2_line;
+                if (tag2_zero) begin
+                    buf_issued[tag2_buffer] <= 3'b111;
+                end
             end
         end
     end
@@ -679,36 +856,40 @@ module dpc_crop (
     assign head_here       = (order_count != 4'd0) && (order_id[order_read] == beat_id);
     assign current_valid   = desc_valid[beat_id];
     assign current_aborted = desc_aborted[beat_id];
-    assign row_zero        = !buf_in_range[head] || !buf_tag_valid[head] || buf_mismatch[head]
-                          || buf_overwritten[head];
-    assign row_stale       = !buf_in_range[head]
+    assign beat_in_range   = desc_rows[beat_id] && (beat_row >= desc_first[beat_id])
+                          && (beat_row <= desc_last[beat_id]);
+    assign row_zero        = !buf_tag_valid[head] || buf_mismatch[head] || buf_overwritten[head];
+    assign row_stale       = !beat_in_range
                           || (buf_tag_valid[head] && (buf_mismatch[head] || buf_overwritten[head]));
+    assign beat_zero       = !beat_in_range || row_zero;
 
     // The header goes out once the first data beat is sure to follow it:
-    // the row's last read was granted a cycle ago, or two cycles ago when
-    // that read is the middle word.
-    assign header_ready  = buf_meta[head] && buf_all_issued[head]
-                        && (buf_need[head][2] || buf_issued_late[head]);
+    // the first row's last read was granted a cycle ago, or two cycles ago
+    // when that read is the middle word. A row sent as 0 waits only until
+    // its lane has passed it, so that its buffer can be reused at once.
+    assign header_ready  = buf_meta[head]
+                        && (row_zero ? buf_passed[head]
+                                     : (buf_all_issued[head] && (buf_need[head][2] || buf_issued_late[head])));
     assign data_required = beat_half ? 3'b111 : 3'b011;
-    assign data_ready    = buf_meta[head] && ((buf_arrived[head] & data_required) == data_required);
+    assign data_ready    = buf_meta[head]
+                        && (row_zero ? buf_passed[head] : ((buf_arrived[head] & data_required) == data_required));
 
     assign x_free       = !x_valid || x_move;
-    assign issue_header = x_free && current_valid && !current_aborted && !drop_current && beat_header && head_here
-                       && header_ready;
-    assign issue_data   = x_free && current_valid && !current_aborted && !drop_current && !beat_header && head_here
-                       && data_ready;
-    assign skip_row     = current_valid && current_aborted && head_here && buf_meta[head]
-                       && (buf_arrived[head] == 3'b111);
+    assign issue_header = x_free && current_valid && !current_aborted && !drop_current && beat_header
+                       && (!desc_rows[beat_id] || (head_here && header_ready));
+    assign issue_data   = x_free && current_valid && !current_aborted && !drop_current && !beat_header
+                       && (!beat_in_range || (head_here && data_ready));
+    assign skip_row     = current_valid && current_aborted && head_here && buf_meta[head] && buf_passed[head];
     assign skip_done    = current_valid && current_aborted && !head_here && !(row_valid && (row_id == beat_id));
-    assign release_row  = (issue_data && beat_half) || skip_row;
+    assign release_row  = (issue_data && beat_half && beat_in_range) || skip_row;
     assign finish       = (issue_data && beat_half && (beat_row == 4'd15)) || skip_done;
 
     assign header_word = {4'd0, desc_height[beat_id], desc_peak[beat_id], 1'b0, desc_count[beat_id],
                           desc_cy[beat_id], 5'd0, desc_cx[beat_id]};
     assign low_index   = {1'b0, beat_half};
     assign high_index  = {1'b0, beat_half} + 2'd1;
-    assign low_word    = (row_zero || !buf_need[head][low_index]) ? 64'd0 : buf_word[head][low_index];
-    assign high_word   = (row_zero || !buf_need[head][high_index]) ? 64'd0 : buf_word[head][high_index];
+    assign low_word    = (beat_zero || !buf_need[head][low_index]) ? 64'd0 : buf_word[head][low_index];
+    assign high_word   = (beat_zero || !buf_need[head][high_index]) ? 64'd0 : buf_word[head][high_index];
 
     // step through header and data beats
     always_ff @(posedge clk or negedge rst_n) begin

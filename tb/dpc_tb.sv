@@ -1968,6 +1968,11 @@ module dpc_tb;
     flush();
     check(model.total[C_STALE] == 0 && stale_total == 0, "wrap: stale rows");
     check_counters("after the wrap");
+
+    renumbered_rate("pairs", 24);
+    renumbered_rate("bank row 3", 20);
+    renumbered_rate("bank row 0", 20);
+    oldest_row_late(32);
   endtask
 
   // Patch rows and patch rate across LINE_NUMBER writes
