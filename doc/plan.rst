@@ -77,9 +77,10 @@ reads line y in line times y+4 to y+6, while the written lines are y+4 to y+6 in
 write at one address, and no bypass is needed.
 
 The pixel input also keeps one occupancy bit for each 32-pixel group (64 bits a line, for the 8 lines between writing and
-extraction), computed with the line's threshold, which is latched at line start and kept with the slot. The extractor reads
-only the occupied groups and forms runs with start, end and peak. The pixel count and x sum of a run follow from start and
-end.
+extraction), computed with the line's threshold, which is latched at line start and kept with the slot. It also keeps the
+last word that the line wrote, because a line that ends early leaves the rest of its slot as it was. The extractor reads
+only the occupied groups, and no word after the line's last, and forms runs with start, end and peak. The pixel count and
+x sum of a run follow from start and end.
 
 Run linker and labels
 ---------------------
@@ -276,7 +277,7 @@ One module per file, under ``rtl/``.
      - Function
    * - Pixel input
      - ``dpc_pixel_in``
-     - AXI4-Stream slave, line counter and sequence, write beat register, line threshold latch, occupancy bits
+     - AXI4-Stream slave, line counter and sequence, write beat register, line threshold latch, occupancy bits and last word
    * - Ring
      - ``dpc_ring``, 12 x ``dpc_ring_bank``
      - Slot counters and tags, address mapping, port arbitration for each bank, read capture at each macro

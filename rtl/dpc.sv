@@ -231,6 +231,7 @@ module dpc #(
     logic [63:0] wr_data;
     logic [2:0]  info_index;
     logic [63:0] info_occupancy;
+    logic [7:0]  info_last_word;
     logic [7:0]  info_threshold;
     logic [15:0] info_number;
     logic [4:0]  info_slot;
@@ -260,6 +261,7 @@ module dpc #(
         .wr_data         (wr_data),
         .info_index      (info_index),
         .info_occupancy  (info_occupancy),
+        .info_last_word  (info_last_word),
         .info_threshold  (info_threshold),
         .info_number     (info_number),
         .info_slot       (info_slot)
@@ -338,6 +340,7 @@ module dpc #(
         .line_seq       (line_seq),
         .info_index     (info_index),
         .info_occupancy (info_occupancy),
+        .info_last_word (info_last_word),
         .info_threshold (info_threshold),
         .info_number    (info_number),
         .info_slot      (info_slot),

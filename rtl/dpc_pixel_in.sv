@@ -35,6 +35,7 @@ module dpc_pixel_in (
     // line information for the extractor
     input  logic [2:0]  info_index,
     output logic [63:0] info_occupancy,
+    output logic [7:0]  info_last_word,
     output logic [7:0]  info_threshold,
     output logic [15:0] info_number,
     output logic [4:0]  info_slot
@@ -54,6 +55,7 @@ module dpc_pixel_in (
     logic [7:0]  hit;
     logic [63:0] occupancy;
     logic [63:0] table_occupancy [8];
+    logic [7:0]  table_last_word [8];
     logic [7:0]  table_threshold [8];
     logic [15:0] table_number [8];
     logic [4:0]  table_slot [8];
@@ -198,7 +200,9 @@ module dpc_pixel_in (
     // File the finished line at the next line start. Beats arrive at most
     // every other cycle, so the last beat of the line has reached the
     // occupancy register by then. The extractor reads an entry only after
-    // its line has been filed, so dp_clear need not clear the table.
+    // its line has been filed, so dp_clear need not clear the table. The
+    // last word written is filed too: a line that ends early leaves the
+    // rest of its slot as it was, and the extractor must not read it.
     for (genvar e = 0; e < 8; e++) begin : line_entry
         dpc_clock_gate u_entry_gate (
             .clk         (clk),
@@ -208,6 +212,7 @@ module dpc_pixel_in (
         );
 
         logic [63:0] stored_occupancy;
+        logic [7:0]  stored_last_word;
         logic [7:0]  stored_threshold;
         logic [15:0] stored_number;
         logic [4:0]  stored_slot;
@@ -215,11 +220,13 @@ module dpc_pixel_in (
         always_ff @(posedge entry_clk[e] or negedge rst_n) begin
             if (!rst_n) begin
                 stored_occupancy <= '0;
+                stored_last_word <= '0;
                 stored_threshold <= '0;
                 stored_number    <= '0;
                 stored_slot      <= '0;
             end else begin
                 stored_occupancy <= occupancy;
+                stored_last_word <= next_word[7:0] - 8'd1;
                 stored_threshold <= threshold;
                 stored_number    <= line_number;
                 stored_slot      <= line_slot;
@@ -227,6 +234,7 @@ module dpc_pixel_in (
         end
 
         assign table_occupancy[e] = stored_occupancy;
+        assign table_last_word[e] = stored_last_word;
         assign table_threshold[e] = stored_threshold;
         assign table_number[e]    = stored_number;
         assign table_slot[e]      = stored_slot;
@@ -246,6 +254,7 @@ module dpc_pixel_in (
     end
 
     assign info_occupancy = table_occupancy[info_index];
+    assign info_last_word = table_last_word[info_index];
     assign info_threshold = table_threshold[info_index];
     assign info_number    = table_number[info_index];
     assign info_slot      = table_slot[info_index];

@@ -14,6 +14,7 @@ module dpc_run_extract (
     // line information from the pixel input
     output logic [2:0]  info_index,
     input  logic [63:0] info_occupancy,
+    input  logic [7:0]  info_last_word,
     input  logic [7:0]  info_threshold,
     input  logic [15:0] info_number,
     input  logic [4:0]  info_slot,
@@ -93,6 +94,8 @@ module dpc_run_extract (
     logic [5:0]  group;
     logic        group_valid;
     logic [1:0]  word_in_group;
+    logic [7:0]  line_last_word;
+    logic        group_end;
     logic [7:0]  threshold;
     logic [3:0]  bank;
     logic        half;
@@ -236,6 +239,7 @@ module dpc_run_extract (
     assign issue_read = ext_rd_req && ext_rd_grant;
     assign issue_end  = active && !group_valid && (pending_groups == 64'd0) && credit && !bist_hold;
     assign next_group = lowest_of_64(pending_groups);
+    assign group_end  = (word_in_group == 2'd3) || ({group, word_in_group} == line_last_word);
 
     // walk the occupied groups of the line
     always_ff @(posedge clk or negedge rst_n) begin
@@ -247,6 +251,7 @@ module dpc_run_extract (
             group          <= '0;
             group_valid    <= 1'b0;
             word_in_group  <= '0;
+            line_last_word <= '0;
             threshold      <= '0;
             bank           <= '0;
             half           <= 1'b0;
@@ -258,6 +263,7 @@ module dpc_run_extract (
             group          <= '0;
             group_valid    <= 1'b0;
             word_in_group  <= '0;
+            line_last_word <= '0;
             threshold      <= '0;
             bank           <= '0;
             half           <= 1'b0;
@@ -267,10 +273,11 @@ module dpc_run_extract (
             end
 
             if (begin_line) begin
-                active    <= 1'b1;
-                threshold <= info_threshold;
-                half      <= info_slot >= 5'd12;
-                bank      <= (info_slot >= 5'd12) ? 4'(info_slot - 5'd12) : info_slot[3:0];
+                active         <= 1'b1;
+                threshold      <= info_threshold;
+                line_last_word <= info_last_word;
+                half           <= info_slot >= 5'd12;
+                bank           <= (info_slot >= 5'd12) ? 4'(info_slot - 5'd12) : info_slot[3:0];
                 // The line's entry is refiled 8 line starts later, so a line
                 // that starts this late is sent as an end-of-line alone.
                 pending_groups <= (lag <= 8'd8) ? info_occupancy : 64'd0;
@@ -284,9 +291,12 @@ module dpc_run_extract (
                 pending_groups[next_group] <= 1'b0;
             end else if (issue_read) begin
                 word_in_group <= word_in_group + 2'd1;
-                if (word_in_group == 2'd3) begin
-                    group_valid <= pending_groups != 64'd0;
-                    group       <= next_group;
+                // Only the group of the line's last word can end early, and no
+                // occupied group follows it.
+                if (group_end) begin
+                    word_in_group <= '0;
+                    group_valid   <= pending_groups != 64'd0;
+                    group         <= next_group;
                     if (pending_groups != 64'd0) begin
                         pending_groups[next_group] <= 1'b0;
                     end

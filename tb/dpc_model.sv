@@ -49,10 +49,17 @@ package dpc_model_pkg;
 
   class dpc_line;
     byte unsigned pixel [WIDTH];
+    // Beats sent. A line that ends early never sets the pixels after its last beat.
+    int beats;
 
     function new();
       for (int x = 0; x < WIDTH; x++)
         pixel[x] = 0;
+      beats = WIDTH / 8;
+    endfunction
+
+    function bit written(int x);
+      return x < 8 * beats;
     endfunction
 
     function logic [63:0] beat(int k);
@@ -78,6 +85,7 @@ package dpc_model_pkg;
     function void copy_from(dpc_line other);
       for (int x = 0; x < WIDTH; x++)
         pixel[x] = other.pixel[x];
+      beats = other.beats;
     endfunction
   endclass
 
@@ -89,6 +97,8 @@ package dpc_model_pkg;
     int height;
     logic [63:0] header;
     logic [63:0] data [32];
+    // Bits that the port interface specifies. The columns that a short line never wrote are left out.
+    logic [63:0] care [32];
     int stale_rows;
     bit filled;
     bit sent;
@@ -287,7 +297,7 @@ package dpc_model_pkg;
       int peak = 0;
       runs.delete();
       for (int x = 0; x <= WIDTH; x++) begin
-        bit set = (x < WIDTH) && (int'(line.pixel[x]) > threshold);
+        bit set = (x < WIDTH) && line.written(x) && (int'(line.pixel[x]) > threshold);
         if (set) begin
           if (start < 0) begin
             start = x;
@@ -434,12 +444,17 @@ package dpc_model_pkg;
         patch.stale_rows += stale;
         for (int h = 0; h < 2; h++) begin
           logic [63:0] value = 64'h0;
+          logic [63:0] care = '1;
           for (int j = 0; j < 8; j++) begin
             int x = patch.cx - 8 + 8*h + j;
-            if (source >= 0 && x >= 0 && x < WIDTH)
+            if (source >= 0 && x >= 0 && x < WIDTH) begin
               value[8*j +: 8] = history_line[source % HISTORY].pixel[x];
+              if (!history_line[source % HISTORY].written(x))
+                care[8*j +: 8] = 8'h00;
+            end
           end
           patch.data[2*r + h] = value;
+          patch.care[2*r + h] = care;
         end
       end
       patch.filled = 1;

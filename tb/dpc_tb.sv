@@ -514,7 +514,7 @@ module dpc_tb;
     check(!user, $sformatf("patch_tuser high on data beat %0d", patch_beat));
     check(last == (patch_beat == 31), $sformatf("patch_tlast %0b on data beat %0d", last, patch_beat));
     foreach (candidate[i])
-      if (patch_failed || candidate[i].data[patch_beat] === data)
+      if (patch_failed || ((candidate[i].data[patch_beat] ^ data) & candidate[i].care[patch_beat]) === 64'h0)
         keep.push_back(candidate[i]);
     beats_checked++;
     checks++;
@@ -673,7 +673,7 @@ module dpc_tb;
       present_on = 1;
       present_beat = source_beat;
       source_beat++;
-      if (source_beat >= 256 + source_extra)
+      if (source_beat >= ((source_line.beats < 256) ? source_line.beats : 256 + source_extra))
         source_on = 0;
     end
   endfunction
@@ -1931,6 +1931,58 @@ module dpc_tb;
     send(line_with(2040, 2041), 1);
     flush();
     check_counters("after the edge cases");
+
+    short_line_runs();
+    short_line_after_bist();
+    check_counters("after the one-beat lines");
+  endtask
+
+  // short lines and the link deadline
+
+  // one beat of zeros with pixels first..last at 200
+  function automatic dpc_line one_beat(int first = 0, int last = -1);
+    dpc_line line = new();
+    line.beats = 1;
+    line.span(first, last, 200, 200);
+    return line;
+  endfunction
+
+  task automatic short_line_runs();
+    dpc_line line = new();
+    phase("one-beat line in the slot of a line of 200s: runs only from the pixels it wrote");
+    line.span(0, WIDTH - 1, 200, 200);
+    send(line);
+    for (int k = 0; k < 23; k++)
+      send(scene_blank());
+    send(one_beat(3, 7));
+    send(scene_blank());
+    one_beat_patch();
+  endtask
+
+  // Hold the patch of the one-beat line's region to cx 5 and count 5.
+  task automatic one_beat_patch();
+    dpc_batch ready;
+    wait_source_idle();
+    ready = model.batch[model.seq % HISTORY];
+    expect_model("regions of the one-beat line", ready.request.size(), 1);
+    if (ready.request.size() == 1) begin
+      expect_model("cx of the one-beat line's region", ready.request[0].cx, 5);
+      expect_model("count of the one-beat line's region", ready.request[0].count, 5);
+    end
+    flush();
+    check(ready.completed == ready.wanted, $sformatf("%0d of %0d patches of the one-beat line's batch came out",
+                                                     ready.completed, ready.wanted));
+  endtask
+
+  // The ring holds March C- data after a BIST, and the first line of 1 beat must not read it.
+  task automatic short_line_after_bist();
+    phase("BIST, then a one-beat first line");
+    bist_start();
+    while (bist_pending)
+      @(posedge clk_core);
+    send(one_beat(3, 7));
+    send(scene_blank());
+    one_beat_patch();
   endtask
 
   // wrap of the line number
