@@ -52,6 +52,11 @@ A line takes at least 512 cycles, because the source sends at most one of its 25
 The extractor and linker take one line after another as fast as they can inside the lag window from y+4 to the end of y+6,
 so a heavy line borrows time from light ones. If linking of line y is still unfinished at the end of line time y+6, the
 front drops the remaining runs (LINK_DROP) and presents the end-of-line token at once, so the batch goes out as it stands.
+Every line whose deadline has passed is cut in this way, the next one as soon as the linker has taken the end-of-line
+token of the one before, however short the line times are. A line that the extractor has not finished reading counts as
+extracted when it is cut, and its remaining words are read only to count the dropped runs, so the linker never gets ahead
+of the extractor. When the next line's deadline passes first, that reading stops, and the runs left unread are dropped
+without a count. This needs line times far below 512 cycles.
 
 A region is at most 8 lines tall, so its bottom row is y-1, its top at least y-8, and its centroid row cy lies in y-8 to y-1.
 The window rows cy-8 to cy+7 therefore lie in y-16 to y+6. In line time y+7 the newest of these rows is complete, and the

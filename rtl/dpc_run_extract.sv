@@ -96,6 +96,7 @@ module dpc_run_extract (
     logic [1:0]  word_in_group;
     logic [7:0]  line_last_word;
     logic        group_end;
+    logic        draining;
     logic [7:0]  threshold;
     logic [3:0]  bank;
     logic        half;
@@ -202,8 +203,16 @@ module dpc_run_extract (
     logic [7:0]  accept_seq;
     logic [7:0]  cut_upto;
     logic        cut_done;
+    logic        overdue;
+    logic        accepted;
+    logic        cut_due;
+    logic        at_issue;
+    logic        drain_start;
+    logic        drain_stop;
     logic        override;
-    logic [2:0]  discard;
+    logic [6:0]  discard;
+    logic [6:0]  discard_next;
+    logic        discarding;
     logic        load;
     logic        load_override;
     logic        load_fifo;
@@ -252,6 +261,7 @@ module dpc_run_extract (
             group_valid    <= 1'b0;
             word_in_group  <= '0;
             line_last_word <= '0;
+            draining       <= 1'b0;
             threshold      <= '0;
             bank           <= '0;
             half           <= 1'b0;
@@ -264,12 +274,24 @@ module dpc_run_extract (
             group_valid    <= 1'b0;
             word_in_group  <= '0;
             line_last_word <= '0;
+            draining       <= 1'b0;
             threshold      <= '0;
             bank           <= '0;
             half           <= 1'b0;
         end else begin
             if (line_start) begin
                 started <= 1'b1;
+            end
+
+            // A cut line is counted as extracted at its cut, and its reads go
+            // on only to count its dropped runs.
+            if (drain_start || (issue_end && !draining)) begin
+                extract_seq <= extract_seq + 8'd1;
+            end
+            if (drain_start) begin
+                draining <= 1'b1;
+            end else if (issue_end) begin
+                draining <= 1'b0;
             end
 
             if (begin_line) begin
@@ -282,8 +304,10 @@ module dpc_run_extract (
                 // that starts this late is sent as an end-of-line alone.
                 pending_groups <= (lag <= 8'd8) ? info_occupancy : 64'd0;
             end else if (issue_end) begin
-                active      <= 1'b0;
-                extract_seq <= extract_seq + 8'd1;
+                active <= 1'b0;
+            end else if (drain_stop) begin
+                group_valid    <= 1'b0;
+                pending_groups <= '0;
             end else if (active && !group_valid && (pending_groups != 64'd0)) begin
                 group                      <= next_group;
                 group_valid                <= 1'b1;
@@ -803,16 +827,31 @@ module dpc_run_extract (
     // choose what the output register shows next
     assign load          = !run_valid || run_ready;
     assign load_override = load && override;
-    assign load_fifo     = load && !override && (discard == 3'd0) && (run_count != 7'd0);
-    assign discard_pop   = (discard != 3'd0) && (run_count != 7'd0);
+    assign load_fifo     = load && !override && !discarding && (run_count != 7'd0);
+    assign discard_pop   = discarding && (run_count != 7'd0);
     assign run_pop       = load_fifo || discard_pop;
+
+    // Count the lines whose tokens are discarded up to their end of line.
+    // Each is the line being read or has its end-of-line token in the
+    // pipeline, so the count stays below 74.
+    assign discard_next = discard + 7'(cut && (load_seq == accept_seq) && !(load_fifo && head_eol))
+                        - 7'(discard_pop && head_eol);
     assign accept_eol    = run_valid && run_ready && run_eol;
 
-    // Cut the oldest unfinished line at the end of line time y+6: its
-    // remaining runs are dropped and its end-of-line token goes out next.
+    // Cut the oldest unfinished line once line time y+6 has ended, and the
+    // next one as soon as that is accepted: its remaining runs are dropped
+    // and its end-of-line token goes out next. overdue is a cycle old, so it
+    // is not used in the cycle after an accept.
     assign deadline_lag = line_seq - accept_seq;
-    assign cut = line_start && started && (deadline_lag >= 8'd7) && !deadline_lag[7]
-              && !cut_done && !accept_eol;
+    assign cut_due      = overdue && !cut_done && !accept_eol && !accepted && !bist_hold;
+    assign at_issue     = extract_seq == accept_seq;
+
+    // A line not yet fully issued is first begun, or taken over while it is
+    // read, so that the linker's count never passes the extractor's. A line
+    // that waits behind the drain of an earlier one ends that drain first.
+    assign cut         = cut_due && (!at_issue || (active ? !draining : begin_line));
+    assign drain_start = cut && at_issue && !issue_end;
+    assign drain_stop  = cut_due && at_issue && active && draining;
 
     dpc_clock_gate u_output_gate (
         .clk         (clk),
@@ -847,16 +886,22 @@ module dpc_run_extract (
             accept_seq <= '0;
             cut_upto   <= '0;
             cut_done   <= 1'b0;
+            overdue    <= 1'b0;
+            accepted   <= 1'b0;
             override   <= 1'b0;
             discard    <= '0;
+            discarding <= 1'b0;
         end else if (dp_clear) begin
             run_valid  <= 1'b0;
             load_seq   <= '0;
             accept_seq <= '0;
             cut_upto   <= '0;
             cut_done   <= 1'b0;
+            overdue    <= 1'b0;
+            accepted   <= 1'b0;
             override   <= 1'b0;
             discard    <= '0;
+            discarding <= 1'b0;
         end else begin
             if (load_override) begin
                 run_valid <= 1'b1;
@@ -873,6 +918,10 @@ module dpc_run_extract (
             if (accept_eol) begin
                 accept_seq <= accept_seq + 8'd1;
             end
+
+            // register the deadline test of the oldest unaccepted line
+            overdue  <= started && (deadline_lag >= 8'd7) && !deadline_lag[7];
+            accepted <= accept_eol;
 
             // Keep the cut mark on the peel stage while no cut is pending.
             // A mark left behind would come round as a cut 128 lines later.
@@ -894,8 +943,8 @@ module dpc_run_extract (
                 override <= 1'b0;
             end
 
-            discard <= discard + 3'(cut && (load_seq == accept_seq) && !(load_fifo && head_eol))
-                     - 3'(discard_pop && head_eol);
+            discard    <= discard_next;
+            discarding <= discard_next != 7'd0;
         end
     end
 
@@ -913,6 +962,15 @@ module dpc_run_extract (
         end else begin
             link_added   <= link_add;
             link_pending <= link_pending + 9'(link_added) - 9'(ev_link_drop);
+        end
+    end
+
+    // check the line counts of the cut
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+        end else if (!dp_clear) begin
+            assert (ahead <= 8'd4);
+            assert (discard <= 7'(WORD_DEPTH + RUN_DEPTH + 3));
         end
     end
 

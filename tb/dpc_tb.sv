@@ -280,6 +280,19 @@ module dpc_tb;
   int last_tlast_batch = -1;
   int late_total = 0;
   int stale_total = 0;
+
+  // Batches of lines that the link deadline may cut, by line start index. A partial batch sends only requests of the
+  // model's batch, a free batch any patch, and neither counts what it leaves unsent as LATE.
+  localparam int BATCH_EXACT = 0;
+  localparam int BATCH_PARTIAL = 1;
+  localparam int BATCH_FREE = 2;
+  int relaxed_first = 0;
+  int relaxed_last = -1;
+  int relaxed_kind = BATCH_EXACT;
+  int relaxed_epoch = -1;
+  int free_patches = 0;
+  int watch_seq = -1;
+  int watch_first_header = -1;
   int patches_done = 0;
   bit expect_idle_output = 0;
 
@@ -386,8 +399,14 @@ module dpc_tb;
     return threshold_new;
   endfunction
 
+  function automatic int batch_kind(dpc_batch b);
+    if (epoch == relaxed_epoch && b.seq >= relaxed_first && b.seq <= relaxed_last)
+      return relaxed_kind;
+    return BATCH_EXACT;
+  endfunction
+
   function automatic void close_window(dpc_batch b);
-    int late = b.unsent();
+    int late = (batch_kind(b) == BATCH_EXACT) ? b.unsent() : 0;
     if (late > 0) begin
       add_event(C_LATE, late, cycle - 2, cycle + COUNT_LATENCY);
       late_total += late;
@@ -463,6 +482,18 @@ module dpc_tb;
           picked = 1;
           from_active = 1;
         end
+    if (!picked && closing_on && !closing.finished && batch_kind(closing) == BATCH_FREE) begin
+      pick = closing;
+      picked = 1;
+    end else if (!picked && active_on && batch_kind(active) == BATCH_FREE) begin
+      pick = active;
+      picked = 1;
+      from_active = 1;
+    end
+    if (picked && candidate.size() == 0)
+      free_patches++;
+    if (picked && pick.seq == watch_seq && epoch == relaxed_epoch && watch_first_header < 0)
+      watch_first_header = int'(cycle - start_cycle[line_index]);
     header_open = 1;
     header_cycle = cycle;
     patch_backpressure = 0;
@@ -482,12 +513,12 @@ module dpc_tb;
     pick.presented++;
 
     // timing without backpressure
-    if (from_active && cycle - last_backpressure > 40) begin
+    if (from_active && cycle - last_backpressure > 40 && batch_kind(pick) != BATCH_FREE) begin
       if (prev_header_batch == pick.seq && last_tlast_batch == pick.seq)
         check(cycle == last_tlast_cycle + 1,
               $sformatf("header of batch %0d %0d cycles after the previous tlast, not in the next cycle",
                         pick.line_number, cycle - last_tlast_cycle));
-      if (pick.presented == 1 && last_tlast_cycle < start_cycle[line_index])
+      if (pick.presented == 1 && last_tlast_cycle < start_cycle[line_index] && batch_kind(pick) == BATCH_EXACT)
         check(cycle - start_cycle[line_index] <= 10,
               $sformatf("first header of batch %0d presented %0d cycles after its line time started", pick.line_number,
                         cycle - start_cycle[line_index]));
@@ -1379,7 +1410,8 @@ module dpc_tb;
   endtask
 
   function automatic bit output_idle();
-    return !in_patch && !header_open && !closing_on && (!active_on || active.unsent() == 0);
+    return !in_patch && !header_open && !closing_on
+           && (!active_on || active.unsent() <= 0 || batch_kind(active) != BATCH_EXACT);
   endfunction
 
   // Flush with 8 blank lines and wait until the last batch is out.
@@ -1933,8 +1965,11 @@ module dpc_tb;
     check_counters("after the edge cases");
 
     short_line_runs();
+    deadline_late(128, 6, 116, 10);
+    deadline_late(40, 7, -1, -1);
     short_line_after_bist();
     check_counters("after the one-beat lines");
+    deadline_stop();
   endtask
 
   // short lines and the link deadline
@@ -1946,6 +1981,19 @@ module dpc_tb;
     line.span(first, last, 200, 200);
     return line;
   endfunction
+
+  task automatic read_counter(input int n, output longint value);
+    logic [31:0] data;
+    read_register(A_COUNTER + 12'(4 * n), data);
+    value = data;
+  endtask
+
+  // Clear every counter once the cut lines' events have settled, since the model cannot tell which of their runs
+  // were linked.
+  task automatic clear_counters(input string where);
+    phase({"counters cleared ", where});
+    write_register(A_CLEAR, 32'h3FF);
+  endtask
 
   task automatic short_line_runs();
     dpc_line line = new();
@@ -1972,6 +2020,111 @@ module dpc_tb;
     flush();
     check(ready.completed == ready.wanted, $sformatf("%0d of %0d patches of the one-beat line's batch came out",
                                                      ready.completed, ready.wanted));
+  endtask
+
+  // Input A: lines cut before the extractor begins them must leave the extractor and linker in step.
+  task automatic deadline_stop();
+    dpc_line line;
+    int first;
+    int last_index;
+    int checked;
+    longint link_drops;
+    phase("3 full lines of the virus pattern and 10 one-beat lines, after 24 blank lines");
+    for (int k = 0; k < 16; k++)
+      send(scene_blank());
+    wait_source_idle();
+    first = model.seq + 1;
+    last_index = line_index + 13;
+    relaxed_first = first - 1;
+    relaxed_last = first + 12;
+    relaxed_kind = BATCH_FREE;
+    relaxed_epoch = epoch;
+    for (int y = 0; y < 3; y++) begin
+      line = scene_blank();
+      for (int k = 0; k < 128; k++)
+        case ((y + k) % 3)
+          0: begin
+            paint(line, 16 * k, 16 * k + 1);
+            paint(line, 16 * k + 4, 16 * k + 5);
+          end
+          1: paint(line, 16 * k + 1, 16 * k + 4);
+          default: ;
+        endcase
+      send(line);
+    end
+    for (int k = 0; k < 10; k++)
+      send(one_beat());
+    for (int k = 0; k < 12; k++)
+      send(scene_blank());
+    wait_line_index(last_index + 9);
+    wait_mid_line();
+    read_counter(C_LINK_DROP, link_drops);
+    $display("  LINK_DROP %0d after the cut lines, %0d patches of their batches", link_drops, free_patches);
+    check(link_drops > 0, "no run of the cut lines counted in LINK_DROP");
+    clear_counters("after the cut lines");
+
+    phase("full lines with one isolated one-pixel region on every other line, patch_tready high");
+    checked = patches_checked;
+    for (int k = 0; k < 16; k++) begin
+      line = scene_blank();
+      if (k % 2 == 0)
+        paint(line, 100 + 120 * k, 100 + 120 * k);
+      send(line);
+    end
+    flush();
+    $display("  %0d of 8 regions gave their patch", patches_checked - checked);
+    check(patches_checked - checked == 8, $sformatf("%0d of 8 regions after the cut lines gave their patch",
+                                                    patches_checked - checked));
+    check_counters("after the cut lines");
+  endtask
+
+  // Input B: a line of one-pixel runs followed by one-beat lines is cut when line time y+7 starts, and the batch that
+  // holds its regions goes out at the start of line time y+8 with no LATE. With 7 one-beat lines, line y+1 is cut too
+  // and stops the count of line y's unread runs, so LINK_DROP and the first header are only reported.
+  task automatic deadline_late(input int runs, input int short_lines, input int drops_min, input int header_max);
+    dpc_line line = scene_blank();
+    dpc_batch closing_batch;
+    int first;
+    longint link_drops;
+    longint late;
+    phase($sformatf("%0d one-pixel runs, then %0d one-beat lines and blank lines, after 24 blank lines", runs,
+                    short_lines));
+    for (int k = 0; k < 16; k++)
+      send(scene_blank());
+    wait_source_idle();
+    first = model.seq + 1;
+    relaxed_first = first + 1;
+    relaxed_last = first + 1;
+    relaxed_kind = BATCH_PARTIAL;
+    relaxed_epoch = epoch;
+    watch_seq = first + 1;
+    watch_first_header = -1;
+    for (int k = 0; k < runs; k++)
+      paint(line, 16 * k + 3, 16 * k + 3);
+    send(line);
+    for (int k = 0; k < short_lines; k++)
+      send(one_beat());
+    send(scene_blank());
+    send(scene_blank());
+    wait_source_idle();
+    closing_batch = model.batch[(first + 1) % HISTORY];
+    flush();
+    read_counter(C_LINK_DROP, link_drops);
+    read_counter(C_LATE, late);
+    $display("  LINK_DROP %0d, LATE %0d, %0d of the model's %0d requests of the next batch came out, the first %0d cycles into its line time",
+             link_drops, late, closing_batch.completed, closing_batch.wanted, watch_first_header);
+    if (drops_min >= 0)
+      check(link_drops >= drops_min, $sformatf("LINK_DROP %0d after the cut line of %0d runs, want at least %0d",
+                                              link_drops, runs, drops_min));
+    if (header_max >= 0)
+      check(watch_first_header <= header_max,
+            $sformatf("first header of the cut line's regions %0d cycles into its line time, want 0..%0d",
+                      watch_first_header, header_max));
+    check(late == 0, $sformatf("LATE %0d after the cut line of %0d runs, want 0", late, runs));
+    check(closing_batch.completed == closing_batch.presented,
+          $sformatf("%0d of %0d patches presented completed", closing_batch.completed, closing_batch.presented));
+    clear_counters($sformatf("after the cut line of %0d runs", runs));
+    check_counters($sformatf("after the cut line of %0d runs", runs));
   endtask
 
   // The ring holds March C- data after a BIST, and the first line of 1 beat must not read it.
