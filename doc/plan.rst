@@ -52,6 +52,11 @@ A line takes at least 512 cycles, because the source sends at most one of its 25
 The extractor and linker take one line after another as fast as they can inside the lag window from y+4 to the end of y+6,
 so a heavy line borrows time from light ones. If linking of line y is still unfinished at the end of line time y+6, the
 front drops the remaining runs (LINK_DROP) and presents the end-of-line token at once, so the batch goes out as it stands.
+Every line whose deadline has passed is cut in this way, the next one as soon as the linker has taken the end-of-line
+token of the one before, however short the line times are. A line that the extractor has not finished reading counts as
+extracted when it is cut, and its remaining words are read only to count the dropped runs, so the linker never gets ahead
+of the extractor. When the next line's deadline passes first, that reading stops, and the runs left unread are dropped
+without a count. This needs line times far below 512 cycles.
 
 A region is at most 8 lines tall, so its bottom row is y-1, its top at least y-8, and its centroid row cy lies in y-8 to y-1.
 The window rows cy-8 to cy+7 therefore lie in y-16 to y+6. In line time y+7 the newest of these rows is complete, and the
@@ -80,9 +85,10 @@ reads line y in line times y+4 to y+6, while the written lines are y+4 to y+6 in
 write at one address, and no bypass is needed.
 
 The pixel input also keeps one occupancy bit for each 32-pixel group (64 bits a line, for the 8 lines between writing and
-extraction), computed with the line's threshold, which is latched at line start and kept with the slot. The extractor reads
-only the occupied groups and forms runs with start, end and peak. The pixel count and x sum of a run follow from start and
-end.
+extraction), computed with the line's threshold, which is latched at line start and kept with the slot. It also keeps the
+last word that the line wrote, because a line that ends early leaves the rest of its slot as it was. The extractor reads
+only the occupied groups, and no word after the line's last, and forms runs with start, end and peak. The pixel count and
+x sum of a run follow from start and end.
 
 Run linker and labels
 ---------------------
@@ -286,7 +292,7 @@ One module per file, under ``rtl/``.
      - Function
    * - Pixel input
      - ``dpc_pixel_in``
-     - AXI4-Stream slave, line counter and sequence, write beat register, line threshold latch, occupancy bits
+     - AXI4-Stream slave, line counter and sequence, write beat register, line threshold latch, occupancy bits and last word
    * - Ring
      - ``dpc_ring``, 12 x ``dpc_ring_bank``
      - Slot counters and tags, address mapping, port arbitration for each bank, read capture at each macro
