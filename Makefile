@@ -18,7 +18,7 @@ $(foreach name,FLOW_SDC FLOW_KEEP_BUFFERS FLOW_NETLIST FLOW_WIDTH FLOW_SETTINGS 
 	$(if $(filter undefined,$(origin $(name))),,$(eval export $(name))))
 
 .PHONY: all synth floorplan scan pins grid place cts groute route finish gds picture routed-picture trial signoff views xcheck xcheck-bad scan-check scan-check-bad \
-	ci ci-bench ci-flow ci-early check-floorplan check-floorplan-bad FORCE
+	ci ci-bench ci-flow ci-early unit-crossings check-floorplan check-floorplan-bad FORCE
 
 all: place
 
@@ -291,9 +291,13 @@ check-floorplan-bad: $(FLOW_OUT)/place.odb
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 ci:
-	@status=0; for target in ci-bench ci-flow ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-check scan-check-bad hot-spots-bad; do \
+	@status=0; for target in ci-bench unit-crossings ci-flow ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-check scan-check-bad hot-spots-bad; do \
 		echo "make: ci: $$target"; $(MAKE) --no-print-directory $$target || { echo "make: ci: $$target failed"; status=1; }; \
 	done; exit $$status
+
+# crossing unit tests with path delays
+unit-crossings:
+	tests/unit/crossings.sh
 
 # four-state check of the control outputs after reset, and its bad input
 xcheck: $(FLOW_OUT)/synth.v

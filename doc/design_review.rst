@@ -137,8 +137,12 @@ A second pass over the revised plan found four more cases. Their fixes are in th
        alone changes THRESHOLD at an edge the core does not expect.
      - medium
      - Registers that feed the other synchronous domain clear synchronously from a fully synchronized copy of their reset.
+       Their inputs from logic with an asynchronous reset pass a capture register first, and a multi-bit input (the line
+       number) is taken only if it still matches its capture one cycle later.
      - ``+test=resets`` (resets swept over the cycles of each transfer), AXI4-Lite unit bench (``rst_core_n`` 1 ns before a
-       ``clk_axil`` edge). Simulation cannot show a metastable capture, so the structure is what covers it.
+       ``clk_axil`` edge), ``make unit-crossings`` (``rst_core_n`` swept in 0.25 ns steps over the line number's capture
+       edges, with the clear reaching the two bytes of the number 0.4 ns and 2.0 ns after the pin). Simulation cannot show
+       a metastable capture, so the structure is what covers that case.
 
 Clock plan for release 1.1
 ==========================

@@ -227,6 +227,8 @@ module dpc_axil_regs #(
     logic [7:0]          labels_captured;
     logic                unused_labels_bit;
     logic [7:0]          label_peak;
+    logic [15:0]         line_captured;
+    logic                line_steady;
     logic [15:0]         line_readback;
     logic [31:0]         counter [COUNTERS];
 
@@ -256,6 +258,8 @@ module dpc_axil_regs #(
             dp_clear_captured   <= 1'b0;
             bist_hold_captured  <= 1'b0;
             labels_captured     <= '0;
+            line_captured       <= '0;
+            line_steady         <= 1'b0;
         end else begin
             for (int n = 0; n < COUNTERS; n++) begin
                 event_captured[n] <= events[n];
@@ -266,6 +270,15 @@ module dpc_axil_regs #(
             dp_clear_captured   <= dp_clear;
             bist_hold_captured  <= bist_hold;
             labels_captured     <= labels_in_use[7:0];
+
+            // The line number is 16 bits, so a core reset in the window of
+            // its capture edge can leave a mix of the number and 0. Hold the
+            // capture for one cycle and pass it on only if the number still
+            // matches then.
+            if (!line_start_captured) begin
+                line_captured <= line_number;
+            end
+            line_steady <= line_start_captured && (line_number == line_captured);
         end
     end
 
@@ -307,8 +320,8 @@ module dpc_axil_regs #(
     always_ff @(posedge clk) begin
         if (!rst_sync_n || dp_clear_captured) begin
             line_readback <= '0;
-        end else if (line_start_captured) begin
-            line_readback <= line_number;
+        end else if (line_steady) begin
+            line_readback <= line_captured;
         end
     end
 
