@@ -295,7 +295,7 @@ ci:
 		echo "make: ci: $$target"; $(MAKE) --no-print-directory $$target || { echo "make: ci: $$target failed"; status=1; }; \
 	done; exit $$status
 
-# crossing unit tests with path delays
+# crossing unit tests with path delays: LINE_NUMBER readback, MBIST status
 unit-crossings:
 	tests/unit/crossings.sh
 

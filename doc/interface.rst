@@ -699,8 +699,9 @@ wait for the patch in progress.
 At the end the datapath restarts as after ``rst_core_n``, with ring tags, labels and queue cleared and line number 0, except
 that counters, LABEL_PEAK and configuration are kept. STATUS[0] is high from the hold until the restart, and ``pix_tready``
 is high again within 6 ``clk_core`` cycles after STATUS[0] falls. Busy in the TAP follows STATUS[0], and done rises when busy
-falls at the end of a BIST that was not aborted. Status reaches the TAP through a two-flop synchronizer, so a capture shows
-the state of up to 3 ``clk_test`` cycles earlier.
+falls at the end of a BIST that was not aborted. Status reaches the TAP as one word through a request and acknowledge
+handshake, so a capture shows a state that the BIST had, from up to 16 ``clk_test`` cycles earlier. After ``clk_test`` has
+stopped, the first captures may show the state from before the stop.
 
 Test access port
 ================

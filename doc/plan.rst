@@ -349,7 +349,8 @@ Clocks
 internal clocks ``clk`` and ``clk_lite``. The TAP runs on ``clk_test`` directly. ``clk_axil`` is phase aligned 2:1 with
 ``clk_core`` at the block boundary, so the paths between ``clk`` and ``clk_lite`` are timed as synchronous paths and need no
 synchronizer. Its tree is balanced to the ``clk_core`` insertion delay. ``clk_test`` is asynchronous, and every crossing
-between it and ``clk`` (BIST start, abort, status) passes a ``dpc_sync``.
+between it and ``clk`` passes a ``dpc_sync``: the BIST start toggle, the abort, and the request and acknowledge of the BIST
+status handshake. The status word itself is held in the controller and loaded by the TAP only after the acknowledge.
 
 The ``clk_core`` tree starts at the inner corner of the outline, which is about equally far from the three outer corners.
 Both clock muxes sit there, and one 16x buffer beside each drives its tree. The trees are drawn from the floorplan:
@@ -405,9 +406,13 @@ Registers that one synchronous domain reads from the other must never change at 
 expect, which an asynchronous clear would allow. Every core register that feeds ``clk_lite`` (counters, LINE_NUMBER
 readback, LABEL_PEAK, STATUS) therefore has no asynchronous reset and clears through its D input from ``rst_sync_n``. The
 same holds the other way: THRESHOLD and the other configuration registers that feed ``clk`` clear from the synchronous copy
-of ``rst_axil_n``. The BIST enable register in each SRAM wrapper also clears from ``rst_sync_n``, so that a ``rst_core_n``
-during a BIST drops the memory enables (asynchronously) at least one cycle before A_BIST_EN changes, as the macro data sheet
-requires.
+of ``rst_axil_n``. The core registers read by ``clk_lite`` take their one-bit inputs from logic with an asynchronous reset
+through a capture register, where a core reset can only decide between the old and the new value. The 16-bit line number
+could be captured as a mix of the number and 0, so the readback takes a capture only if the line number still matches it
+one cycle later. The BIST status word for the TAP follows the same rule, and no core reset alone touches the handshake that
+carries it, since the TAP may be about to load the word. The BIST enable register in each SRAM wrapper also clears from
+``rst_sync_n``, so that a ``rst_core_n`` during a BIST drops the memory enables (asynchronously) at least one cycle before
+A_BIST_EN changes, as the macro data sheet requires.
 
 ``dp_clear`` from the memory BIST clears the whole datapath synchronously. It is held high while BIST owns the macros and for
 one cycle after, and every datapath unit treats it exactly like its reset.
@@ -429,7 +434,10 @@ Memory BIST
 
 BIST is started and read through the TAP and must pass in simulation of the final netlist. The sequence is:
 
-1. The start crosses from ``clk_test`` into ``clk`` through a synchronizer.
+1. The start crosses from ``clk_test`` into ``clk`` as a toggle, so the TAP needs no further ``clk_test`` edge. It passes
+   four flops, two more than the abort, because ``rst_test_n`` clears the toggle and raises the abort at once and the abort
+   must be seen first. The flops and the last value seen have no reset: they follow the TAP through a core reset, so its
+   release finds no change to take as a start.
 2. ``bist_hold`` stops the pixel input (``pix_tready`` low) and lets the crop engine finish the patch in progress, then the
    output stops. The controller waits for ``crop_idle``.
 3. ``dp_clear`` rises and every SRAM functional port falls quiet.
@@ -442,8 +450,9 @@ BIST is started and read through the TAP and must pass in simulation of the fina
 7. ``dp_clear`` stays high for one more cycle, and the datapath restarts with ring tags, labels and queue cleared, so no
    March data can reach a patch. Counters and configuration are kept.
 
-An abort by ``rst_test_n`` lets the controller finish its current operation and continue from step 6. Testing at most four
-ring macros at once keeps BIST power below that of the power-virus workload.
+An abort by ``rst_test_n`` lets the controller finish its current operation and continue from step 6. An abort in step 2
+still waits for the patch in progress and then continues from step 7, since the macros were never taken. Testing at most
+four ring macros at once keeps BIST power below that of the power-virus workload.
 
 Floorplan
 =========

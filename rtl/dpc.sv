@@ -106,9 +106,9 @@ module dpc #(
     logic        dp_clear;
     logic        crop_idle;
     logic        bist_start;
-    logic        bist_busy;
-    logic        bist_done;
-    logic [15:0] bist_result;
+    logic        bist_status_request;
+    logic        bist_status_ack;
+    logic [17:0] bist_status;
     logic        bist_en;
     logic [15:0] bist_men;
     logic        bist_wen;
@@ -127,9 +127,9 @@ module dpc #(
         .rst_sync_n       (rst_sync_n),
         .start_request    (bist_start),
         .rst_test_n       (rst_test_n),
-        .busy             (bist_busy),
-        .done             (bist_done),
-        .fail             (bist_result),
+        .status_request   (bist_status_request),
+        .status_ack       (bist_status_ack),
+        .status_word      (bist_status),
         .bist_hold        (bist_hold),
         .crop_idle        (crop_idle),
         .dp_clear         (dp_clear),
@@ -148,15 +148,15 @@ module dpc #(
 
     // test access port, reset directly by TRST
     dpc_tap u_tap (
-        .clk_test      (clk_test),
-        .rst_n         (rst_test_n),
-        .tap_tms       (tap_tms),
-        .tap_tdi       (tap_tdi),
-        .tap_tdo       (tap_tdo),
-        .start_request (bist_start),
-        .bist_busy     (bist_busy),
-        .bist_done     (bist_done),
-        .bist_fail     (bist_result)
+        .clk_test       (clk_test),
+        .rst_n          (rst_test_n),
+        .tap_tms        (tap_tms),
+        .tap_tdi        (tap_tdi),
+        .tap_tdo        (tap_tdo),
+        .start_request  (bist_start),
+        .status_request (bist_status_request),
+        .status_ack     (bist_status_ack),
+        .status_word    (bist_status)
     );
 
     // configuration and counters

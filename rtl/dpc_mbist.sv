@@ -9,10 +9,10 @@ module dpc_mbist (
     input  logic        start_request,
     input  logic        rst_test_n,
 
-    // status to the test access port
-    output logic        busy,
-    output logic        done,
-    output logic [15:0] fail,
+    // status to the test access port: {fail per macro, done, busy}
+    input  logic        status_request,
+    output logic        status_ack,
+    output logic [17:0] status_word,
 
     // datapath hold
     output logic        bist_hold,
@@ -54,8 +54,11 @@ module dpc_mbist (
     state_t      state;
     logic        macros_on;
     logic        aborted;
-    logic        request;
-    logic        request_taken;
+    logic        done;
+    logic        start_stage;
+    logic        start_level;
+    logic        start_seen;
+    logic        start;
     logic        test_reset_n;
     logic        abort;
     logic [2:0]  wait_count;
@@ -65,27 +68,41 @@ module dpc_mbist (
     logic [8:0]  address;
     logic        second_op;
 
-    // synchronize the start level and the test reset
+    // The start arrives as a toggle, so it needs no further clk_test edge. It
+    // passes four flops against the abort's two: rst_test_n clears the toggle
+    // and raises the abort at once, and the abort must always be seen first.
+    // These flops and start_seen have no reset, so that they follow the TAP
+    // through a core reset and its release finds no change to start from.
     dpc_sync u_start_sync (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (1'b1),
         .async_in (start_request),
-        .sync_out (request)
+        .sync_out (start_stage)
     );
 
-    dpc_sync #(
-        .RESET_VALUE (1'b1)
-    ) u_test_reset_sync (
+    dpc_sync u_start_delay (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (1'b1),
+        .async_in (start_stage),
+        .sync_out (start_level)
+    );
+
+    always_ff @(posedge clk) begin
+        start_seen <= start_level;
+    end
+
+    assign start = start_level != start_seen;
+
+    // The test reset synchronizer has no reset either, so that the status
+    // handshake below sees both resets at power-up.
+    dpc_sync u_test_reset_sync (
+        .clk      (clk),
+        .rst_n    (1'b1),
         .async_in (rst_test_n),
         .sync_out (test_reset_n)
     );
 
-    // The TAP synchronizes busy, so it comes straight from a flop. The hold
-    // is high in every state but IDLE.
     assign abort = !test_reset_n;
-    assign busy  = bist_hold;
 
     // decode the current operation
     logic descending;
@@ -115,7 +132,6 @@ module dpc_mbist (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state         <= IDLE;
-            request_taken <= 1'b0;
             done          <= 1'b0;
             bist_hold     <= 1'b0;
             dp_clear      <= 1'b0;
@@ -130,17 +146,13 @@ module dpc_mbist (
             second_op     <= 1'b0;
         end else begin
             bist_clear <= 1'b0;
-            if (!request) begin
-                request_taken <= 1'b0;
-            end
             if (wait_count != 3'd0) begin
                 wait_count <= wait_count - 3'd1;
             end
 
             case (state)
                 IDLE: begin
-                    if (request && !request_taken && !abort) begin
-                        request_taken <= 1'b1;
+                    if (start && !abort) begin
                         done          <= 1'b0;
                         aborted       <= 1'b0;
                         bist_hold     <= 1'b1;
@@ -150,15 +162,16 @@ module dpc_mbist (
                     end
                 end
 
-                // let the crop engine finish its patch
+                // Let the crop engine finish its patch. An abort here still
+                // waits for it and then clears the datapath, without the macros.
                 HOLD: begin
                     if (abort) begin
-                        bist_hold <= 1'b0;
-                        state     <= IDLE;
-                    end else if (crop_idle && (wait_count == 3'd0)) begin
+                        aborted <= 1'b1;
+                    end
+                    if (crop_idle && (wait_count == 3'd0)) begin
                         dp_clear   <= 1'b1;
                         wait_count <= 3'd2;
-                        state      <= CLEAR;
+                        state      <= (abort || aborted) ? DISABLE : CLEAR;
                     end
                 end
 
@@ -294,6 +307,62 @@ module dpc_mbist (
         end
     end
 
-    assign fail = bist_fail;
+    // Status handshake
+
+    // The TAP raises status_request and loads status_word once it sees
+    // status_ack, then drops the request. The word changes only while the
+    // acknowledge is low, so every load takes a held word, even after clk_test
+    // has stopped for any time. The word is loaded, then compared with the
+    // live status a cycle later, and acknowledged only if it still matches:
+    // a core reset that clears the live status during a load never reaches
+    // the TAP as a mixed word. No core reset alone touches this logic, since
+    // the TAP may be about to load; it clears only while both resets are seen,
+    // as at power-up.
+    typedef enum logic [1:0] {
+        LOAD,
+        COMPARE,
+        DECIDE
+    } status_step_t;
+
+    status_step_t status_step;
+    logic         status_wanted;
+    logic         status_steady;
+    logic [17:0]  status_live;
+
+    assign status_live = {bist_fail, done, bist_hold};
+
+    dpc_sync u_status_sync (
+        .clk      (clk),
+        .rst_n    (1'b1),
+        .async_in (status_request),
+        .sync_out (status_wanted)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_sync_n && !test_reset_n) begin
+            status_step   <= LOAD;
+            status_steady <= 1'b0;
+            status_ack    <= 1'b0;
+            status_word   <= '0;
+        end else if (!status_wanted) begin
+            status_step <= LOAD;
+            status_ack  <= 1'b0;
+        end else if (!status_ack) begin
+            case (status_step)
+                LOAD: begin
+                    status_word <= status_live;
+                    status_step <= COMPARE;
+                end
+                COMPARE: begin
+                    status_steady <= status_word == status_live;
+                    status_step   <= DECIDE;
+                end
+                default: begin
+                    status_ack  <= status_steady;
+                    status_step <= LOAD;
+                end
+            endcase
+        end
+    end
 
 endmodule

@@ -1,8 +1,6 @@
 // Two-flop synchronizer
 
-module dpc_sync #(
-    parameter logic RESET_VALUE = 1'b0
-) (
+module dpc_sync (
     input  logic clk,
     input  logic rst_n,
     input  logic async_in,
@@ -14,8 +12,8 @@ module dpc_sync #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage1 <= RESET_VALUE;
-            stage2 <= RESET_VALUE;
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
         end else begin
             stage1 <= async_in;
             stage2 <= stage1;

@@ -11,9 +11,9 @@ module dpc_tap (
 
     // memory BIST, in the core clock domain
     output logic        start_request,
-    input  logic        bist_busy,
-    input  logic        bist_done,
-    input  logic [15:0] bist_fail
+    output logic        status_request,
+    input  logic        status_ack,
+    input  logic [17:0] status_word
 );
 
     // controller states
@@ -48,30 +48,37 @@ module dpc_tap (
     logic        busy;
     logic        done;
     logic [15:0] fail;
+    logic        status_ready;
+    logic [17:0] status;
 
-    // synchronize the BIST status
-    dpc_sync u_busy_sync (
+    // Take the BIST status as a held word through a request and acknowledge
+    // handshake. The controller keeps the word from its acknowledge until it
+    // sees the request fall, so a load never meets a change of the word, and
+    // busy, done and the fail bits always come from one state of the BIST.
+    // Requests start only outside Test-Logic-Reset, so that no register here
+    // changes at the first edge after TRST.
+    dpc_sync u_status_sync (
         .clk      (clk_test),
         .rst_n    (rst_n),
-        .async_in (bist_busy),
-        .sync_out (busy)
+        .async_in (status_ack),
+        .sync_out (status_ready)
     );
 
-    dpc_sync u_done_sync (
-        .clk      (clk_test),
-        .rst_n    (rst_n),
-        .async_in (bist_done),
-        .sync_out (done)
-    );
-
-    for (genvar m = 0; m < 16; m++) begin : fail_sync
-        dpc_sync u_sync (
-            .clk      (clk_test),
-            .rst_n    (rst_n),
-            .async_in (bist_fail[m]),
-            .sync_out (fail[m])
-        );
+    always_ff @(posedge clk_test or negedge rst_n) begin
+        if (!rst_n) begin
+            status_request <= 1'b0;
+            status         <= '0;
+        end else if (status_request && status_ready) begin
+            status_request <= 1'b0;
+            status         <= status_word;
+        end else if (!status_request && !status_ready && (state != TEST_LOGIC_RESET)) begin
+            status_request <= 1'b1;
+        end
     end
+
+    assign busy = status[0];
+    assign done = status[1];
+    assign fail = status[17:2];
 
     // controller state
     always_comb begin
@@ -145,15 +152,13 @@ module dpc_tap (
         end
     end
 
-    // Raise the start level on the falling edge in Update-DR and hold it until
-    // the controller reports busy, so that it crosses as a level.
+    // Toggle the start on the falling edge in Update-DR. The controller takes
+    // each change as one start, so no later clk_test edge is needed.
     always_ff @(negedge clk_test or negedge rst_n) begin
         if (!rst_n) begin
             start_request <= 1'b0;
-        end else if (busy) begin
-            start_request <= 1'b0;
         end else if ((state == UPDATE_DR) && (instruction == IR_MBIST_CTRL) && dr_shift[0]) begin
-            start_request <= 1'b1;
+            start_request <= !start_request;
         end
     end
 

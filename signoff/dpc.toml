@@ -143,26 +143,30 @@ reason = "in test mode the raw resets bypass the synchronizers and the tester ho
 [[crossing]]
 scheme = "other"
 from = ["rst_test_n"]
-to = ["u_tap.*", "tap_tdo", "bist_start"]
+to = ["u_tap.*", "tap_tdo", "bist_start", "bist_status_request"]
 modes = ["func", "bist"]
-reason = "TRST of the test access port, asynchronous as IEEE 1149.1 defines it; the TAP leaves Test-Logic-Reset only on TMS low, so its release cannot start a transfer"
+reason = "TRST of the test access port, asynchronous as IEEE 1149.1 defines it; the TAP leaves Test-Logic-Reset only on TMS low and raises a status request only outside it, so its release cannot start a transfer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_test_n"]
 modes = ["func", "bist"]
-reason = "outside pin; its synchronized copy aborts a running BIST"
+reason = "outside pin; its synchronized copy aborts a running BIST and, with the core's own, clears the status handshake at power-up"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["bist_start"]
-reason = "MBIST start level from the TAP on clk_test, held until the controller reports busy"
+reason = "MBIST start toggle from the TAP on clk_test, taken as a start on each change; it passes four flops against the abort's two, so the change that rst_test_n makes by clearing the toggle always meets the abort first"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_busy", "bist_done", "u_ring.bank*.u_bank.bist_fail", "u_link.runbuf*.u_sram.bist_fail",
-    "u_store.rec*.u_sram.bist_fail"]
-reason = "MBIST status levels read by the TAP on clk_test; fail bits are sticky and settle before done rises"
+from = ["bist_status_request", "bist_status_ack"]
+reason = "request and acknowledge levels of the MBIST status handshake, one each way between clk_test and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bist_status"]
+reason = "MBIST status word (busy, done, fail bits) held by the controller from its acknowledge until it sees the request fall; the TAP loads it only when its synchronized acknowledge is high, so a capture sees one state of the BIST"
 
 # Power is averaged over the window that the run prints, which leaves out
 # reset, configuration and the drain at the end.

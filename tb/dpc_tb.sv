@@ -181,16 +181,21 @@ module dpc_tb;
     end
   end
 
+  // TCK may be stopped low: with test_clock_stop set, it stays low from its next falling edge until the flag clears.
+  bit test_clock_stop = 0;
+
   initial begin
     #3.7;
     forever begin
       #20.0;
-      if (clocks_from_test && !clk_test && !clk_core)
-        core_edges++;
-      clk_test = ~clk_test;
-      if (clocks_from_test) begin
-        clk_core = clk_test;
-        clk_axil = clk_test;
+      if (!test_clock_stop || clk_test) begin
+        if (clocks_from_test && !clk_test && !clk_core)
+          core_edges++;
+        clk_test = ~clk_test;
+        if (clocks_from_test) begin
+          clk_core = clk_test;
+          clk_axil = clk_test;
+        end
       end
     end
   end
@@ -2687,6 +2692,7 @@ module dpc_tb;
     check_counters("after AXI4-Lite resets");
 
     sweep_core_resets(32);
+    test_core_reset_with_test_clock_stopped();
   endtask
 
   // Assert rst_core_n at points spread over the line time of a heavy load, each time 9 line times after the last
@@ -2855,6 +2861,9 @@ module dpc_tb;
     flush();
     check(bist_restarts == 7, $sformatf("%0d datapath restarts seen", bist_restarts));
     check_counters("after the BIST runs with stuck cells");
+
+    test_bist_with_test_clock_stopped();
+    test_bist_abort_in_hold();
   endtask
 
   // Run a BIST with a stuck cell in each macro of the mask and hold MBIST_STATUS to the mask. The cells are freed when
@@ -2874,6 +2883,160 @@ module dpc_tb;
     check(value[18:0] === want, $sformatf("MBIST_STATUS after a BIST with stuck cells in macros 0x%04h: 0x%05h, want 0x%05h",
                                           macros, value[18:0], want));
     $display("  stuck cells in macros 0x%04h: MBIST_STATUS 0x%05h", macros, value[18:0]);
+  endtask
+
+  // BIST with TCK stopped, and rst_test_n while the BIST waits for a patch
+
+  task automatic stop_test_clock();
+    test_clock_stop = 1;
+    @(negedge clk_test);
+  endtask
+
+  task automatic run_test_clock();
+    test_clock_stop = 0;
+    @(posedge clk_test);
+  endtask
+
+  // Start a BIST and stop TCK low, right after the falling edge in Update-DR or after the rising edge into Run-Test/Idle,
+  // so that the TAP sees no further edge while the BIST runs.
+  task automatic bist_start_stopped(input bit in_update);
+    logic [3:0] captured;
+    bit tdo;
+    if (!in_update) begin
+      bist_start();
+      stop_test_clock();
+      return;
+    end
+    tap_instruction(I_MBIST_CTRL, captured);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(1, 1, tdo);
+    tap_step(1, 0, tdo);
+    @(negedge clk_test);
+    test_clock_stop = 1;
+    bist_update_cycle = cycle;
+    bist_pending = 1;
+    bist_hold = 0;
+    tap_tms = 0;
+  endtask
+
+  task automatic wait_bist_end(input string where);
+    longint start = cycle;
+    while (bist_pending && cycle - start < 60000)
+      @(posedge clk_core);
+    check(!bist_pending, $sformatf("%s: BIST did not end within 60,000 cycles", where));
+  endtask
+
+  task automatic expect_mbist_status(input logic [18:0] want, input string where);
+    logic [63:0] value;
+    tap_read(I_MBIST_STATUS, 19, value);
+    check(value[18:0] === want, $sformatf("%s: MBIST_STATUS 0x%05h, want 0x%05h", where, value[18:0], want));
+  endtask
+
+  // After a core reset with no traffic: pix_tready high 6 cycles after the release and for 3,000 cycles more, STATUS[0]
+  // low, so no BIST runs.
+  task automatic expect_ready_without_bist(input string where);
+    logic [31:0] register;
+    bit fell = 0;
+    wait_core(2);
+    while (cycle < core_release_cycle + 8)
+      @(posedge clk_core);
+    check(pix_tready === 1'b1, $sformatf("%s: pix_tready low 6 cycles after rst_core_n was released", where));
+    repeat (3000) begin
+      @(posedge clk_core);
+      if (pix_tready !== 1'b1)
+        fell = 1;
+    end
+    check(!fell, $sformatf("%s: pix_tready fell after the release with no traffic", where));
+    read_register(A_STATUS, register);
+    check(register[0] === 1'b0, $sformatf("%s: STATUS reads 0x%08h after the release", where, register));
+  endtask
+
+  // Resets run: a BIST with TCK stopped, ended by itself or by rst_core_n, must not run again after a core reset.
+  task automatic test_core_reset_with_test_clock_stopped();
+    phase("rst_core_n after a BIST that TCK, stopped from Run-Test/Idle, did not see end");
+    bist_start_stopped(0);
+    wait_bist_end("BIST with TCK stopped");
+    wait_core(1000);
+    core_reset_pulse(8);
+    expect_ready_without_bist("rst_core_n after a BIST with TCK stopped");
+    run_test_clock();
+    expect_mbist_status(19'h0, "after rst_core_n");
+    core_reset_pulse(8);
+    expect_ready_without_bist("rst_core_n again with TCK running");
+
+    phase("rst_core_n during a BIST with TCK stopped in Update-DR");
+    bist_start_stopped(1);
+    wait_core(3000);
+    core_reset_pulse(8);
+    expect_ready_without_bist("rst_core_n during a BIST with TCK stopped");
+    run_test_clock();
+    expect_mbist_status(19'h0, "after rst_core_n stopped the BIST");
+    core_reset_pulse(8);
+    expect_ready_without_bist("rst_core_n after the stopped BIST with TCK running");
+    send(line_with(900, 903));
+    flush();
+    check_counters("after core resets with TCK stopped");
+  endtask
+
+  // BIST run: a second start after a BIST during which TCK was stopped.
+  task automatic test_bist_with_test_clock_stopped();
+    phase("BIST with TCK stopped in Update-DR until after its end, then a second start");
+    bist_start_stopped(1);
+    wait_bist_end("BIST with TCK stopped");
+    wait_core(200);
+    run_test_clock();
+    expect_mbist_status(19'h2, "after a BIST with TCK stopped");
+    bist_start();
+    wait_bist_end("second BIST after TCK was stopped");
+    repeat (6) @(posedge clk_test);
+    expect_mbist_status(19'h2, "after the second BIST");
+    check(bist_restarts == 9, $sformatf("%0d datapath restarts seen", bist_restarts));
+  endtask
+
+  // BIST run: rst_test_n while the BIST waits for a patch that patch_tready holds on the output, either a while after
+  // the start or in its first cycles. The datapath then restarts as after a BIST once the patch is out.
+  task automatic bist_abort_in_hold(input bit at_once);
+    longint limit;
+    int k;
+    for (k = 0; k < 30; k++)
+      send(scene_virus(k, 0, 40));
+    wait_line_index(line_index + 12);
+    limit = cycle + 20000;
+    while (!in_patch && cycle < limit)
+      @(posedge clk_core);
+    check(in_patch, "scenario: no patch on the output before the BIST start");
+    sink_low_until = cycle + 900;
+    bist_start();
+    if (!at_once)
+      wait_core(400);
+    test_reset_pulse(4);
+    $display("  rst_test_n released %0d cycles after Update-DR, patch_tready low until cycle %0d", cycle - bist_update_cycle,
+             sink_low_until);
+    limit = cycle + 3000;
+    while (bist_pending && cycle < limit)
+      @(posedge clk_core);
+    check(!bist_pending, "datapath did not restart after rst_test_n in the BIST hold");
+    check(bist_restart_cycle >= sink_low_until, $sformatf("datapath restarted in cycle %0d, before patch_tready rose in %0d",
+                                                          bist_restart_cycle, sink_low_until));
+    $display("  datapath restarted in cycle %0d", bist_restart_cycle);
+    tap_reset();
+    expect_mbist_status(19'h0, "after rst_test_n in the BIST hold");
+    wait_line_index(bist_restart_line + 2);
+    wait_mid_line();
+    expect_line_number("after rst_test_n in the BIST hold");
+    check(start_number[bist_restart_line + 1] == 0, "scenario: line numbering did not restart at 0");
+    flush();
+    check_counters("after rst_test_n in the BIST hold");
+  endtask
+
+  task automatic test_bist_abort_in_hold();
+    phase("rst_test_n 400 cycles after a BIST start that waits for a patch under backpressure");
+    bist_abort_in_hold(0);
+    phase("rst_test_n in the first cycles of a BIST start that waits for a patch under backpressure");
+    bist_abort_in_hold(1);
+    check(bist_restarts == 11, $sformatf("%0d datapath restarts seen", bist_restarts));
   endtask
 
   // random regions, thresholds, gaps and backpressure

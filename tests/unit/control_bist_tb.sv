@@ -33,9 +33,11 @@ module control_bist_tb;
     logic        tdi;
     logic        tdo;
     logic        start_request;
+    logic        status_request;
+    logic        status_ack;
+    logic [17:0] status_word;
     logic        busy;
     logic        done;
-    logic [15:0] fail;
     logic        bist_hold;
     logic        crop_idle;
     logic        dp_clear;
@@ -57,10 +59,10 @@ module control_bist_tb;
         .tap_tms       (tms),
         .tap_tdi       (tdi),
         .tap_tdo       (tdo),
-        .start_request (start_request),
-        .bist_busy     (busy),
-        .bist_done     (done),
-        .bist_fail     (fail)
+        .start_request  (start_request),
+        .status_request (status_request),
+        .status_ack     (status_ack),
+        .status_word    (status_word)
     );
 
     dpc_mbist u_mbist (
@@ -69,9 +71,9 @@ module control_bist_tb;
         .rst_sync_n       (rst_sync_n),
         .start_request    (start_request),
         .rst_test_n       (rst_test_n),
-        .busy             (busy),
-        .done             (done),
-        .fail             (fail),
+        .status_request   (status_request),
+        .status_ack       (status_ack),
+        .status_word      (status_word),
         .bist_hold        (bist_hold),
         .crop_idle        (crop_idle),
         .dp_clear         (dp_clear),
@@ -87,6 +89,10 @@ module control_bist_tb;
         .bist_clear       (bist_clear),
         .bist_fail        (bist_fail)
     );
+
+    // the controller's own busy and done
+    assign busy = bist_hold;
+    assign done = u_mbist.done;
 
     int pin_checks = 0;
 
@@ -234,6 +240,7 @@ module control_bist_tb;
     end
 
     // watch the hold sequence
+    int   dp_clears = 0;
     int   busy_cycles = 0;
     int   last_run_cycles = 0;
     int   ring_active_max = 0;
@@ -241,6 +248,10 @@ module control_bist_tb;
     int   checker_writes = 0;
     int   ring_ops = 0;
     logic busy_last = 1'b0;
+
+    always @(posedge dp_clear) begin
+        dp_clears++;
+    end
 
     always @(posedge clk_core) begin
         int ring_active;
@@ -254,9 +265,6 @@ module control_bist_tb;
         end
         if (rst_n && busy && done) begin
             fail_test("done while busy");
-        end
-        if (rst_n && busy != bist_hold) begin
-            fail_test("busy differs from bist_hold");
         end
         ring_active = 0;
         for (int m = 0; m < 12; m++) begin
@@ -375,6 +383,7 @@ module control_bist_tb;
 
     logic [18:0] status;
     logic        ignored_bit;
+    int          clears_before;
 
     initial begin
         tms        = 1'b1;
@@ -506,7 +515,8 @@ module control_bist_tb;
             fail_test($sformatf("status after abort %b", status));
         end
 
-        // abort while waiting for the crop engine
+        // Abort while waiting for the crop engine: the hold stays until the
+        // patch is out, then the datapath is cleared and restarts.
         $display("rst_test_n while the crop engine finishes");
         force patch_left = 5000;
         start_bist();
@@ -514,14 +524,23 @@ module control_bist_tb;
         if (!bist_hold || dp_clear) begin
             fail_test("hold sequence while the crop is busy");
         end
+        clears_before = dp_clears;
         rst_test_n = 1'b0;
         #160;
         rst_test_n = 1'b1;
         #1us;
-        if (busy || bist_hold) begin
-            fail_test("abort in hold did not return to idle");
+        if (!bist_hold || dp_clear) begin
+            fail_test("abort in hold did not wait for the patch");
         end
         release patch_left;
+        patch_left = 0;
+        #1us;
+        if (busy || bist_hold || dp_clear || done) begin
+            fail_test("abort in hold did not return to idle");
+        end
+        if (dp_clears != clears_before + 1) begin
+            fail_test("abort in hold without a datapath clear");
+        end
         tap_reset();
 
         // core reset in the March: BIST_EN falls at an edge, enables quiet

@@ -1,19 +1,20 @@
 #!/bin/sh
 # Crossing unit tests with path delays: the LINE_NUMBER readback across a
-# core reset
+# core reset and the MBIST status into clk_test
 #
-# Usage: tests/unit/crossings.sh [line ...]   (default: all)
+# Usage: tests/unit/crossings.sh [line|status ...]   (default: both)
 #        RTL=DIR takes the RTL files from DIR (default rtl)
 set -u
 cd "$(dirname "$0")/../.."
 RTL=${RTL:-rtl}
 OUT=${CROSSINGS_OUT:-build/unit_crossings}
-names=${*:-line}
+names=${*:-line status}
 mkdir -p "$OUT"
 status=0
 for name in $names; do
     case $name in
         line)   files="$RTL/dpc_axil_regs.sv $RTL/dpc_reset_sync.sv $RTL/dpc_sync.sv" ;;
+        status) files="$RTL/dpc_mbist.sv $RTL/dpc_tap.sv $RTL/dpc_reset_sync.sv $RTL/dpc_sync.sv" ;;
         *) echo "crossings: unknown test $name"; exit 1 ;;
     esac
     echo "crossings: building $name"

@@ -73,9 +73,10 @@ block has no decap cells (`runs/decap.rst`).
 make ci
 ```
 
-`make ci` runs `signoff run signoff/dpc.toml --only lock,design,bench,coverage,mutants`, the flow through global
-placement, `signoff run --early` on the placed database, and the project's own checks that need no layout (floorplan,
-four-state reset, scan shift, drop-map hot spots), each also on its bad input in `tests/cases/`. It takes about 15
+`make ci` runs `signoff run signoff/dpc.toml --only lock,design,bench,coverage,mutants`, the crossing unit tests with
+path delays (`make unit-crossings`: the LINE_NUMBER readback across a core reset and the MBIST status into `clk_test`),
+the flow through global placement, `signoff run --early` on the placed database, and the project's own checks that need
+no layout (floorplan, four-state reset, scan shift, drop-map hot spots), each also on its bad input in `tests/cases/`. It takes about 15
 minutes on 15 cores. `tests/run_bench.sh` runs the testbench alone.
 
 ```
