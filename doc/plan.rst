@@ -55,8 +55,11 @@ front drops the remaining runs (LINK_DROP) and presents the end-of-line token at
 Every line whose deadline has passed is cut in this way, the next one as soon as the linker has taken the end-of-line
 token of the one before, however short the line times are. A line that the extractor has not finished reading counts as
 extracted when it is cut, and its remaining words are read only to count the dropped runs, so the linker never gets ahead
-of the extractor. When the next line's deadline passes first, that reading stops, and the runs left unread are dropped
-without a count. This needs line times far below 512 cycles.
+of the extractor. A line whose deadline passes while an earlier cut line is still being read is cut at once as well: it
+files its line number at the cut and is read after the earlier one, again only to count its runs. The count is exact when
+the extractor begins each such line by line time y+8, while the pixel input still holds the line's occupancy, and has
+read it before line y+24 rewrites its slot. A line begun later is passed over, and its runs are dropped without a count.
+This needs line times far below 512 cycles.
 
 A region is at most 8 lines tall, so its bottom row is y-1, its top at least y-8, and its centroid row cy lies in y-8 to y-1.
 The window rows cy-8 to cy+7 therefore lie in y-16 to y+6. In line time y+7 the newest of these rows is complete, and the

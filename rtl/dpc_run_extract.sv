@@ -87,6 +87,8 @@ module dpc_run_extract (
     logic        started;
     logic        active;
     logic [7:0]  extract_seq;
+    logic [7:0]  read_seq;
+    logic        queued;
     logic [7:0]  lag;
     logic [7:0]  ahead;
     logic        begin_line;
@@ -208,7 +210,8 @@ module dpc_run_extract (
     logic        cut_due;
     logic        at_issue;
     logic        drain_start;
-    logic        drain_stop;
+    logic        cut_queued;
+    logic        table_load;
     logic        override;
     logic [6:0]  discard;
     logic [6:0]  discard_next;
@@ -235,11 +238,14 @@ module dpc_run_extract (
     logic [RUN_DEPTH-1:0]  run_clk;
     logic [3:0]  table_clk;
 
-    // decide when the next line may start
-    assign lag        = line_seq - extract_seq;
+    // Decide when the next line may start. A line that was cut before the
+    // reader got to it is queued and starts as soon as the reader is free.
+    assign lag        = line_seq - read_seq;
     assign ahead      = extract_seq - accept_seq;
-    assign begin_line = started && !active && !bist_hold && (lag >= 8'd4) && !lag[7] && (ahead < 8'd4);
-    assign info_index = extract_seq[2:0];
+    assign queued     = read_seq != extract_seq;
+    assign begin_line = started && !active && !bist_hold
+                     && (queued || ((lag >= 8'd4) && !lag[7] && (ahead < 8'd4)));
+    assign info_index = active ? extract_seq[2:0] : read_seq[2:0];
 
     assign credit     = in_flight < 3'(WORD_DEPTH);
     assign ext_rd_req = active && group_valid && credit && !bist_hold;
@@ -256,6 +262,7 @@ module dpc_run_extract (
             started        <= 1'b0;
             active         <= 1'b0;
             extract_seq    <= '0;
+            read_seq       <= '0;
             pending_groups <= '0;
             group          <= '0;
             group_valid    <= 1'b0;
@@ -269,6 +276,7 @@ module dpc_run_extract (
             started        <= 1'b0;
             active         <= 1'b0;
             extract_seq    <= '0;
+            read_seq       <= '0;
             pending_groups <= '0;
             group          <= '0;
             group_valid    <= 1'b0;
@@ -285,11 +293,16 @@ module dpc_run_extract (
 
             // A cut line is counted as extracted at its cut, and its reads go
             // on only to count its dropped runs.
-            if (drain_start || (issue_end && !draining)) begin
+            if ((cut && at_issue) || (issue_end && !draining)) begin
                 extract_seq <= extract_seq + 8'd1;
+            end
+            if (issue_end) begin
+                read_seq <= read_seq + 8'd1;
             end
             if (drain_start) begin
                 draining <= 1'b1;
+            end else if (begin_line) begin
+                draining <= queued;
             end else if (issue_end) begin
                 draining <= 1'b0;
             end
@@ -305,9 +318,6 @@ module dpc_run_extract (
                 pending_groups <= (lag <= 8'd8) ? info_occupancy : 64'd0;
             end else if (issue_end) begin
                 active <= 1'b0;
-            end else if (drain_stop) begin
-                group_valid    <= 1'b0;
-                pending_groups <= '0;
             end else if (active && !group_valid && (pending_groups != 64'd0)) begin
                 group                      <= next_group;
                 group_valid                <= 1'b1;
@@ -333,7 +343,7 @@ module dpc_run_extract (
     for (genvar e = 0; e < 4; e++) begin : line_entry
         dpc_clock_gate u_table_gate (
             .clk         (clk),
-            .enable      (begin_line && (extract_seq[1:0] == 2'(e))),
+            .enable      (table_load && (extract_seq[1:0] == 2'(e))),
             .test_enable (scan_en),
             .gated_clk   (table_clk[e])
         );
@@ -832,8 +842,8 @@ module dpc_run_extract (
     assign run_pop       = load_fifo || discard_pop;
 
     // Count the lines whose tokens are discarded up to their end of line.
-    // Each is the line being read or has its end-of-line token in the
-    // pipeline, so the count stays below 74.
+    // Each is the line being read, queued behind it, or has its end-of-line
+    // token in the pipeline.
     assign discard_next = discard + 7'(cut && (load_seq == accept_seq) && !(load_fifo && head_eol))
                         - 7'(discard_pop && head_eol);
     assign accept_eol    = run_valid && run_ready && run_eol;
@@ -846,12 +856,14 @@ module dpc_run_extract (
     assign cut_due      = overdue && !cut_done && !accept_eol && !accepted && !bist_hold;
     assign at_issue     = extract_seq == accept_seq;
 
-    // A line not yet fully issued is first begun, or taken over while it is
-    // read, so that the linker's count never passes the extractor's. A line
-    // that waits behind the drain of an earlier one ends that drain first.
-    assign cut         = cut_due && (!at_issue || (active ? !draining : begin_line));
-    assign drain_start = cut && at_issue && !issue_end;
-    assign drain_stop  = cut_due && at_issue && active && draining;
+    // A line not yet fully issued is begun at its cut, taken over while it
+    // is read, or queued behind the cut line being read, so that the
+    // linker's count never passes the extractor's. A queued line files its
+    // line number at the cut and is read later only to count its runs.
+    assign cut         = cut_due && (!at_issue || active || (!queued && begin_line));
+    assign drain_start = cut && at_issue && !draining && !issue_end;
+    assign cut_queued  = cut && at_issue && draining;
+    assign table_load  = (begin_line && !queued) || cut_queued;
 
     dpc_clock_gate u_output_gate (
         .clk         (clk),
@@ -970,7 +982,7 @@ module dpc_run_extract (
         if (!rst_n) begin
         end else if (!dp_clear) begin
             assert (ahead <= 8'd4);
-            assert (discard <= 7'(WORD_DEPTH + RUN_DEPTH + 3));
+            assert ({1'b0, discard} <= 8'(WORD_DEPTH + RUN_DEPTH + 3) + (extract_seq - read_seq));
         end
     end
 

@@ -14,7 +14,10 @@ The ``edges`` run now has three cases of line times shorter than 512 cycles, eac
 
 The model cannot tell which runs of a cut line were linked. The bench therefore takes any patch of the batches of the
 virus case's cut lines, only patches of the model's batch for the batch that holds the 128 or 40 regions, counts neither
-as LATE, and clears the counters once the cut lines' events have settled. On the RTL before the fix:
+as LATE, and clears the counters once the cut lines' events have settled. In the first two cases each linked run is one
+region of the next batch, so the runs that were not linked are the runs sent less the requests of that batch and the
+LATE, BATCH_DROP, LABEL_DROP and OVERSIZED counts over the case, and the bench checks LINK_DROP against that figure
+exactly. On the RTL before the fix (with the bench as it was then):
 
 ::
 
@@ -42,24 +45,78 @@ Fix
 which it holds, one line after another as the linker accepts each end-of-line token (``cut_due``, ``cut`` in
 ``rtl/dpc_run_extract.sv``). A cut line that the extractor has not finished issuing is begun at the cut if needed and
 counted as extracted there (``drain_start``, ``draining``), and its remaining words are read only to count its dropped
-runs. A line that waits behind such a drain ends it first (``drain_stop``). ``accept_seq`` therefore never passes
-``extract_seq``. The discard count is 7 bits, enough for the line being read and one end-of-line token in each place of
-the pipeline. Assertions hold ``ahead`` to 4 and the discard count to that bound.
+runs. ``accept_seq`` therefore never passes ``extract_seq``. The discard count is 7 bits. Assertions hold ``ahead`` to 4
+and the discard count to the lines in the pipeline and the queue.
 
-===================================================  ===============================  ============================
-case (``edges`` run)                                 before                           after
-===================================================  ===============================  ============================
-128 runs, 6 one-beat lines: LINK_DROP                0                                127
-128 runs, 6 one-beat lines: LATE, first header       2, 117 cycles                    0, 8 cycles
-40 runs, 7 one-beat lines: LINK_DROP                 0                                14
-40 runs, 7 one-beat lines: LATE, first header        10, 354 cycles                   0, 82 cycles
-virus lines, 10 one-beat lines: later regions sent   0 of 8                           8 of 8
-===================================================  ===============================  ============================
+Cuts that meet a drain
+----------------------
 
-Open: with 7 one-beat lines, line y+1 is cut while line y is still being read, and the 25 runs of line y that are unread
-at that point are dropped without a count, so LINK_DROP reads 14 where 39 runs were not linked. The bench reports this
-figure and does not check it. A build with probes in the extractor (not kept) traced the 82 cycles to the first header
-in that case. Lines y-3 to y were cut 0 to 4 cycles after their deadlines, but the linker took line y's end-of-line
-token only 18 cycles after its cut (not traced further). The cut of line y+1 followed 4
-cycles later, its end-of-line token was taken 26 cycles into line time y+8, and the first header came about 55 cycles
-after that. Not checked: timing of the changed logic (no synthesis or layout after the change).
+With 7 one-beat lines the first fix still lost a count. Line y+1's deadline passed 2 cycles after line y's, while line y
+was still read for its count, and the cut of line y+1 stopped that reading first. The 25 runs of line y that were unread
+at that point were dropped without a count: LINK_DROP read 14 where 39 runs were not linked. With the bench's exact check,
+the run on that RTL failed:
+
+::
+
+    LINK_DROP 14, LATE 0, 1 of the model's 15 requests of the next batch came out, the first 82 cycles into its line time
+      40 runs sent, 1 linked, 39 not linked
+    ERROR 494007 ns (cycle 58119): LINK_DROP 14 after the cut line of 40 runs, 39 of them not linked
+
+The reader now keeps its own line count (``read_seq``) beside ``extract_seq``. A line whose deadline passes while an
+earlier cut line is being read is cut at once (``cut_queued``): it counts as extracted, files its line number in the line
+table at the cut (``table_load``, with the line information read at ``extract_seq`` while the reader is busy), and waits
+in the queue between ``read_seq`` and ``extract_seq``. The reader begins each queued line as soon as it is free, reads it
+only to count its runs, and files no line number for it. The cut line's end-of-line token is discarded as before.
+
+=====================================================  ===============  ================  ===============
+case (``edges`` run)                                   before           after first fix   now
+=====================================================  ===============  ================  ===============
+128 runs, 6 one-beat lines: LINK_DROP (not linked)     0 (127)          127 (127)         127 (127)
+128 runs, 6 one-beat lines: LATE, first header         2, 117 cycles    0, 8 cycles       0, 6 cycles
+40 runs, 7 one-beat lines: LINK_DROP (not linked)      0 (39)           14 (39)           39 (39)
+40 runs, 7 one-beat lines: LATE, first header          10, 354 cycles   0, 82 cycles      0, 82 cycles
+virus lines, 10 one-beat lines: LINK_DROP              128              6                 128
+virus lines, 10 one-beat lines: later regions sent     0 of 8           8 of 8            8 of 8
+=====================================================  ===============  ================  ===============
+
+The first header of the 128-run case comes 6 cycles into its line time with the bench's added counter reads on either
+RTL, against 8 before them. The last column is from the ``edges`` run of ``tests/run_bench.sh``, which passes all 12 runs
+(34.2 s of wall time on the shared machine, against 41.9 s before the change under a heavier load).
+
+Open
+----
+
+The count is not exact in the virus case. Line y (the first virus line) was cut after 9 cycles of reading, and lines y+1
+to y+6 were cut within the next 50 cycles and queued. Reading the rest of line y took about 290 cycles, and by then the
+pixel input had refiled the entries of the queued lines (line starts had moved 12 lines past line y+1). The reader passed
+them over, so the runs of the other two virus lines, about 128 each, were dropped without a count: LINK_DROP reads 128.
+The bench still checks only that LINK_DROP is not 0 there. An exact count in such a case needs the line information of
+every queued line kept until the reader gets to it, or a run count filed with each line by the pixel input; neither was
+tried. A drain that runs until line y+24 rewrites the line's slot would count the new line's runs; no run reaches that.
+
+The first header of the batch of line y's regions still comes 82 cycles into line time y+8 with 7 one-beat lines. A
+build with probes in the extractor, linker and close unit (not kept) traced it on the RTL before these changes, cycles
+counted from the start of the run:
+
+* Lines y-3 to y-1 are blank full lines that the extractor can begin only in line times y+1 to y+3, which are 2 cycles
+  each. Lines y-3 and y-2 were still in the extractor's pipeline at their deadlines and were cut, and the linker took the
+  end-of-line tokens of the three lines at cycles 52601, 52604 and 52606.
+* Each line end holds the linker for 12 cycles: ``link_line_end`` sets ``batch_outstanding``, and the linker starts no
+  other line end until the close unit has scanned that batch (``batch_scanned``), which comes after the region store's
+  END operation and the close unit's ``done_ack``, 11 cycles after the line end. Line y-2's and line y-1's tokens filled
+  the linker's two-entry input queue.
+* Line y was cut at cycle 52608, on time. A run of line y stood in the output register and went in at 52615, and the
+  end-of-line token went in at 52627, when the linker started line y-1's line end. The cut of line y+1 followed at
+  52631 and its line end at 52650. The close unit committed the batch of one region at 52677, and the header came at
+  52688.
+
+This was not mended. The wait on ``batch_scanned`` is what keeps the closing sets of two batches apart in the label
+table, so a shorter line end needs a second closing set or a shorter END path through the region store and close unit.
+As long as each line end takes 12 cycles, line times shorter than that leave the linker further behind on every line,
+whether lines are cut or not. A batch whose line is linked only by a cut at the start of its line time cannot meet the
+crop timing of the port interface (the first request within 2 cycles of the line time's start) either: the close unit
+takes 12 cycles a region and commits the batch after its last one, so 15 regions need about 180 cycles before the first
+header. The bench checks the first header of a cut line's batch only in the 128-run case (10 cycles at most), where
+line y+1 is not cut.
+
+Not checked: timing of the changed logic (no synthesis or layout after the change).

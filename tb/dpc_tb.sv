@@ -2080,20 +2080,34 @@ module dpc_tb;
     check_counters("after the cut lines");
   endtask
 
+  // read the counters that account for the runs of a cut line
+  task automatic read_run_counters(output longint value [COUNTERS]);
+    foreach (value[n])
+      value[n] = 0;
+    foreach (value[n])
+      if (n inside {C_RUN_DROP, C_LABEL_DROP, C_BATCH_DROP, C_OVERSIZED, C_LATE, C_LINK_DROP})
+        read_counter(n, value[n]);
+  endtask
+
   // Input B: a line of one-pixel runs followed by one-beat lines is cut when line time y+7 starts, and the batch that
-  // holds its regions goes out at the start of line time y+8 with no LATE. With 7 one-beat lines, line y+1 is cut too
-  // and stops the count of line y's unread runs, so LINK_DROP and the first header are only reported.
+  // holds its regions goes out in line time y+8 with no LATE. With 7 one-beat lines, line y+1 is cut too
+  // while line y is still read. Each linked run is one region of the next batch, so every run that gave no request,
+  // BATCH_DROP, LABEL_DROP or OVERSIZED count must be in LINK_DROP.
   task automatic deadline_late(input int runs, input int short_lines, input int drops_min, input int header_max);
     dpc_line line = scene_blank();
     dpc_batch closing_batch;
     int first;
     longint link_drops;
     longint late;
+    longint at_start [COUNTERS];
+    longint at_end [COUNTERS];
+    longint linked;
     phase($sformatf("%0d one-pixel runs, then %0d one-beat lines and blank lines, after 24 blank lines", runs,
                     short_lines));
     for (int k = 0; k < 16; k++)
       send(scene_blank());
     wait_source_idle();
+    read_run_counters(at_start);
     first = model.seq + 1;
     relaxed_first = first + 1;
     relaxed_last = first + 1;
@@ -2111,10 +2125,20 @@ module dpc_tb;
     wait_source_idle();
     closing_batch = model.batch[(first + 1) % HISTORY];
     flush();
-    read_counter(C_LINK_DROP, link_drops);
-    read_counter(C_LATE, late);
+    read_run_counters(at_end);
+    link_drops = at_end[C_LINK_DROP] - at_start[C_LINK_DROP];
+    late = at_end[C_LATE] - at_start[C_LATE];
+    linked = closing_batch.presented + late;
+    foreach (at_end[n])
+      if (n inside {C_LABEL_DROP, C_BATCH_DROP, C_OVERSIZED})
+        linked += at_end[n] - at_start[n];
     $display("  LINK_DROP %0d, LATE %0d, %0d of the model's %0d requests of the next batch came out, the first %0d cycles into its line time",
              link_drops, late, closing_batch.completed, closing_batch.wanted, watch_first_header);
+    $display("  %0d runs sent, %0d linked, %0d not linked", runs, linked, runs - linked);
+    check(at_end[C_RUN_DROP] == at_start[C_RUN_DROP], $sformatf("RUN_DROP %0d after the cut line of %0d runs, want 0",
+                                                           at_end[C_RUN_DROP] - at_start[C_RUN_DROP], runs));
+    check(link_drops == runs - linked, $sformatf("LINK_DROP %0d after the cut line of %0d runs, %0d of them not linked",
+                                                 link_drops, runs, runs - linked));
     if (drops_min >= 0)
       check(link_drops >= drops_min, $sformatf("LINK_DROP %0d after the cut line of %0d runs, want at least %0d",
                                               link_drops, runs, drops_min));
