@@ -503,9 +503,13 @@ proc hoist_late_branches {} {
 }
 progress "hoisted [hoist_late_branches] late branches"
 
+# A branch hoisted onto the core tree's own net is balanced as a branch, not
+# as a root of the register tree.
 lassign [core_branches $core_tree] plain branches
+set branch_pins [lmap branch $branches {lindex $branch 1}]
 set register_roots {}
 foreach pin [input_pins $core_tree] {
+    if {$pin in $branch_pins} continue
     if {![llength [lindex [core_branches [output_net [[sta::sta_to_db_pin $pin] getInst]]] 1]]} {
         lappend register_roots $pin
     }

@@ -15,6 +15,7 @@ set_dont_use $place_dont_use
 # rows under these cells alone, so that no other logic is drawn into it.
 set pairs [ring_pairs]
 set member_count 0
+set member_masters {}
 set used {}
 set channel_rows {}
 set temporary_rows {}
@@ -74,6 +75,7 @@ dict for {pair members} [channel_members] {
             $inst setOrient [$row getOrient]
             $inst setLocation $left [[$row getBBox] yMin]
             $inst setPlacementStatus FIRM
+            dict set member_masters [$inst getName] [[$inst getMaster] getName]
             set cursor([$row getName]) [expr {$left + $width}]
             dict lappend used [$row getName] [list $left [expr {$left + $width}]]
             incr member_count
@@ -120,6 +122,23 @@ dict for {pair members} [channel_members] {
     }
 }
 progress "packed $member_count registers and tie cells into the channels"
+
+# Give back the packed registers the size they were packed at. Each row piece
+# in a channel holds its cell's width alone, so an upsized register there
+# overlaps its neighbour and legalization cannot move either.
+proc keep_channel_masters {} {
+    global member_masters
+    set block [ord::get_db_block]
+    set restored 0
+    dict for {name master_name} $member_masters {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getName] ne $master_name} {
+            $inst swapMaster [[ord::get_db] findMaster $master_name]
+            incr restored
+        }
+    }
+    return $restored
+}
 
 # Spread the cells. The placer's own routability model counts the ring column
 # as overflowed throughout, so it is left off and global routing judges instead.
@@ -235,12 +254,14 @@ if {$timed} {
     buffer_ports
     repair_design
     progress "fenced [fence_channel_buffers $groups] repair buffers into the channels"
+    progress "restored [keep_channel_masters] channel registers to their packed size"
     detailed_placement -max_displacement {1500 1500}
 
     # repair setup, then fence and legalize the new buffers
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin
     progress "fenced [fence_channel_buffers $groups] timing repair buffers into the channels"
+    progress "restored [keep_channel_masters] channel registers to their packed size"
     detailed_placement -max_displacement {1500 1500}
 
     # rebuffer chains cost 0.8 ns on one run: remove them and repair once
@@ -249,6 +270,7 @@ if {$timed} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin
     progress "fenced [fence_channel_buffers $groups] timing repair buffers into the channels"
+    progress "restored [keep_channel_masters] channel registers to their packed size"
     detailed_placement -max_displacement {1500 1500}
 }
 
