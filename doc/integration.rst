@@ -202,8 +202,8 @@ pins shared, or select one copy at a time at chip level. With the TAPs chained, 
 BYPASS.
 
 Memory BIST of each copy is started with the MBIST_CTRL instruction and read with MBIST_STATUS through its own TAP. A BIST
-holds that copy's datapath (``pix_tready`` low) and takes at most 40,000 ``clk_core`` cycles (340 us) plus the patch in
-progress, so you stop the tap's pixel stream for that time. The copies' BISTs are independent and can run at once. The
+holds that copy's datapath (``pix_tready`` low) and takes at most 40,000 ``clk_core`` cycles (340 us) plus the patches that
+it lets finish, so you stop the tap's pixel stream for that time. The copies' BISTs are independent and can run at once. The
 power of a BIST was not simulated.
 
 The flow stitches 8 scan chains in each copy, of 1,496 or 1,497 registers, from ``scan_in[7:0]`` to ``scan_out[7:0]``.
@@ -365,6 +365,38 @@ It found no fault. What it notes, and what these views still lack:
   may refuse.
 - The check compares the Liberty without derates and at the latest clock-to-output, so it does not fail on the limits of
   the model for planning that are listed under Hand-off views.
+
+Defects of release 1.0
+======================
+
+The RTL of release 1.0 has the defects below. The RTL of the main line mends each of them without a change at the ports,
+and its testbench holds a test for each that fails on release 1.0's RTL. No layout of the mended RTL is signed off yet, so
+a chip built from release 1.0 shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Input
+     - Effect in release 1.0
+   * - Line times shorter than 512 cycles, such as lines that end early, several in a row
+     - The link deadline cuts lines late or not at all (LINK_DROP too low, requests dropped as LATE). After some such
+       sequences no patch comes out until ``rst_core_n``.
+   * - ``clk_test`` stopped while a BIST start or a BIST is under way
+     - The start request stays up: no later start is taken, and the next ``rst_core_n`` starts a BIST that nobody asked for.
+   * - A line that ends early
+     - Its runs take the missing pixels from the line that used the ring slot before, so patches come out of old data.
+   * - ``rst_test_n`` while a BIST waits for the patch on the output
+     - The datapath goes on without the restart (old numbering, regions, queue and line).
+   * - LINE_NUMBER writes that break the numbering
+     - A patch that runs into line time y+8 sends its row of line y-16 as 0 and counts it in STALE. Patches can take more
+       than 33 cycles with ``patch_tready`` high, and a first header can come late.
+   * - A request dropped as LATE while the output is stalled
+     - STALE counts one row more than was sent.
+   * - MBIST_STATUS captured as a BIST ends
+     - It can read busy 0 and done 0 after a passing BIST.
+   * - ``rst_core_n`` asserted close to a ``clk_axil`` edge just after a line start
+     - LINE_NUMBER can read a mix of the line number and 0 for two or three cycles.
 
 Release 1.1 candidate
 =====================

@@ -134,3 +134,30 @@ and BIST branches below.
      - These are the LINK_DROP paths. By the plan's budget, linking a line takes at most 383 cycles and a line time at
        least 512, so the cut needs input faster than one beat every other cycle, which the interface does not allow.
        Every run reads LINK_DROP as 0.
+
+After the RTL repairs
+---------------------
+
+The repairs of the link deadline, short lines, the crop engine's row reads, the BIST start, abort and status, and the
+LINE_NUMBER readback each added bench phases (run records: Bench, the link deadline with short line times; Bench, short
+lines; Bench, patch rows and patch rate after LINE_NUMBER writes). ``make ci-bench`` at commit 3dd6cce
+(``signoff run signoff/dpc.toml --only lock,design,bench,coverage,mutants``) then passed every group:
+
+=============================================  ==========================
+figure                                         after the repairs
+=============================================  ==========================
+mutants caught, all modules (bar 26 of 30)     28 of 30
+mutants caught, control logic (bar 14)         19 of 20 (1 more proved equivalent)
+lines covered                                  99.70% (2,618 of 2,626)
+branches covered                               99.60% (1,001 of 1,005)
+=============================================  ==========================
+
+Two survivors are the missing resets of ``ev_batch_drop`` and ``scan_valid`` described above. The third holds the line
+start at 1 in the enable of ring tag 0's clock gate (``dpc_ring.sv:81``). The tag then loads the line number in every
+cycle of slot 0's line time, and that number is constant within a line time, so by reading the RTL the mutant changes no
+output. The check's proof did not decide it in its time, so it counts as a survivor, and no test was added for it.
+
+The uncovered branches are the counter saturation (``dpc_axil_regs.sv:296``), a line start on the slot of a crop row still
+being read (``dpc_crop.sv:778``, a patch held by backpressure for more than a line time), ``rst_test_n`` in the settle
+cycles before March (``dpc_mbist.sv:188``) and the default of the BIST state case (``dpc_mbist.sv:249``). The reasons given
+above for the same cases still hold.
