@@ -52,6 +52,63 @@ module dpc_crop (
     // still leaves 7 cycles after the take.
     localparam logic [5:0] TAKE_BEAT = 6'd28;
 
+    // rows of a request that the ring can hold
+    typedef struct packed {
+        logic        rows;
+        logic [3:0]  first;
+        logic [3:0]  last;
+        logic [4:0]  distance;
+        logic [15:0] line;
+        logic [1:0]  lane;
+    } placement_t;
+
+    // Test a + b == 0 modulo 1024 without a carry chain. With the bits
+    // below summing to 0, the carry into bit i is a[i-1] | b[i-1].
+    function automatic logic sums_to_zero(input logic [9:0] a, input logic [9:0] b);
+        return !(a[0] ^ b[0]) && ((a[9:1] ^ b[9:1]) == (a[8:0] | b[8:0]));
+    endfunction
+
+    // Place the rows of a request with cy against a batch line's number.
+    // The row distance number - cy + 15 is formed on its low six bits only,
+    // and its upper ten bits are zero when the upper bits of number and cy
+    // differ by the borrow or carry of the low part, so that no 16-bit
+    // subtraction lies between the request registers and the row registers.
+    function automatic placement_t place(input logic [15:0] number, input logic [15:0] cy,
+                                         input logic [1:0] slot_lane);
+        logic [7:0] low;
+        logic [6:0] tail;
+        logic       high_zero;
+        logic       deep;
+        logic [3:0] lane_sum;
+
+        low = 8'(number[5:0]) + 8'd15 - 8'(cy[5:0]);
+        if (low[7]) begin
+            high_zero = sums_to_zero(number[15:6], ~cy[15:6]);
+        end else if (low[6]) begin
+            high_zero = sums_to_zero(cy[15:6], ~number[15:6]);
+        end else begin
+            high_zero = number[15:6] == cy[15:6];
+        end
+        deep = !high_zero || (low[5:0] > 6'd23);
+
+        // Step the lane back by the distance from the slot being written.
+        // The low five bits of the distance are number + 15 - cy less 32
+        // for a carry or plus 32 for a borrow, and 32 is -1 modulo 3, so
+        // the lane sums slot, number and cy modulo 3 and the carry or borrow
+        // without waiting for the difference.
+        tail     = 7'(number[4:0]) + 7'd15 - 7'(cy[4:0]);
+        lane_sum = 4'(slot_lane) + 4'(2'(number[4:0] % 5'd3)) + 4'(2'(number[4:0] % 5'd3))
+                 + 4'(2'(cy[4:0] % 5'd3)) + (tail[6] ? 4'd1 : (tail[5] ? 4'd2 : 4'd0));
+
+        place.rows     = high_zero && (low[5:0] != 6'd0) && (low[5:0] <= 6'd38);
+        place.first    = deep ? number[3:0] - cy[3:0] + 4'd8 : 4'd0;
+        place.last     = (!high_zero || (low[5:0] > 6'd16)) ? 4'd15 : number[3:0] - cy[3:0] + 4'd14;
+        place.distance = deep ? 5'd23 : low[4:0];
+        place.line     = deep ? number - 16'd16 : cy - 16'd8;
+        place.lane     = deep ? ((slot_lane == 2'd2) ? 2'd0 : slot_lane + 2'd1)
+                              : 2'(lane_sum % 4'd3);
+    endfunction
+
     // request classification
     logic [7:0]  batch_distance;
     logic        started;
@@ -69,36 +126,29 @@ module dpc_crop (
     logic        header_waiting;
     logic        drop_current;
     logic        cancel_header;
-    logic [15:0] take_distance;
-    logic        take_rows;
-    logic        take_deep;
-    logic [3:0]  take_first;
-    logic [3:0]  take_last;
-    logic [4:0]  first_distance;
-    logic [15:0] first_line;
-    logic [1:0]  first_lane;
+    logic [1:0]  slot_lane;
+    logic [1:0]  next_slot_lane;
+    placement_t  take;
     logic [2:0]  take_need;
     logic [7:0]  take_first_word;
     logic [4:0]  next_slot;
     logic [15:0] next_number;
     logic        next_known;
-    logic [15:0] ahead_distance;
-    logic        ahead_deep;
-    logic [4:0]  ahead_first_distance;
+    placement_t  ahead;
     logic        early_ok;
     logic        early_rows;
     logic [3:0]  early_first;
     logic [3:0]  early_last;
     logic [4:0]  early_distance;
     logic [15:0] early_line;
+    logic [3:0]  early_second_first;
+    logic [4:0]  early_second_distance;
+    logic [1:0]  early_second_lane;
     logic [1:0]  early_lane;
     logic        take_early;
     logic        pick_rows;
     logic [3:0]  pick_first;
     logic [3:0]  pick_last;
-    logic [4:0]  pick_distance;
-    logic [15:0] pick_line;
-    logic [1:0]  pick_lane;
 
     // patch descriptors, two in flight
     logic [1:0]  desc_valid;
@@ -115,12 +165,20 @@ module dpc_crop (
     logic        take_id;
 
     // row generator
+    placement_t  placed;
+    logic        row_placed;
+    logic        live_valid;
+    logic [3:0]  live_index;
+    logic [3:0]  live_last;
+    logic [4:0]  live_distance;
+    logic [15:0] live_line;
+    logic [1:0]  live_lane;
     logic        row_valid;
     logic        row_id;
     logic [3:0]  row_index;
     logic [3:0]  row_last;
     logic [4:0]  row_distance;
-    logic [15:0] row_line;
+    logic [15:0] row_top_line;
     logic [2:0]  row_need;
     logic [7:0]  row_first_word;
     logic [4:0]  row_write_slot;
@@ -250,7 +308,7 @@ module dpc_crop (
 
     // classify the head request against the batch of this line time
     assign batch_distance  = line_seq - 8'd7 - req_seq;
-    assign request_current = batch_distance == 8'd0;
+    assign request_current = req_seq == line_seq - 8'd7;
     assign request_old     = (batch_distance != 8'd0) && !batch_distance[7];
     assign rows_window     = (desc_valid == 2'b00)
                           || ((desc_valid[beat_id] != desc_valid[!beat_id]) && desc_valid[beat_id] && !beat_header);
@@ -264,7 +322,7 @@ module dpc_crop (
     // being written is read in time at the start of its patch. A line start
     // before the take turns them into a dropped patch, and the request then
     // goes as LATE.
-    assign start_rows = take_head && rows_window && !row_valid && !head_started;
+    assign start_rows = take_head && rows_window && !live_valid && !head_started;
     assign take_patch = take_head && take_window && (head_started || start_rows);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -402,15 +460,9 @@ module dpc_crop (
     // can be in the ring. These rows form one run, read from its first row,
     // which is the oldest line and so the slot that is rewritten soonest.
     // The other rows take no row buffer and go out as 0.
-    assign take_distance  = batch_number - req_cy + 16'd15;
-    assign take_rows      = (take_distance != 16'd0) && (take_distance <= 16'd38);
-    assign take_deep      = take_distance > 16'd23;
-    assign take_first     = take_deep ? 4'(take_distance[4:0] - 5'd23) : 4'd0;
-    assign take_last      = (take_distance > 16'd16) ? 4'd15 : 4'(take_distance[4:0] - 5'd1);
-    assign first_distance = take_deep ? 5'd23 : take_distance[4:0];
-    assign first_line     = take_deep ? batch_number - 16'd16 : req_cy - 16'd8;
-    assign first_lane     = take_deep ? 2'((7'(line_slot) + 7'd49) % 7'd3)
-                                      : 2'((7'(line_slot) + 7'd72 - 7'(take_distance[4:0])) % 7'd3);
+    assign slot_lane      = 2'(line_slot % 5'd3);
+    assign next_slot_lane = (slot_lane == 2'd2) ? 2'd0 : slot_lane + 2'd1;
+    assign take           = place(batch_number, req_cy, slot_lane);
 
     // words of each row
     assign take_need       = {(req_cx[2:0] != 3'd0) && (req_cx[10:3] != 8'd255), 1'b1, req_cx[10:3] != 8'd0};
@@ -423,9 +475,7 @@ module dpc_crop (
     // first row in the bank being written still gets its three reads in time
     // for a header within 8 cycles.
     assign next_slot            = (line_slot >= 5'd6) ? line_slot - 5'd6 : line_slot + 5'd18;
-    assign ahead_distance       = next_number - req_cy + 16'd15;
-    assign ahead_deep           = ahead_distance > 16'd23;
-    assign ahead_first_distance = ahead_deep ? 5'd23 : ahead_distance[4:0];
+    assign ahead                = place(next_number, req_cy, next_slot_lane);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -438,6 +488,9 @@ module dpc_crop (
             early_distance <= '0;
             early_line     <= '0;
             early_lane     <= '0;
+            early_second_first    <= '0;
+            early_second_distance <= '0;
+            early_second_lane     <= '0;
         end else if (dp_clear) begin
             next_number    <= '0;
             next_known     <= 1'b0;
@@ -448,6 +501,9 @@ module dpc_crop (
             early_distance <= '0;
             early_line     <= '0;
             early_lane     <= '0;
+            early_second_first    <= '0;
+            early_second_distance <= '0;
+            early_second_lane     <= '0;
         end else begin
             if (line_start) begin
                 next_known <= 1'b0;
@@ -456,31 +512,56 @@ module dpc_crop (
                 next_known  <= 1'b1;
             end
             early_ok       <= next_known && req_valid && !line_start;
-            early_rows     <= (ahead_distance != 16'd0) && (ahead_distance <= 16'd38);
-            early_first    <= ahead_deep ? 4'(ahead_distance[4:0] - 5'd23) : 4'd0;
-            early_last     <= (ahead_distance > 16'd16) ? 4'd15 : 4'(ahead_distance[4:0] - 5'd1);
-            early_distance <= ahead_first_distance;
-            early_line     <= ahead_deep ? next_number - 16'd16 : req_cy - 16'd8;
-            early_lane     <= ahead_deep ? 2'((7'(line_slot) + 7'd50) % 7'd3)
-                                         : 2'((7'(line_slot) + 7'd73 - 7'(ahead_distance[4:0])) % 7'd3);
+            early_rows     <= ahead.rows;
+            early_first    <= ahead.first;
+            early_last     <= ahead.last;
+            early_distance <= ahead.distance;
+            early_line     <= ahead.line;
+            early_lane     <= ahead.lane;
+
+            // second row, for a first row that goes into a buffer at once
+            early_second_first    <= ahead.first + 4'd1;
+            early_second_distance <= ahead.distance - 5'd1;
+            early_second_lane     <= (ahead.lane == 2'd2) ? 2'd0 : ahead.lane + 2'd1;
         end
     end
 
     assign take_early    = line_start && early_ok;
-    assign pick_rows     = take_early ? early_rows : take_rows;
-    assign pick_first    = take_early ? early_first : take_first;
-    assign pick_last     = take_early ? early_last : take_last;
-    assign pick_distance = take_early ? early_distance : first_distance;
-    assign pick_line     = take_early ? early_line : first_line;
-    assign pick_lane     = take_early ? early_lane : first_lane;
+    assign pick_rows     = take_early ? early_rows : take.rows;
+    assign pick_first    = take_early ? early_first : take.first;
+    assign pick_last     = take_early ? early_last : take.last;
 
-    assign dispatch_id         = row_valid ? row_id : take_id;
-    assign dispatch_line       = row_valid ? row_line : early_line;
-    assign dispatch_need       = row_valid ? row_need : take_need;
-    assign dispatch_first_word = row_valid ? row_first_word : take_first_word;
-    assign dispatch_distance   = row_valid ? row_distance : early_distance;
-    assign dispatch_write_slot = row_valid ? row_write_slot : line_slot;
-    assign dispatch_lane       = row_valid ? row_lane : early_lane;
+    // Register the placement of the head request in every cycle. Rows that
+    // start from it, rather than from the early registers, read it in the
+    // next cycle (row_placed), so that the request's cy meets only the
+    // placement logic on its way to a register. row_placed is set only by a
+    // start in the cycle that loaded placed and lasts one cycle, so it
+    // always reads its own start's placement. A placement made a cycle
+    // ahead would not do: rows can start in the first cycle of req_cy.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            placed <= '0;
+        end else begin
+            placed <= take;
+        end
+    end
+
+    assign live_valid    = row_placed ? placed.rows : row_valid;
+    assign live_index    = row_placed ? placed.first : row_index;
+    assign live_last     = row_placed ? placed.last : row_last;
+    assign live_distance = row_placed ? placed.distance : row_distance;
+    assign live_lane     = row_placed ? placed.lane : row_lane;
+
+    // Row r of a patch is line cy - 8 + r, so only the index steps.
+    assign live_line     = row_top_line + 16'(live_index);
+
+    assign dispatch_id         = live_valid ? row_id : take_id;
+    assign dispatch_line       = live_valid ? live_line : early_line;
+    assign dispatch_need       = live_valid ? row_need : take_need;
+    assign dispatch_first_word = live_valid ? row_first_word : take_first_word;
+    assign dispatch_distance   = live_valid ? live_distance : early_distance;
+    assign dispatch_write_slot = live_valid ? row_write_slot : line_slot;
+    assign dispatch_lane       = live_valid ? live_lane : early_lane;
 
     // Map each row to its ring slot. The slot tag check then catches a
     // renumbered line.
@@ -502,60 +583,75 @@ module dpc_crop (
     // row in the bank being written needs at the start of a patch. A buffer
     // released before its reads have returned waits for them.
     assign dispatch_buffer = {dispatch_lane, alloc_pointer[dispatch_lane]};
-    assign dispatch        = (row_valid || (start_rows && take_early && early_rows)) && buf_free[dispatch_buffer];
+    assign dispatch        = (live_valid || (start_rows && take_early && early_rows)) && buf_free[dispatch_buffer];
 
     // generate rows, one a cycle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            row_placed     <= 1'b0;
             row_valid      <= 1'b0;
             row_id         <= 1'b0;
             row_index      <= '0;
             row_last       <= '0;
             row_distance   <= '0;
-            row_line       <= '0;
+            row_top_line   <= '0;
             row_need       <= '0;
             row_first_word <= '0;
             row_write_slot <= '0;
             row_lane       <= '0;
         end else if (dp_clear) begin
+            row_placed     <= 1'b0;
             row_valid      <= 1'b0;
             row_id         <= 1'b0;
             row_index      <= '0;
             row_last       <= '0;
             row_distance   <= '0;
-            row_line       <= '0;
+            row_top_line   <= '0;
             row_need       <= '0;
             row_first_word <= '0;
             row_write_slot <= '0;
             row_lane       <= '0;
-        end else if (start_rows) begin
+        end else if (!live_valid) begin
+            // Load the first row of an early start in every cycle without
+            // rows, stepped when its buffer is free. Only row_valid and
+            // row_placed depend on start_rows, which keeps the request's
+            // classification off the other row registers.
+            row_placed     <= start_rows && !take_early;
+            row_valid      <= start_rows && take_early && early_rows
+                           && (!buf_free[dispatch_buffer] || (early_first != early_last));
             row_id         <= take_id;
-            row_last       <= pick_last;
+            row_last       <= early_last;
             row_need       <= take_need;
             row_first_word <= take_first_word;
             row_write_slot <= line_slot;
-            if (dispatch) begin
-                row_valid    <= early_first != early_last;
-                row_index    <= early_first + 4'd1;
-                row_distance <= early_distance - 5'd1;
-                row_line     <= early_line + 16'd1;
-                row_lane     <= (early_lane == 2'd2) ? 2'd0 : early_lane + 2'd1;
+            row_top_line   <= req_cy - 16'd8;
+            if (buf_free[dispatch_buffer]) begin
+                row_index    <= early_second_first;
+                row_distance <= early_second_distance;
+                row_lane     <= early_second_lane;
             end else begin
-                row_valid    <= pick_rows;
-                row_index    <= pick_first;
-                row_distance <= pick_distance;
-                row_line     <= pick_line;
-                row_lane     <= pick_lane;
+                row_index    <= early_first;
+                row_distance <= early_distance;
+                row_lane     <= early_lane;
             end
         end else if ((abort && (abort_id == row_id)) || (line_start && head_started)) begin
-            row_valid <= 1'b0;
-        end else if (dispatch) begin
-            row_index    <= row_index + 4'd1;
-            row_distance <= row_distance - 5'd1;
-            row_line     <= row_line + 16'd1;
-            row_lane     <= (row_lane == 2'd2) ? 2'd0 : row_lane + 2'd1;
-            if (row_index == row_last) begin
-                row_valid <= 1'b0;
+            row_placed <= 1'b0;
+            row_valid  <= 1'b0;
+        end else begin
+            // step to the next row, or take the placement
+            row_placed <= 1'b0;
+            if (dispatch) begin
+                row_valid    <= live_index != live_last;
+                row_last     <= live_last;
+                row_index    <= live_index + 4'd1;
+                row_distance <= live_distance - 5'd1;
+                row_lane     <= (live_lane == 2'd2) ? 2'd0 : live_lane + 2'd1;
+            end else if (row_placed) begin
+                row_valid    <= placed.rows;
+                row_last     <= placed.last;
+                row_index    <= placed.first;
+                row_distance <= placed.distance;
+                row_lane     <= placed.lane;
             end
         end
     end
@@ -880,7 +976,7 @@ module dpc_crop (
     assign issue_data   = x_free && current_valid && !current_aborted && !drop_current && !beat_header
                        && (!beat_in_range || (head_here && data_ready));
     assign skip_row     = current_valid && current_aborted && head_here && buf_meta[head] && buf_passed[head];
-    assign skip_done    = current_valid && current_aborted && !head_here && !(row_valid && (row_id == beat_id));
+    assign skip_done    = current_valid && current_aborted && !head_here && !(live_valid && (row_id == beat_id));
     assign release_row  = (issue_data && beat_half && beat_in_range) || skip_row;
     assign finish       = (issue_data && beat_half && (beat_row == 4'd15)) || skip_done;
 
