@@ -65,6 +65,11 @@ release build cbd85fa, sign-off after ECO, vias    final          +0.26     0.00
 1.1 build, global route and repair                 global route   +0.10     0.00      -0.01      0         -    -
 1.1 build, finish, extracted                       final          -0.74     -2.41     -0.06      -         0    -
 1.1 release run 86a26b7, sign-off after ECO        final          -0.03     -0.03     +0.05      -         0    1,356,291
+1.0 RTL, flow of cb9b00a (trial), global route     global route   -0.28     -0.28     0.00       0         -    -
+repaired RTL 27c7c19 (trial), global route         global route   -0.60     -1.92     0.00       0         -    -
+repaired RTL 3dd6cce, clock tree                   clock tree     0.00      0.00      0.00       -         -    1,362,366
+repaired RTL 3dd6cce, global route and repair      global route   -0.47     -0.85     0.00       0         -    -
+crop rows placed 347374f (trial), global route     global route   0.00      0.00      0.00       0         -    -
 =================================================  =============  ========  ========  =========  ========  ===  ==========
 
 The trial rows are recorded in the floorplan trial's run record, the design rows in the placement run record.
@@ -100,3 +105,5 @@ release 1.1 flow on the release build's placement, the next three the clean ``ma
 the release run of 86a26b7 (sign-off's slack and TNS at the slow corner, hold over every mode and corner). Its global-route
 row is the stage's figure at its end (hold at the fast corner), and its finishing row is the flow's extraction with
 sign-off's scaling.
+The repaired RTL rows are in the run record Layout of the repaired RTL: trials to global route in clones at 4 threads and
+the flow of 3dd6cce from an empty build folder, with the global-route stage's figures after its repair.

@@ -13,15 +13,29 @@ ended `SIGNOFF PASS dpc: 28 passed; not applicable: lock, frozen, rebuilt, level
 `signoff run signoff/dpc.toml --release` then ending `SIGNOFF PASS dpc: 29 passed; not applicable: lock, frozen,
 rebuilt, levels, faults`. The targets table below gives its figures.
 
-Release 1.1, the clock power recovery on the same outline, macros, limits and RTL, is the flow of commit 86a26b7 and
-is not signed off. Its trees are drawn for power (`runs/clock_trees_power.rst`), its global routes take the vertical
-tracks east of the ring column (`runs/groute_jump.rst`), the grid draws the carried straps' supply vias right, the ECO
-times the input ports as sign-off does (`runs/port_hold.rst`), and the ECO's first round trims the TAP's delay chain on
-sign-off's parasitics and buffers a load over its slew limit beside it. Its release run, one `make signoff` from an
-empty build folder (22,845 s, `runs/release_1_1.rst`), ended `SIGNOFF FAIL dpc (not signed off): 26 passed; failed:
-slack, electrical`: after its third and last repair round the ECO's new route left one BIST path 0.031 ns short
-(`runbuf[0]` into ring bank 9's fail flag, func and bist at slow) and one net at 330.1 fF against 300 fF. Every other
-sign-off check and every project check passed, the clock report included (`clk_test` in shift 0.538 ns against the
+Release 1.0's RTL has the defects that the integration notes list (Defects of release 1.0): the link deadline with short
+line times, which could stop the patch output, a BIST start left standing when `clk_test` stops, lines that end early,
+`rst_test_n` during the BIST hold, the crop engine's rows and patch rate after LINE_NUMBER writes, a STALE count of a
+dropped request, the MBIST status crossing, and the LINE_NUMBER readback across a core reset. The RTL of the main line
+mends them without a change at the ports. Each has a testbench test that fails on release 1.0's RTL
+(`runs/bench_link_deadline.rst`, `runs/bench_short_line.rst`, `runs/bench_crop_rows.rst`, the `bist` and `resets` runs,
+and `make unit-crossings` for the two crossings, which need path delays), and the port interface now states the cases
+that it left open. No layout of the repaired RTL has been through the ECO or sign-off (`runs/layout_repairs.rst`). The
+flow of 3dd6cce, run from an empty build folder, missed setup at global route by 0.467 ns (slow corner) on the crop
+engine's paths from the head request, with every other path at +0.305 ns or better and no overflow. Commit c929938
+restructures those paths, and its trial to global route met setup (worst path +0.030 ns). In two of the three runs of
+the repaired RTL the tree stage balanced the core tree to a late gated branch of the pixel input's line table (2.845 ns
+on the placement estimate at 347374f), for a reason not yet traced.
+
+Release 1.1, the clock power recovery on the same outline, macros and limits, is the flow of commit 86a26b7 at release
+1.0's RTL and is not signed off. Its trees are drawn for power (`runs/clock_trees_power.rst`), its global routes take
+the vertical tracks east of the ring column (`runs/groute_jump.rst`), the grid draws the carried straps' supply vias
+right, the ECO times the input ports as sign-off does (`runs/port_hold.rst`), and the ECO's first round trims the TAP's
+delay chain on sign-off's parasitics and buffers a load over its slew limit beside it. Its release run, one `make
+signoff` from an empty build folder (22,845 s, `runs/release_1_1.rst`), ended `SIGNOFF FAIL dpc (not signed off): 26
+passed; failed: slack, electrical`: after its third and last repair round the ECO's new route left one BIST path 0.031
+ns short (`runbuf[0]` into ring bank 9's fail flag, func and bist at slow) and one net at 330.1 fF against 300 fF. Every
+other sign-off check and every project check passed, the clock report included (`clk_test` in shift 0.538 ns against the
 first build's 0.660 ns). `--release` was not run.
 
 | Figure (release 1.1 release run, not signed off) | Release 1.0 | Release 1.1 |
@@ -37,8 +51,8 @@ first build's 0.660 ns). `--release` was not run.
 A fourth ECO repair round, run as a trial on a copy of that build, closed the ECO, and its layout passed sign-off
 (`SIGNOFF PASS dpc: 28 passed`, setup +0.232 ns, hold +0.053 ns, 90.02 mW; `runs/release_1_1.rst`, A fourth repair
 round). The flow now allows four repair rounds (`flow/eco_lib.tcl`), and `runs/signoff.csv` holds that trial's
-figures. What is still open for release 1.1: one `make signoff` of the flow with four repair rounds that passes, and
-`--release`. The clock aims of the redesign (2.7 ns insertion, 0.5 ns skew at slow) are missed by `clk_test` in shift
+figures. What is still open for release 1.1: one `make signoff` of the main line (the repaired RTL and four repair
+rounds) that passes, and `--release`. The clock aims of the redesign (2.7 ns insertion, 0.5 ns skew at slow) are missed by `clk_test` in shift
 (2.843 ns, 0.538 ns), inside the specification's 3.0 ns and 0.6 ns. The route stage does not yet stop ahead of detailed
 routing when the global-route slack less the measured offset is negative (it is -0.209 ns for this build), and the
 block has no decap cells (`runs/decap.rst`).
