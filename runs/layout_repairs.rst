@@ -5,8 +5,8 @@ The RTL repairs of the link deadline, short lines, the crop engine's rows, the B
 LINE_NUMBER readback were taken through the release 1.1 flow to see what they cost in the layout. The first runs were
 trials to global route in clones at 4 threads. The flow of 3dd6cce then ran ``make gds`` from an empty build folder at
 the flow's 8 threads. Its detailed route ended with 0 violations. The first antenna round added 237 diodes on 156 nets
-and routed clean again, and the second (26 diodes on 13 nets) was still routing, at 34 violations, when the run was
-stopped, so it gives no finishing, extraction or GDS figures. No ECO or sign-off run was made on the repaired RTL.
+and routed clean again, as did the second (26 diodes on 13 nets). The third (3 diodes on 3 nets) was still routing when
+the run was stopped, so it gives no finishing, extraction or GDS figures. No ECO or sign-off run was made on the repaired RTL.
 
 Flow faults
 -----------
