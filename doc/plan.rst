@@ -630,19 +630,23 @@ Planned size
 ------------
 
 The planned size is about 52,600 logic cells beside the 16 macros, with ``LABELS`` at 96, the bottom of its range. It
-replaces the first estimate of about 31,000 instances. The frozen RTL synthesizes to 52,572 logic cells, 12,064 of them
-registers, and 111,783 cells with the macros and the buffers and ties that ABC adds (synthesis of the clean build, run
-record: Closure pass). The floorplan stage counts 52,562 cells of 946,469 um2 after stripping those buffers, which with
-scan, a repair allowance of 11% and the macros sets W = 2,900.16 um at H = 3,008.88 um (CI run of the frozen RTL). The
-utilization target, the outline and the channel widths are derived above.
+replaces the first estimate of about 31,000 instances. The floorplan was sized on release 1.0's RTL, which synthesized to
+52,572 logic cells, 12,064 of them registers (run record: Closure pass). The floorplan stage counted 52,562 cells of
+946,469 um2 after stripping the buffers that ABC adds, which with scan, a repair allowance of 11% and the macros set
+W = 2,900.16 um at H = 3,008.88 um. The utilization target, the outline and the channel widths are derived above.
+
+The RTL of the main line, with the repairs of the link deadline, short lines, the crop engine's rows and the BIST start,
+abort and status, synthesizes to 54,648 logic cells, 12,251 of them registers, and 115,941 cells with the macros and the
+buffers and ties that ABC adds. The floorplan stage counts 54,626 cells of 969,136 um2, 2.4% more area than release
+1.0's, on the same outline (run record: Sign-off of the repaired RTL).
 
 The flow's synthesis is flat, and its statistics (``synth_stat.txt``) count the whole block as one module. The count by
-unit below is therefore made by ``scripts/unit_cells.tcl`` from the frozen RTL. It synthesizes the same RTL with the
-libraries, don't-use list and ABC settings of ``flow/synth.tcl`` but keeps the hierarchy (``read_slang --keep-hierarchy``
-and no ``-flatten``), and ``scripts/unit_cells.py`` sums its statistics by unit. You can make the table again with
-``yosys -q -c scripts/unit_cells.tcl`` from the project root, which writes it to ``build/unit_cells``. The run gives 56,043
-logic cells and 12,178 registers, 6.6% and 0.9% more than the flat netlist, because no optimization crosses a unit
-boundary there. Buffers, ties and macros are left out.
+unit below is therefore made by ``scripts/unit_cells.tcl`` from the RTL of the main line. It synthesizes the same RTL
+with the libraries, don't-use list and ABC settings of ``flow/synth.tcl`` but keeps the hierarchy
+(``read_slang --keep-hierarchy`` and no ``-flatten``), and ``scripts/unit_cells.py`` sums its statistics by unit. You
+can make the table again with ``make unit-cells``, which writes it to ``build/unit_cells``. The run at commit 4ebf83f
+gives 57,404 logic cells and 12,365 registers, 5.0% and 0.9% more than the flat netlist, because no optimization crosses
+a unit boundary there. Buffers, ties and macros are left out.
 
 .. list-table::
    :header-rows: 1
@@ -653,54 +657,54 @@ boundary there. Buffers, ties and macros are left out.
      - Registers
      - Share
    * - Run linker, label table
-     - 12,973
+     - 12,889
      - 1,828
-     - 23.1%
+     - 22.5%
    * - Run linker, other (with the run buffer wrappers)
-     - 2,694
+     - 2,746
      - 561
      - 4.8%
    * - Run extractor
-     - 9,793
-     - 3,131
-     - 17.5%
+     - 9,921
+     - 3,155
+     - 17.3%
    * - Region store (with the record wrappers)
-     - 8,767
+     - 8,762
      - 1,477
-     - 15.6%
+     - 15.3%
    * - Ring (with the ring wrappers)
      - 6,540
      - 1,344
-     - 11.7%
+     - 11.4%
    * - Crop engine
-     - 6,177
-     - 1,895
-     - 11.0%
+     - 7,052
+     - 1,977
+     - 12.3%
    * - Pixel input
-     - 3,321
-     - 967
-     - 5.9%
+     - 3,492
+     - 1,031
+     - 6.1%
    * - Control
-     - 3,087
-     - 451
+     - 3,146
+     - 468
      - 5.5%
    * - Close unit
-     - 2,020
+     - 2,017
      - 367
-     - 3.6%
+     - 3.5%
    * - Memory BIST
-     - 335
-     - 57
-     - 0.6%
+     - 471
+     - 84
+     - 0.8%
    * - Test access port
-     - 316
-     - 94
+     - 348
+     - 67
      - 0.6%
    * - Reset synchronizers and clock muxes
      - 20
      - 6
      - 0.0%
    * - Total
-     - 56,043
-     - 12,178
+     - 57,404
+     - 12,365
      - 100%
