@@ -260,6 +260,54 @@ foreach macro [$block getInsts] {
 }
 progress "[llength $subtrees] macro subtree roots inserted"
 
+# Move each clock gate on the core clock to the center of its registers. The
+# placer puts a gate by its enable logic, and a gate at one end of its
+# registers drives its subtree across their whole spread: the pixel input's
+# line-table gates sat 380 um south of their 101 registers' center, which
+# spread over 1,100 um, and their subtrees arrived 0.63 ns after the core
+# registers' mean, so the whole core tree was delayed to them. A gate moves to
+# the register nearest that center, where legalization finds it a site. The
+# macros' capture gates keep their places beside the macros.
+set gate_moves {}
+set capture_gates [lmap subtree $subtrees {[lindex $subtree 1] getName}]
+foreach iterm [$core_clock getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || [$gate getName] in $capture_gates || [$gate getGroup] ne "NULL"
+            || ![get_property [get_cells [$gate getName]] is_clock_gate]} continue
+    set registers {}
+    foreach load [[output_net $gate] getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend registers [$load getInst]
+        }
+    }
+    if {![llength $registers]} continue
+    set xs [lmap register $registers {lindex [$register getLocation] 0}]
+    set ys [lmap register $registers {lindex [$register getLocation] 1}]
+    set center_x [expr {[::tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set center_y [expr {[::tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    lassign [$gate getLocation] gate_x gate_y
+    set offset [expr {abs($gate_x - $center_x) + abs($gate_y - $center_y)}]
+    if {$offset < [um $clock_gate_move]} continue
+    set nearest ""
+    foreach register $registers {
+        if {[$register getGroup] ne "NULL"} continue
+        lassign [$register getLocation] x y
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $x $y]
+        }
+    }
+    if {$nearest eq ""} continue
+    $gate setLocation [lindex $nearest 1] [lindex $nearest 2]
+    lappend gate_moves [dbu [expr {round($offset)}]]
+}
+if {[llength $gate_moves]} {
+    progress [format "moved %d clock gates to their registers' centers, by %.0f um at most" \
+        [llength $gate_moves] [tcl::mathfunc::max {*}$gate_moves]]
+} else {
+    progress "moved no clock gates"
+}
+
 # Give the net behind each clock gate, and behind any other cell that passes
 # a clock on, a tree of its own: leaf buffers for groups of at most 8 sinks, a
 # level of branch buffers where there are more than 8 leaves, and one branch

@@ -134,6 +134,9 @@ set clock_macro_diameter 200
 set clock_buffer_distance 600
 set clock_wire_layers {Metal4 Metal5}
 set clock_gate_offset 25.0
+# A clock gate further than this (um, x plus y) from its registers' center is
+# moved there before its subtree is built.
+set clock_gate_move 100.0
 set clock_subtree_buffer sg13g2_buf_4
 # Behind the clock gates the leaves of a gated subtree spread wider than the
 # tree builder's, and 8x leaves and 16x branches bring its sinks 0.13 ns
