@@ -88,6 +88,6 @@ corner, with the linker's label table (``u_link.step_other`` into ``u_link.u_tab
 On 27c7c19 the line table's registers of the pixel input spread over 1,090 um in y (756 um on release 1.0's RTL), and
 their gated branches arrived 0.8 ns after the registers' mean, so the tree stage delayed the whole core tree toward
 3.0 ns. On 3dd6cce they spread as far (1,100 um), yet their branches were early enough to take delay cells, and the
-latest branch was a record macro's root. On 347374f they were late again (2.845 ns against 2.216 ns). What makes them
-late in some placements was not traced, and it is left open: a tree balanced to 2.85 ns at this stage stays inside the
-3.0 ns limit only if routing takes off what it took off in release 1.1.
+latest branch was a record macro's root. On 347374f they were late again (2.845 ns against 2.216 ns). The cause, the placer's gates at one end of their
+registers, and the tree stage's change that moves each clock gate to its registers' center are in the run record
+Sign-off of the repaired RTL.

@@ -1,0 +1,85 @@
+Sign-off of the repaired RTL
+============================
+
+This record covers the tree stage's late gated branches on the repaired RTL, the change to the flow that removes them,
+and the ``make signoff`` of the main line that follows from an empty build folder.
+
+Late gated branches of the line table
+-------------------------------------
+
+``make signoff`` of commit 4ebf83f (the repaired RTL at the flow's 12 threads, started at 04:48 UTC in a clean clone)
+reproduced the tree stage of the 347374f trial (run record: Layout of the repaired RTL) line for line: 54,648 cells
+after synthesis, 26 branches hoisted and the core tree balanced to the pixel input's line table:
+
+::
+
+    flow: cts: 5554 registers on the register tree at 2.216 ns on average, latest of 151 branches at 2.845 ns (u_pixel_in.line_entry\[2\].u_entry_gate.u_gate)
+
+The clock report on the trial's tree-stage database (placement estimates, slow corner, ``CLOCK_MODES="func shift"``)
+put every clock over the 3.0 ns insertion limit, where the flow of 3dd6cce, whose latest branch was a record macro's
+root at 2.473 ns, was within it for ``clk_core``:
+
+::
+
+    tree stage of 347374f (trial)
+    clock_report: table clk_core  func   slow   12104     36   2.378   3.093   0.453   0.639 FAIL
+    clock_report: table clk_test  shift  slow   12287     36   2.784   3.542   0.453   0.639 FAIL
+    tree stage of 3dd6cce
+    clock_report: table clk_core  func   slow   12076     36   2.053   2.668   0.389   0.415 PASS
+    clock_report: table clk_test  shift  slow   12259     36   2.453   3.113   0.392   0.415 FAIL
+
+Release 1.1's routed layout came out 0.27 to 0.42 ns under such estimates, and its ECO trims the TAP's delay buffers on
+sign-off's parasitics (run record: Release 1.1). A tree of 3.542 ns on the estimate would not come under 3.0 ns, so the
+run was stopped in its global-route stage.
+
+``scripts/gate_branch_probe.tcl`` prints, for each of the line table's eight clock gates, its place, its registers'
+spread and center, and the late arrival along its subtree to its latest register. On the trial's tree-stage database:
+
+::
+
+    gate_probe: u_pixel_in.line_entry\[2\].u_entry_gate.u_gate at (1516, 1297): 101 registers, x 1006 to 1513, y 1115 to 2219, center (1269, 1764) um
+    gate_probe:   u_pixel_in.line_entry\[2\].u_entry_gate.u_gate               sg13g2_slgcp_1       (1516, 1297)     1.690 ns
+    gate_probe:   u_pixel_in_line_entry_2_u_entry_gate_u_gate_drive43709       sg13g2_buf_16        (1520, 1293)     1.921 ns
+    gate_probe:   u_pixel_in_line_entry_2_u_entry_gate_u_gate_branch43708      sg13g2_buf_16        (1307, 2049)     2.300 ns
+    gate_probe:   u_pixel_in_line_entry_2_u_entry_gate_u_gate_leaf43702        sg13g2_buf_8         (1138, 1901)     2.619 ns
+    gate_probe:   u_pixel_in.line_entry\[2\].stored_occupancy\[2\]$_DFF_PN0_   sg13g2_sdfrbpq_1     (1092, 1830)     2.816 ns
+
+Each gate has 101 registers spread over 1,100 um in y, and the placer put all eight gates at their south-east end, about
+470 um south and 250 um east of their center, beside their enable logic. The gated subtree starts at the gate: its drive buffer sits at the
+gate and its branch buffers at the center of their leaves, 760 um north, so the subtree takes 1.13 ns from the gate's
+clock pin to its latest register. The flow of 3dd6cce placed the gates in the same way (probe on its tree-stage
+database: gates at y 1,315 to 1,353 um, the same 1.1 ns subtrees), but there the tree builder reached their clock pins
+0.31 ns sooner (1.385 ns against 1.690 ns after balancing), so a record macro's root was the latest branch. Whether a
+run is late therefore hung on the tree builder's path to a group of gates that sit far from their registers.
+
+The tree stage now moves each clock gate of the core clock whose registers' center lies more than 100 um away
+(``clock_gate_move``, x plus y) onto the register nearest that center, before the gated subtrees are built;
+legalization then gives it a site. The macros' capture gates, which the flow places beside the macros, and gates in a
+channel's group keep their places. The tree builder then reaches each gate where its registers are. Commit 48abcf4 on
+the placement of 4ebf83f (same threads):
+
+::
+
+    flow: cts: moved 121 clock gates to their registers' centers, by 801 um at most
+    flow: cts: hoisted 8 late branches
+    flow: cts: 5554 registers on the register tree at 1.936 ns on average, latest of 151 branches at 2.391 ns (u_store_rec_1_u_sram_clock_root43401)
+    flow: cts: hold cells 4540 um2 of 1357053 um2 cell area (0.3%)
+    flow: cts: slow corner: setup WNS 0.000 ns, TNS 0.00 ns, hold WNS 0.000 ns
+
+    gate_probe: u_pixel_in.line_entry\[2\].u_entry_gate.u_gate at (1284, 1761): 101 registers, x 1006 to 1513, y 1115 to 2219, center (1269, 1764) um
+    gate_probe:   u_pixel_in.line_entry\[2\].u_entry_gate.u_gate               sg13g2_slgcp_1       (1284, 1761)     1.566 ns
+    gate_probe:   u_pixel_in_line_entry_2_u_entry_gate_u_gate_drive43709       sg13g2_buf_16        (1287, 1758)     1.784 ns
+    gate_probe:   u_pixel_in_line_entry_2_u_entry_gate_u_gate_branch43708      sg13g2_buf_16        (1307, 2049)     1.996 ns
+    gate_probe:   u_pixel_in_line_entry_2_u_entry_gate_u_gate_leaf43702        sg13g2_buf_8         (1138, 1901)     2.198 ns
+    gate_probe:   u_pixel_in.line_entry\[2\].stored_occupancy\[2\]$_DFF_PN0_   sg13g2_sdfrbpq_1     (1092, 1830)     2.388 ns
+
+    clock_report: table clk_core  func   slow   12104     36   2.072   2.679   0.377   0.334 PASS
+    clock_report: table clk_test  func   slow      67      0   2.718   3.077   0.074   0.189 FAIL
+    clock_report: table clk_test  shift  slow   12287     36   2.480   3.130   0.377   0.334 FAIL
+
+A line-table subtree now takes 0.82 to 0.86 ns from the gate's clock pin to its latest register, and the tree stage's figures
+are those of 3dd6cce within 0.02 ns. The clock report's fails on this estimate are the TAP's registers on ``clk_test``,
+which the ECO's first round trims on sign-off's parasitics, as in release 1.1. The moved gates' enable paths are longer:
+the tree stage read -2.200 ns of setup before its repair (-0.168 ns at 347374f), and its repair met it. After repair the
+closest gate enables have 0.887 ns (``u_extract.u_peel_gate``) and 0.990 ns (``u_pixel_in.line_entry[4]``) of slack at
+the slow corner on the estimate.
