@@ -109,6 +109,46 @@ module crossing_status_tb;
         $display("ERROR %0t: %s", $time, message);
     endtask
 
+    // TCK rising edges, counted and timed
+    int      tck_edges = 0;
+    realtime tck_edge_time = 0.0;
+
+    always @(posedge clk_test) begin
+        tck_edges++;
+        tck_edge_time = $realtime;
+        check_held_status();
+    end
+
+    // Keep every state of the BIST's live status with its start time and the
+    // TCK rising edges before it. A change in the same time step as an edge
+    // counts that edge as later, and a change in the same time step as the
+    // last one replaces it, so no state of zero length is kept.
+    typedef struct {
+        logic [17:0] word;
+        realtime     start;
+        int          edges_before;
+    } bist_state_t;
+
+    bist_state_t bist_states[$];
+    logic [17:0] bist_live;
+
+    assign bist_live = u_mbist.status_live;
+
+    always @(bist_live) begin
+        bist_state_t state;
+        state.word = bist_live;
+        state.start = $realtime;
+        state.edges_before = tck_edges;
+        if (tck_edges > 0 && tck_edge_time == $realtime) begin
+            state.edges_before--;
+        end
+        if (bist_states.size() > 0 && bist_states[$].start == $realtime) begin
+            bist_states[$] = state;
+        end else begin
+            bist_states.push_back(state);
+        end
+    end
+
     // One TCK cycle: TMS and TDI set at once, the rising edge 20 ns later,
     // the falling edge 20 ns after that. TCK runs only while the test calls
     // this, so it can stop at any point.
@@ -145,10 +185,15 @@ module crossing_status_tb;
 
     // From Capture-DR, shift length bits and return to Run-Test/Idle. The
     // capture happens at the first rising edge in here.
+    int      capture_edges = 0;
+    realtime capture_time = 0.0;
+
     task automatic shift_dr_from_capture(input int length, input logic [18:0] value, output logic [18:0] captured);
         logic out_bit;
         captured = '0;
         tck(1'b0, 1'b0, out_bit);
+        capture_edges = tck_edges;
+        capture_time = tck_edge_time;
         for (int i = 0; i < length; i++) begin
             tck(i == length - 1, value[i], out_bit);
             captured[i] = out_bit;
@@ -171,6 +216,7 @@ module crossing_status_tb;
 
     task automatic check_status(input logic [18:0] status, input string where);
         captures++;
+        check_status_age(status, where);
         if (status[1:0] == 2'b11) begin
             fail($sformatf("%s: MBIST_STATUS 0x%05h reads busy and done", where, status));
         end
@@ -187,6 +233,134 @@ module crossing_status_tb;
         if (status[2] != |status[18:3]) begin
             fail($sformatf("%s: MBIST_STATUS 0x%05h with the fail OR wrong", where, status));
         end
+    endtask
+
+    // Hold each capture to a state of the BIST from at most 16 TCK rising
+    // edges before it. Edges are counted, not nanoseconds, because TCK stops
+    // in this test and the first captures after a stop may show the state
+    // from before it. The age of a state is the number of edges from its end
+    // up to and including the capture edge, and 0 if it lasted over the
+    // capture.
+    localparam int STATUS_AGE_LIMIT = 16;
+
+    task automatic status_age(input logic [17:0] word, input int at_edge, input realtime at, output int age,
+                              output realtime age_ns);
+        int current = -1;
+        int found = -1;
+
+        // find the state at the edge, then the youngest one the word shows
+        for (int i = bist_states.size() - 1; i >= 0; i--) begin
+            if (bist_states[i].start < at) begin
+                if (current < 0) begin
+                    current = i;
+                end
+                if (bist_states[i].word === word) begin
+                    found = i;
+                    break;
+                end
+            end
+        end
+
+        if (found < 0) begin
+            age = -1;
+            age_ns = 0.0;
+        end else if (found == current) begin
+            age = 0;
+            age_ns = 0.0;
+        end else begin
+            age = at_edge - bist_states[found + 1].edges_before;
+            age_ns = at - bist_states[found + 1].start;
+        end
+    endtask
+
+    int      run_captures = 0;
+    int      run_age = 0;
+    realtime run_age_ns = 0.0;
+    int      largest_age = 0;
+
+    task automatic check_status_age(input logic [18:0] status, input string where);
+        int      age;
+        realtime age_ns;
+
+        run_captures++;
+        status_age({status[18:3], status[1:0]}, capture_edges, capture_time, age, age_ns);
+        if (age < 0) begin
+            fail($sformatf("%s: MBIST_STATUS 0x%05h matches no state of the BIST before the capture", where, status));
+            return;
+        end
+
+        if (age > run_age) begin
+            run_age = age;
+            run_age_ns = age_ns;
+        end
+        if (age > largest_age) begin
+            largest_age = age;
+        end
+        if (age > STATUS_AGE_LIMIT) begin
+            fail($sformatf("%s: MBIST_STATUS 0x%05h shows a state that ended %0d clk_test cycles (%0.1f ns) %s",
+                           where, status, age, age_ns,
+                           $sformatf("before the capture, limit %0d", STATUS_AGE_LIMIT)));
+        end
+    endtask
+
+    // Hold the word in the TAP to the same limit at every rising edge while
+    // MBIST_STATUS is the instruction, since a Capture-DR at that edge would
+    // take it. The test's own captures fall on few of these edges, mostly
+    // not in the cycles after a change.
+    int      run_edges = 0;
+    int      run_edge_age = 0;
+    realtime run_edge_age_ns = 0.0;
+    int      run_edges_over = 0;
+    int      largest_edge_age = 0;
+
+    task automatic check_held_status();
+        int      age;
+        realtime age_ns;
+
+        if (rst_test_n && u_tap.instruction == 4'b1001) begin
+            run_edges++;
+            status_age(u_tap.status, tck_edges, $realtime, age, age_ns);
+            if (age < 0) begin
+                run_edges_over++;
+                if (run_edges_over == 1) begin
+                    fail($sformatf("TAP holds status 0x%05h, which matches no state of the BIST", u_tap.status));
+                end
+            end else begin
+                if (age > run_edge_age) begin
+                    run_edge_age = age;
+                    run_edge_age_ns = age_ns;
+                end
+                if (age > largest_edge_age) begin
+                    largest_edge_age = age;
+                end
+                if (age > STATUS_AGE_LIMIT) begin
+                    run_edges_over++;
+                    if (run_edges_over == 1) begin
+                        fail($sformatf("TAP holds status 0x%05h from a state that ended %0d clk_test cycles %s",
+                                       u_tap.status, age,
+                                       $sformatf("(%0.1f ns) earlier, limit %0d", age_ns, STATUS_AGE_LIMIT)));
+                    end
+                end
+            end
+        end
+    endtask
+
+    // print the largest ages of this run and start the next
+    task automatic report_status_age();
+        $display("status age: %0d captures, largest %0d clk_test cycles (%0.1f ns), limit %0d", run_captures, run_age,
+                 run_age_ns, STATUS_AGE_LIMIT);
+        $display("status age: word in the TAP at %0d edges, largest %0d clk_test cycles (%0.1f ns), %0d over the limit",
+                 run_edges, run_edge_age, run_edge_age_ns, run_edges_over);
+        if (run_captures == 0 || run_edges == 0) begin
+            fail("status age: nothing checked in this run");
+        end
+        run_captures = 0;
+        run_age = 0;
+        run_age_ns = 0.0;
+        run_edges = 0;
+        run_edge_age = 0;
+        run_edge_age_ns = 0.0;
+        run_edges_over = 0;
     endtask
 
     task automatic read_status(output logic [18:0] status, input string where);
@@ -249,6 +423,7 @@ module crossing_status_tb;
         if (status !== 19'h0) begin
             fail($sformatf("MBIST_STATUS 0x%05h after reset", status));
         end
+        report_status_age();
 
         // TCK stopped in Run-Test/Idle before the end of a passing BIST, then
         // started so that a rising edge falls 2 ns after the edge that drops
@@ -275,6 +450,7 @@ module crossing_status_tb;
         $display("capture 2 ns after the end of a %0.0f ns BIST: MBIST_STATUS 0x%05h", bist_length, status);
         check_status(status, "first capture after the end");
         read_until_done(8, "after the first BIST");
+        report_status_age();
 
         // Free-running TCK and reads from 3 us before the end of the BIST,
         // which lasts as long as the first, with the TCK phase moved by 5 ns
@@ -284,6 +460,7 @@ module crossing_status_tb;
             start_bist();
             #(hold_rise + bist_length - 3000.0 + 5.0 * phase - $realtime);
             read_until_done(12, $sformatf("phase %0d", phase));
+            report_status_age();
         end
 
         // fail bits set during the March
@@ -295,8 +472,10 @@ module crossing_status_tb;
         read_status(status, "after the first fail");
         bist_fail[12] = 1'b1;
         read_until_done(4000, "BIST with fails");
+        report_status_age();
 
-        $display("%0d captures, %0d errors", captures, errors);
+        $display("%0d captures, largest status age %0d clk_test cycles at a capture and %0d in the TAP, %0d errors",
+                 captures, largest_age, largest_edge_age, errors);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
