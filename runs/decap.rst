@@ -2,8 +2,9 @@ Decoupling capacitance
 ======================
 
 Releases 1.0 and 1.1 have no decoupling capacitance, while the clock network switches tens of milliwatts at every edge.
-The flow change on branch ``decap`` (commit f1a0a56) makes the route stage fill the empty row space with the kit's
-decap cells before detailed routing, so that the router reaches every pin around their Metal1. The fill cells narrower than the smallest decap (``sg13g2_fill_2`` and
+The flow change of commit f1a0a56 made the route stage fill the empty row space with the kit's
+decap cells before detailed routing, so that the router reaches every pin around their Metal1. That commit and its
+branch are not in the repository; this record describes the change. The fill cells narrower than the smallest decap (``sg13g2_fill_2`` and
 ``sg13g2_fill_1``) take the last sites of each gap, since the placer fills a gap exactly or stops (DPL-0002 on a gap of
 110 sites with decaps alone). ``insert_decap`` was not used: it needs a capacitance for each cell, which neither the
 LEF nor the Liberty gives.
@@ -47,8 +48,7 @@ after its first antenna round, so its final violation count is the release 1.1 b
 In the release 1.1 build
 ------------------------
 
-Two clean builds of release 1.1 started together, one with decaps (the flow of commit f1a0a56, kept on branch
-``decap``) and one without. Both used the release 1.1 layer adjustments (Metal2 at 0.15), under which the detailed
+Two clean builds of release 1.1 started together, one with decaps (the flow of commit f1a0a56) and one without. Both used the release 1.1 layer adjustments (Metal2 at 0.15), under which the detailed
 router needs more iterations: without decaps it went from 59,426 violations through 13 iterations to none. With decaps
 it placed 223,174 of them (2,732,537 um2, 169.2 uW typical leakage), and its first two iterations came out alike (59,420
 and 30,399 violations against 59,426 and 30,166) but took 1 h 57 min and 1 h 54 min of CPU time each, against 1 h 06 min
