@@ -83,3 +83,31 @@ which the ECO's first round trims on sign-off's parasitics, as in release 1.1. T
 the tree stage read -2.200 ns of setup before its repair (-0.168 ns at 347374f), and its repair met it. After repair the
 closest gate enables have 0.887 ns (``u_extract.u_peel_gate``) and 0.990 ns (``u_pixel_in.line_entry[4]``) of slack at
 the slow corner on the estimate.
+
+The sign-off run
+----------------
+
+``make signoff`` of commit 48abcf4 started at 05:32 UTC in a clean clone with an empty build folder, at the flow's 12
+threads. For its first 40 minutes a CI run (``.ci/run``) of the same commit shared the machine, which passed in 1,942
+s. Its stages, from their logs:
+
+::
+
+    synthesis: 115941 cells, 61293 of them buffers and ties, 54648 others, 12251 registers
+    flow: floorplan: 54626 cells of 969136 um2, macros 2092739 um2
+    flow: place: setup WNS 0.000 ns, TNS 0.00 ns, hold WNS -0.421 ns (slow corner, ideal clocks)
+    flow: cts: moved 121 clock gates to their registers' centers, by 801 um at most
+    flow: cts: 5554 registers on the register tree at 1.936 ns on average, latest of 151 branches at 2.391 ns (u_store_rec_1_u_sram_clock_root43401)
+    flow: cts: hold cells 4540 um2 of 1357053 um2 cell area (0.3%)
+    flow: cts: slow corner: setup WNS 0.000 ns, TNS 0.00 ns, hold WNS 0.000 ns
+    flow: groute: after setup repair, slow corner: setup WNS -0.435 ns, TNS -0.45 ns, hold WNS -0.005 ns
+    flow: groute: slow corner: setup WNS -0.060 ns, TNS -0.08 ns, hold WNS 0.000 ns
+    flow: groute: fast corner: setup WNS 0.000 ns, TNS 0.00 ns, hold WNS 0.000 ns
+    [INFO GRT-0018] Total wirelength: 8572226 um
+
+Global routing had no overflow. Its worst path at the slow corner runs from a ring read register into the extractor's
+capture mask, where an ``sg13g2_a221oi_1`` drives 0.124 pF at 2.45 ns of slew (1.60 ns of delay); the ECO repairs such
+loads on sign-off's parasitics. Detailed routing started at 06:16 and took 2 h 07 min to 0 violations: its first four
+iterations took 11 to 13 minutes each at 12 threads (61,714, 33,238, 29,328 and 3,008 violations), and the last 24
+iterations, on 8 to 300 violations in Metal2, ran 1 to 6 minutes each with the CPU time close to the elapsed time,
+that is on about one thread. The first antenna round then added 387 diodes on 197 nets.

@@ -8,56 +8,48 @@ chip carries four copies.
 
 ![Routed layout](doc/layout_routed.png)
 
-Release 1.0 is signed off: it is the flow of commit cbd85fa at the frozen RTL, and its release run (`runs/release.rst`)
+## Status
+
+Release 1.0 is signed off. It is the flow of commit cbd85fa at the frozen RTL, and its release run (`runs/release.rst`)
 ended `SIGNOFF PASS dpc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, with
 `signoff run signoff/dpc.toml --release` then ending `SIGNOFF PASS dpc: 29 passed; not applicable: lock, frozen,
-rebuilt, levels, faults`. The targets table below gives its figures.
+rebuilt, levels, faults`. The targets table below gives its figures. `retired/eco_vias.tcl` is release 1.0's supply via
+repair after the ECO; it runs at cbd85fa only (`make vias` there), and no build or CI of the main line runs it.
 
-Release 1.0's RTL has the defects that the integration notes list (Defects of release 1.0): the link deadline with short
-line times, which could stop the patch output, a BIST start left standing when `clk_test` stops, lines that end early,
-`rst_test_n` during the BIST hold, the crop engine's rows and patch rate after LINE_NUMBER writes, a STALE count of a
-dropped request, the MBIST status crossing, and the LINE_NUMBER readback across a core reset. The RTL of the main line
-mends them without a change at the ports. Each has a testbench test that fails on release 1.0's RTL
+Release 1.0's RTL has the defects that the integration notes list (Defects of release 1.0). The RTL of the main line
+mends them without a change at the ports, and each has a testbench test that fails on release 1.0's RTL
 (`runs/bench_link_deadline.rst`, `runs/bench_short_line.rst`, `runs/bench_crop_rows.rst`, the `bist` and `resets` runs,
-and `make unit-crossings` for the two crossings, which need path delays), and the port interface now states the cases
-that it left open. No layout of the repaired RTL has been through the ECO or sign-off (`runs/layout_repairs.rst`). The
-flow of 3dd6cce, run from an empty build folder, missed setup at global route by 0.467 ns (slow corner) on the crop
-engine's paths from the head request, with every other path at +0.305 ns or better and no overflow. Commit c929938
-restructures those paths, and its trial to global route met setup (worst path +0.030 ns). In two of the three runs of
-the repaired RTL the tree stage balanced the core tree to a late gated branch of the pixel input's line table (2.845 ns
-on the placement estimate at 347374f), for a reason not yet traced.
+and `make unit-crossings` for the two crossings, which need path delays). The main line also carries release 1.1's flow:
+clock trees drawn for power (`runs/clock_trees_power.rst`), global routes that take the vertical tracks east of the ring
+column (`runs/groute_jump.rst`), carried straps' supply vias drawn right by the grid stage, and an ECO of up to four
+repair rounds that times the input ports as sign-off does (`runs/port_hold.rst`, `runs/release_1_1.rst`). Its tree stage moves each clock gate
+to its registers' center, which keeps the core tree off the pixel input's late line-table branches
+(`runs/signoff_repaired.rst`).
 
-Release 1.1, the clock power recovery on the same outline, macros and limits, is the flow of commit 86a26b7 at release
-1.0's RTL and is not signed off. Its trees are drawn for power (`runs/clock_trees_power.rst`), its global routes take
-the vertical tracks east of the ring column (`runs/groute_jump.rst`), the grid draws the carried straps' supply vias
-right, the ECO times the input ports as sign-off does (`runs/port_hold.rst`), and the ECO's first round trims the TAP's
-delay chain on sign-off's parasitics and buffers a load over its slew limit beside it. Its release run, one `make
-signoff` from an empty build folder (22,845 s, `runs/release_1_1.rst`), ended `SIGNOFF FAIL dpc (not signed off): 26
-passed; failed: slack, electrical`: after its third and last repair round the ECO's new route left one BIST path 0.031
-ns short (`runbuf[0]` into ring bank 9's fail flag, func and bist at slow) and one net at 330.1 fF against 300 fF. Every
-other sign-off check and every project check passed, the clock report included (`clk_test` in shift 0.538 ns against the
-first build's 0.660 ns). `--release` was not run.
+No layout of the main line is signed off yet, so release 1.1 is not released. Release 1.1's flow on release 1.0's RTL
+passed sign-off only as a trial with a fourth repair round (90.02 mW under the power virus against 108.31 mW, setup
++0.232 ns, hold +0.053 ns; `runs/release_1_1.rst`). The `make signoff` of the main line at commit 48abcf4, from an empty
+build folder at 12 threads, is recorded in `runs/signoff_repaired.rst` as far as it ran.
 
-| Figure (release 1.1 release run, not signed off) | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Power virus, sign-off power check | 108.31 mW | 90.02 mW (goal at most 95.0 mW) |
-| Clock network under the power virus | 41.39 mW | 23.88 mW |
-| Sustained workload | 106.50 mW | 88.17 mW |
-| Worst setup and hold, every mode and corner | +0.265 ns, +0.019 ns | -0.031 ns (func and bist, slow), +0.053 ns (shift, fast) |
-| Static drop at the virus power, VDD and VSS | 10.17 mV, 10.36 mV | 7.84 mV (0.65%), 8.05 mV (0.67%), no hot spot |
-| Insertion and skew at slow: clk_core, clk_axil, clk_test in shift | 2.784/0.495, 2.901/0.091, 2.861/0.524 ns | 2.423/0.440, 2.643/0.078, 2.843/0.538 ns |
-| Hold cells | 1.06% (891 cells) | 0.81% (670 cells) |
+Open items:
 
-A fourth ECO repair round, run as a trial on a copy of that build, closed the ECO, and its layout passed sign-off
-(`SIGNOFF PASS dpc: 28 passed`, setup +0.232 ns, hold +0.053 ns, 90.02 mW; `runs/release_1_1.rst`, A fourth repair
-round). The flow now allows four repair rounds (`flow/eco_lib.tcl`), and `runs/signoff.csv` holds that trial's
-figures. What is still open for release 1.1: one `make signoff` of the main line (the repaired RTL and four repair
-rounds) that passes, and `--release`. The clock aims of the redesign (2.7 ns insertion, 0.5 ns skew at slow) are missed by `clk_test` in shift
-(2.843 ns, 0.538 ns), inside the specification's 3.0 ns and 0.6 ns. The route stage does not yet stop ahead of detailed
-routing when the global-route slack less the measured offset is negative (it is -0.209 ns for this build), and the
-block has no decap cells (`runs/decap.rst`).
+- The sign-off of the main line's layout, and `--release` on it.
+- Clock aims of the tree redesign (2.7 ns insertion and 0.5 ns skew at slow): release 1.1's trial missed them for
+  `clk_test` in shift (2.843 ns, 0.538 ns), inside the specification's 3.0 ns and 0.6 ns.
+- The route stage does not stop ahead of detailed routing when the global-route slack less its measured offset is
+  negative, and global route before repair still reads well below the tree stage (`runs/groute_jump.rst`).
+- No decap cells (`runs/decap.rst`), and no downsizing off the critical paths.
+- LINK_DROP undercounts in the power-virus case, and with 7 one-beat lines the first header comes 82 cycles into the
+  line time (`runs/bench_link_deadline.rst`).
+- The core half of the MBIST status handshake clears only when both resets are seen, as at power-up.
+- Whether the crop engine's registered row placement belongs to the request that starts rests on a comment and a
+  lockstep comparison. A bench check of it needs to reach inside the crop engine, which the sign-off bench does not
+  allow, and no RTL assertion of it exists.
+- The bench takes 37 to 43 s on a loaded machine, near the 40 s guidance.
 
 ## Targets and results
+
+The measured figures are release 1.0's, from its release run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -88,7 +80,8 @@ make ci
 ```
 
 `make ci` runs `signoff run signoff/dpc.toml --only lock,design,bench,coverage,mutants`, the crossing unit tests with
-path delays (`make unit-crossings`: the LINE_NUMBER readback across a core reset and the MBIST status into `clk_test`),
+path delays (`make unit-crossings`: the LINE_NUMBER readback across a core reset, and the MBIST status into `clk_test` held to
+the port interface's bound of 16 `clk_test` cycles),
 the flow through global placement, `signoff run --early` on the placed database, and the project's own checks that need
 no layout (floorplan, four-state reset, scan shift, drop-map hot spots), each also on its bad input in `tests/cases/`. It takes about 15
 minutes on 15 cores. `tests/run_bench.sh` runs the testbench alone.
@@ -107,8 +100,7 @@ target fails if any part failed. Only the sign-off command's SIGNOFF PASS signs 
 
 The specification is in `doc/`: the plan (floorplan, clocking, power and hot spots, sizes), the port interface, the
 design review and the integration notes for the chip team. `runs/` holds a record of each run that decided something,
-`runs/runs.rst` the table of flow runs, and `signoff/pending` every open item with its figure (it is empty at
-release 1.0).
+`runs/runs.rst` the table of flow runs, and `signoff/pending` every open item of a limit with its figure (it is empty).
 
 ## Tools
 
