@@ -108,7 +108,7 @@ s. Its stages, from their logs:
 Global routing had no overflow. Its worst path at the slow corner runs from a ring read register into the extractor's
 capture mask, where an ``sg13g2_a221oi_1`` drives 0.124 pF at 2.45 ns of slew (1.60 ns of delay); the ECO repairs such
 loads on sign-off's parasitics. Detailed routing started at 06:16 and took 2 h 07 min to 0 violations: its first four
-iterations took 11 to 13 minutes each at 12 threads (61,714, 33,238, 29,328 and 3,008 violations), with about 11
+iterations took 11 to 13 minutes each at 12 threads (61,714, 33,238, 29,328 and 3,008 violations), with 5 to 11
 threads busy. The 24 iterations after them, on 907 violations down to 2 (the last ones on Metal2), took up to 11
 minutes each, and all but the three stubborn-tile iterations ran on about one thread (CPU time equal to elapsed time).
 The first antenna round then added 387 diodes on 197 nets.
