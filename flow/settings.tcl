@@ -162,11 +162,16 @@ set hold_margin 0.05
 # endpoints of the clean build, 0.52 ns at the 90th percentile (slack
 # correlation record).
 set route_setup_margin 0.55
-# Metal2 at 0.15 and Metal4 at 0.05, so that the router finds vertical
-# tracks east of the ring column. At 0.65 and 0.15 it took short extractor
+# Metal2 below 0.65 and Metal4 at 0.05, so that the router finds vertical
+# tracks east of the ring column: at 0.65 and 0.15 it took short extractor
 # and ring address nets around the column, up to 8.5 times their
-# half-perimeter (run record: Slack from clock tree to global route).
-set route_adjustment(Metal2) 0.15
+# half-perimeter (run record: Slack from clock tree to global route). Metal2
+# at 0.4, not release 1.1's 0.15: at 0.15 the detailed router
+# spent 2 h on the repaired RTL, most of it single-threaded on Metal2, and at
+# 0.4 its first two passes left 30 to 57% fewer violations for 35 to 38% less
+# CPU, with better slack at global route (run record: Sign-off of the
+# repaired RTL).
+set route_adjustment(Metal2) 0.4
 # Metal3 at 0.3: the channel mouths have only Metal3 and Metal5 for the
 # buses that leave the channels (about 250 nets a mouth), and at 0.5 the
 # 5-iteration probe overflowed there (1,544 against 1,170 at 0.3).

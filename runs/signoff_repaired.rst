@@ -112,3 +112,44 @@ iterations took 11 to 13 minutes each at 12 threads (61,714, 33,238, 29,328 and 
 threads busy. The 24 iterations after them, on 907 violations down to 2 (the last ones on Metal2), took up to 11
 minutes each, and all but the three stubborn-tile iterations ran on about one thread (CPU time equal to elapsed time).
 The first antenna round then added 387 diodes on 197 nets.
+
+The first antenna round's incremental route then ran its passes down to 98 violations by 08:56, and its sixth pass sat
+at 10% on one thread for more than 45 minutes. At that pace the run could not reach its ECO, views and sign-off within
+the time left for it, and no finish, extraction, GDS, ECO or sign-off figure of this run exists.
+
+Metal2 adjustment and detailed-route time
+-----------------------------------------
+
+Release 1.1 lowered the Metal2 global-route adjustment from 0.65 to 0.15, and Metal4 from 0.15 to 0.05, so that the
+global router found vertical tracks east of the ring column. The detailed router then needed far more iterations than
+release 1.0's route. Two trials started at 08:46 from the tree-stage database of this run, in clones with
+``FLOW_SETTINGS`` overriding only the adjustments, at 6 threads each while the run's single-threaded passes went on:
+
+::
+
+    Metal2 0.4, Metal4 0.05
+    flow: groute: before repair, slow corner: setup WNS -1.564 ns, TNS -227.50 ns, hold WNS -0.128 ns
+    flow: groute: slow corner: setup WNS 0.000 ns, TNS 0.00 ns, hold WNS -0.016 ns
+    [INFO GRT-0018] Total wirelength: 8743291 um
+    Metal2 0.65, Metal4 0.15 (release 1.0)
+    flow: groute: before repair, slow corner: setup WNS -4.934 ns, TNS -495.22 ns, hold WNS -0.206 ns
+    [INFO GRT-0018] Total wirelength: 9313056 um
+
+The release 1.0 adjustments gave the ring column detours again (-4.934 ns before repair, 9.31 m of wire), and that trial
+was stopped in its repair. At Metal2 0.4 the global routes read better before repair than the run's (-1.564 ns against
+-1.844 ns), the repair met setup at the slow corner (the run's was left at -0.060 ns), and no layer overflowed. Metal2
+carries 300,271 units of demand against the run's 356,758, and Metal4 200,088 against 143,360.
+
+============================  ==========================  ==========================
+detailed route                Metal2 0.15 (the run)       Metal2 0.4 (trial)
+============================  ==========================  ==========================
+threads                       12                          6
+iteration 0: violations       61,714                      42,685
+iteration 0: CPU, elapsed     2 h 20 min, 12 min 39 s     1 h 30 min, 15 min 31 s
+iteration 1: violations       33,238                      14,434
+iteration 1: CPU, elapsed     2 h 10 min, 11 min 51 s     1 h 20 min, 13 min 49 s
+============================  ==========================  ==========================
+
+The flow now sets Metal2 to 0.4 (``flow/settings.tcl``). It is judged on global routing and the first two passes of the
+detailed route only: the trial's later passes, its antenna rounds, the ECO and sign-off on this setting have not been
+run.
