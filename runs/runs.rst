@@ -70,6 +70,10 @@ repaired RTL 27c7c19 (trial), global route         global route   -0.60     -1.9
 repaired RTL 3dd6cce, clock tree                   clock tree     0.00      0.00      0.00       -         -    1,362,366
 repaired RTL 3dd6cce, global route and repair      global route   -0.47     -0.85     0.00       0         -    -
 crop rows placed 347374f (trial), global route     global route   0.00      0.00      0.00       0         -    -
+main line 4ebf83f, clock tree                      clock tree     0.00      0.00      0.00       -         -    -
+main line 48abcf4, clock tree (gates moved)        clock tree     0.00      0.00      0.00       -         -    1,357,053
+main line 48abcf4, global route and repair         global route   -0.06     -0.08     0.00       0         -    -
+trial, Metal2 at 0.4, global route and repair      global route   0.00      0.00      -0.02      0         -    -
 =================================================  =============  ========  ========  =========  ========  ===  ==========
 
 The trial rows are recorded in the floorplan trial's run record, the design rows in the placement run record.
@@ -107,3 +111,8 @@ row is the stage's figure at its end (hold at the fast corner), and its finishin
 sign-off's scaling.
 The repaired RTL rows are in the run record Layout of the repaired RTL: trials to global route in clones at 4 threads and
 the flow of 3dd6cce from an empty build folder, with the global-route stage's figures after its repair.
+The main line rows are in the run record Sign-off of the repaired RTL: the tree stage of the ``make signoff`` of 4ebf83f,
+which balanced the core tree to the line table's late branches (2.845 ns) and was stopped, and the ``make signoff`` of
+48abcf4 with the clock gates moved, at 12 threads; its tree row's area is the cell area that the stage reports, and its
+global-route row the stage's figure at its end. The Metal2 trial is the global route of that run's tree-stage database
+with the Metal2 adjustment at 0.4 (hold at the slow corner).

@@ -24,16 +24,21 @@ clock trees drawn for power (`runs/clock_trees_power.rst`), global routes that t
 column (`runs/groute_jump.rst`), carried straps' supply vias drawn right by the grid stage, and an ECO of up to four
 repair rounds that times the input ports as sign-off does (`runs/port_hold.rst`, `runs/release_1_1.rst`). Its tree stage moves each clock gate
 to its registers' center, which keeps the core tree off the pixel input's late line-table branches
-(`runs/signoff_repaired.rst`).
+(`runs/signoff_repaired.rst`), and its global router uses a Metal2 adjustment of 0.4, where release 1.1's 0.15 left the
+detailed router 2 hours of work, mostly on Metal2 (same record).
 
 No layout of the main line is signed off yet, so release 1.1 is not released. Release 1.1's flow on release 1.0's RTL
 passed sign-off only as a trial with a fourth repair round (90.02 mW under the power virus against 108.31 mW, setup
 +0.232 ns, hold +0.053 ns; `runs/release_1_1.rst`). The `make signoff` of the main line at commit 48abcf4, from an empty
-build folder at 12 threads, is recorded in `runs/signoff_repaired.rst` as far as it ran.
+build folder at 12 threads, met setup at the tree stage and was 0.060 ns short at global route, then spent 2 h 07 min
+in its first detailed route and stalled in the incremental route of its first antenna round, so it gave no finished
+layout (`runs/signoff_repaired.rst`).
 
 Open items:
 
-- The sign-off of the main line's layout, and `--release` on it.
+- The sign-off of the main line's layout, and `--release` on it. One `make signoff` from an empty build folder takes
+  longer than 6 hours with the routing seen so far; the Metal2 adjustment of 0.4 is judged on global routing and the
+  detailed router's first two passes only.
 - Clock aims of the tree redesign (2.7 ns insertion and 0.5 ns skew at slow): release 1.1's trial missed them for
   `clk_test` in shift (2.843 ns, 0.538 ns), inside the specification's 3.0 ns and 0.6 ns.
 - The route stage does not stop ahead of detailed routing when the global-route slack less its measured offset is
