@@ -711,7 +711,9 @@ begins, or that acts during the BIST, is lost, and the first line after the BIST
 the restart, and ``pix_tready`` is high again within 6 ``clk_core`` cycles after STATUS[0] falls. Busy in the TAP follows
 STATUS[0], and done rises when busy falls at the end of a BIST that was not aborted. Status reaches the TAP as one word
 through a request and acknowledge handshake, so a capture shows a state that the BIST had, from up to 16 ``clk_test`` cycles
-earlier. After ``clk_test`` has stopped, the first captures may show the state from before the stop.
+earlier. After ``clk_test`` has stopped, the first captures may show the state from before the stop. The first
+MBIST_STATUS capture that can follow a start, after an instruction scan, comes within that bound, so it may still show
+the previous BIST's done: take done as the new BIST's only after a capture has shown busy.
 
 Test access port
 ================
