@@ -47,8 +47,8 @@ Open items:
 - LINK_DROP undercounts in the power-virus case, and with 7 one-beat lines the first header comes 82 cycles into the
   line time (`runs/bench_link_deadline.rst`).
 - The core half of the MBIST status handshake clears only when both resets are seen, as at power-up.
-- The status bound of 16 `clk_test` cycles lets the first capture after a start show the previous BIST's done. The RTL delivers busy within 10 cycles in the unit test, and the port interface tells the reader to wait
-  for busy.
+- The status bound of 16 `clk_test` cycles lets the first capture after a start show the previous BIST's done. The RTL
+  delivers busy within 10 cycles in the unit test, and the port interface tells the reader to wait for busy.
 - Whether the crop engine's registered row placement belongs to the request that starts rests on a comment and a
   lockstep comparison. A bench check of it needs to reach inside the crop engine, which the sign-off bench does not
   allow, and no RTL assertion of it exists.
