@@ -166,10 +166,10 @@ set route_setup_margin 0.55
 # tracks east of the ring column: at 0.65 and 0.15 it took short extractor
 # and ring address nets around the column, up to 8.5 times their
 # half-perimeter (run record: Slack from clock tree to global route). Metal2
-# at 0.4, not release 1.1's 0.15: at 0.15 the detailed router
-# spent 2 h on the repaired RTL, most of it single-threaded on Metal2, and at
-# 0.4 its first two passes left 30 to 57% fewer violations for 35 to 38% less
-# CPU, with better slack at global route (run record: Sign-off of the
+# at 0.4, not release 1.1's 0.15: at 0.15 the detailed router took 2 h 07
+# min and 28 passes on the repaired RTL at 12 threads, most of them
+# single-threaded on Metal2, and at 0.4 it took 54 min and 8 passes at 6
+# threads, with better slack at global route (run record: Sign-off of the
 # repaired RTL).
 set route_adjustment(Metal2) 0.4
 # Metal3 at 0.3: the channel mouths have only Metal3 and Metal5 for the

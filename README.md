@@ -37,8 +37,8 @@ layout (`runs/signoff_repaired.rst`).
 Open items:
 
 - The sign-off of the main line's layout, and `--release` on it. One `make signoff` from an empty build folder takes
-  longer than 6 hours with the routing seen so far; the Metal2 adjustment of 0.4 is judged on global routing and the
-  detailed router's first two passes only.
+  longer than 6 hours with release 1.1's routing; the Metal2 adjustment of 0.4, which took the first detailed route
+  from 2 h 07 min at 12 threads to 54 min at 6, is judged on global routing and that route only.
 - Clock aims of the tree redesign (2.7 ns insertion and 0.5 ns skew at slow): release 1.1's trial missed them for
   `clk_test` in shift (2.843 ns, 0.538 ns), inside the specification's 3.0 ns and 0.6 ns.
 - The route stage does not stop ahead of detailed routing when the global-route slack less its measured offset is
