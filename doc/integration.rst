@@ -401,10 +401,11 @@ a chip built from release 1.0 shows them.
 Release 1.1 candidate
 =====================
 
-Release 1.1 redraws the clock trees for power on the same outline, pins, macros and RTL. It is not signed off: the
-layout of its release run (flow of commit 86a26b7, run record: Release 1.1) fails sign-off's slack check by 0.031 ns on
-one BIST path and its electrical check on one net (330.1 fF against 300 fF). Use release 1.0's figures in the sections
-above until release 1.1 is signed off. These are release 1.1's figures on that layout, so that you can see what changes:
+Release 1.1 redraws the clock trees for power on the same outline, pins and macros, and carries the RTL that mends the
+defects above. It is not signed off. Its flow was laid out on release 1.0's RTL (flow of commit 86a26b7, run record:
+Release 1.1), and that layout failed sign-off's slack check by 0.031 ns on one BIST path and its electrical check on one
+net (330.1 fF against 300 fF). Use release 1.0's figures in the sections above until release 1.1 is signed off. These
+are the figures of that layout, so that you can see what the new trees change:
 
 .. list-table::
    :header-rows: 1
