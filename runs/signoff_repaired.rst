@@ -157,7 +157,8 @@ first antenna round           197 nets, 387 diodes        139 nets, 263 diodes
 
 At Metal2 0.4 the router cleared its last violations in four short passes (103, 9, 9 and 0 violations, under 2 minutes
 each), where at 0.15 it spent 24 passes, most of them on one thread. The trial's route stage then ran its three antenna
-rounds in 2 h 05 min at 6 threads, each new route ending with 0 violations:
+rounds in about 66 minutes at 6 threads (2 h 04 min for the whole stage), each new route ending with 0
+violations:
 
 ::
 
@@ -168,5 +169,5 @@ rounds in 2 h 05 min at 6 threads, each new route ending with 0 violations:
     flow: route: 0 routing violations left
 
 Four nets still break an antenna rule after the stage's three rounds; the flow leaves them to the ECO's routes, which
-repair antennas again. The flow now sets Metal2 to 0.4 (``flow/settings.tcl``). It is judged on global routing and
+repair antennas in the same way (``flow/eco.tcl``). The flow now sets Metal2 to 0.4 (``flow/settings.tcl``). It is judged on global routing and
 the route stage: the ECO and sign-off on this setting have not been run.
