@@ -169,5 +169,5 @@ violations:
     flow: route: 0 routing violations left
 
 Four nets still break an antenna rule after the stage's three rounds; the flow leaves them to the ECO's routes, which
-repair antennas in the same way (``flow/eco.tcl``). The flow now sets Metal2 to 0.4 (``flow/settings.tcl``). It is judged on global routing and
-the route stage: the ECO and sign-off on this setting have not been run.
+repair antennas in the same way (``flow/eco.tcl``). The flow now sets Metal2 to 0.4 (``flow/settings.tcl``). It is
+judged on global routing and the route stage: the ECO and sign-off on this setting have not been run.
