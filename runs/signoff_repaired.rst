@@ -171,3 +171,24 @@ violations:
 Four nets still break an antenna rule after the stage's three rounds; the flow leaves them to the ECO's routes, which
 repair antennas in the same way (``flow/eco.tcl``). The flow now sets Metal2 to 0.4 (``flow/settings.tcl``). It is
 judged on global routing and the route stage: the ECO and sign-off on this setting have not been run.
+
+The trial's finishing stage (fill and extraction) followed, and sign-off's timing and layout checks on its layout before
+any ECO (``signoff run signoff/dpc.toml --only parasitics,slack,electrical,routing,antenna`` in the trial's clone) read:
+
+::
+
+    flow: finish: slow corner: setup WNS -0.228 ns, TNS -0.26 ns, hold WNS -0.031 ns (extracted)
+    FAIL  antenna      0 of 1 items passed, 90 s
+    PASS  parasitics   3 of 3 items passed, 280 s
+    FAIL  electrical   10 of 28 items passed, 281 s
+    FAIL  slack        57 of 63 items passed, 282 s
+            fail setup/func/slow_1p08V_125C: -0.22788 ns (at least 0), u_ring.extract_read_2[0]$_DFF_PN0_/Q to u_extract.capture_mask[7]$_DFF_PN0_/D; 2 of 25695 endpoints miss, by 0.2646 ns in all
+            fail hold/shift/slow_1p08V_125C: -0.05449 ns (at least 0), bist_status_ack$_SDFF_PP0_/Q to u_tap.u_status_sync.stage1$_DFF_PN0_/D; 2 of 26776 endpoints miss, by 0.08559 ns in all
+    PASS  routing      6 of 6 items passed, 495 s
+
+Two endpoints miss setup at the slow corner (the ring read into the extractor's capture mask, as at global route), the
+status handshake's acknowledge misses hold in shift mode by up to 0.054 ns, 52 pins are over the slew limit and 28
+ring read registers over the capacitance limit at the slow corner (worst 337.4 fF against 300 fF), and the four nets
+above break the antenna rule. These are the kinds of miss that the ECO's rounds repair; release 1.1's first build
+entered its ECO at -0.743 ns of setup, -0.144 ns of shift-mode hold and 80 pins over a slew or capacitance limit (run
+record: Release 1.1).
