@@ -433,12 +433,14 @@ Header beat
 Throughput and latency
 ----------------------
 
-The crop engine takes the first request of batch y within 2 cycles of the start of line time y+7 and presents its header
-within 8 cycles of taking it. Leftover requests of batch y-1, after backpressure, are dropped first (LATE), one every 4
-cycles, then the first request of batch y is taken, and its header follows the patch on the output. Without backpressure,
-one patch takes 33 cycles and the next header follows in the cycle after the previous ``patch_tlast`` beat is taken. A batch
-of 15 patches is then complete 505 cycles after its line time starts, inside the 512 cycles of a line time at the full input
-rate.
+When line times y+1 to y+6 last at least 512 cycles, the crop engine takes the first request of batch y within 2 cycles
+of the start of line time y+7 and presents its header within 8 cycles of taking it. After shorter line times it takes
+the first request as soon as the close unit has written it. Leftover requests of batch y-1, after backpressure, are
+dropped first (LATE), one every 4 cycles, then the first request of batch y is taken, and its header follows the patch
+on the output within 16 cycles after the later of the last drop and that patch's ``patch_tlast`` beat. Without
+backpressure, one patch takes 33 cycles and the next header follows in the cycle after the previous ``patch_tlast`` beat
+is taken. A batch of 15 patches is then complete 505 cycles after its line time starts, inside the 512 cycles of a line
+time at the full input rate.
 
 For every input of full lines (256 beats each, one beat every other cycle) with ``patch_tready`` held high, LATE and
 LINK_DROP stay 0 and every patch takes 33 cycles. LINK_DROP counts runs of line y that were not linked by the end of line
