@@ -2207,6 +2207,7 @@ module dpc_tb;
     renumbered_rate("bank row 3", 20);
     renumbered_rate("bank row 0", 20);
     oldest_row_late(32);
+    stale_first_rows(6);
   endtask
 
   // Patch rows and patch rate across LINE_NUMBER writes
@@ -2318,6 +2319,127 @@ module dpc_tb;
              batches, oldest, late_total - late_before);
     expect_model("patches of the oldest row", oldest, 15 * ((lines - 16) / 2 + 1));
     check_counters("after the oldest rows at the line end");
+  endtask
+
+  // Patches with patch_tready high whose first rows are sent as 0 by their slot tag, or hold pixels, ahead of a row in
+  // the bank being written. In the first case line 25 is numbered as line 19 again, so that the region on lines 24 to 29
+  // (cy = Y + 2) has row 0 on line 24, stale, and row 1 on line 25, in the bank that line 37 is written to. The random
+  // cases put 0 to 4 stale rows, or rows with pixels, ahead of that row, in the first and later requests of a batch.
+  task automatic stale_first_rows(input int cases);
+    int base;
+    int first = model.line_next;
+    int number [$];
+    dpc_line lines [$];
+    int late_before = late_total;
+    int patches_before = patches_done;
+    int stale_before;
+    longint write_at;
+    dpc_line line;
+
+    phase("one region of 6 lines, row 0 stale and row 1 in the bank being written, patch_tready high");
+    wait_source_idle();
+    write_register(A_LINE_NUMBER, first);
+    base = line_index + 1;
+    for (int k = 0; k < 31; k++) begin
+      line = scene_blank();
+      if (k >= 24 && k <= 29)
+        paint(line, 100, 100);
+      send(line);
+    end
+    wait_line_index(base + 24);
+    write_at = start_cycle[line_index] + random_range(150, 250);
+    while (cycle < write_at)
+      @(posedge clk_core);
+    write_register(A_LINE_NUMBER, (first + 19) & 16'hFFFF);
+    stale_before = stale_total;
+    flush();
+
+    // The monitor keeps the cycles of the last header and tlast, and the data beat before the first idle cycle.
+    $display("  %0d patch, header %0d cycles after the line start, patch of %0d cycles, first idle cycle before data beat %0d, %0d stale rows",
+             patches_done - patches_before, header_cycle - start_cycle[base + 37], last_tlast_cycle - header_cycle + 1,
+             patch_gap + 1, stale_total - stale_before);
+    check(patches_done - patches_before == 1, $sformatf("stale row 0: %0d patches sent", patches_done - patches_before));
+    expect_model("stale rows of the patch", stale_total - stale_before, 4);
+    check(header_cycle - start_cycle[base + 37] <= 10,
+          $sformatf("stale row 0: header %0d cycles after the line start", header_cycle - start_cycle[base + 37]));
+    check(last_tlast_cycle - header_cycle == 32 && patch_gap < 0,
+          $sformatf("stale row 0: patch of %0d cycles, first idle cycle before data beat %0d",
+                    last_tlast_cycle - header_cycle + 1, patch_gap + 1));
+    check_counters("after a patch with a stale row 0");
+
+    phase($sformatf("%0d cases of stale first rows before a row in the bank being written, random jumps and columns",
+                    cases));
+    wait_source_idle();
+    first = model.line_next;
+    patches_before = patches_done;
+    late_before = late_total;
+    number.delete();
+    lines.delete();
+    repeat (2) begin
+      number.push_back((number.size() == 0) ? first : (number[$] + 1) & 16'hFFFF);
+      lines.push_back(scene_blank());
+    end
+    for (int c = 0; c < cases; c++) begin
+      int k = lines.size();
+      int y;
+      if (c % 2 == 0) begin
+        // Jump back by J at line K = y - 5. Regions with tops 1 to 3 lines above K then have 7 - J, 7 - J and 8 - J
+        // stale rows ahead of the row on line K.
+        int jump = random_range(4, 7);
+        y = k + 8;
+        for (int i = k; i <= y; i++) begin
+          number.push_back((number[i - 1] + 1 - ((i == y - 5) ? jump : 0)) & 16'hFFFF);
+          lines.push_back(scene_blank());
+        end
+        for (int a = 1; a <= 3; a++) begin
+          int x = 600 * a - 500 + random_range(0, 300);
+          for (int i = y - 5 - a; i < y; i++)
+            paint(lines[i], x, x);
+        end
+      end else begin
+        // Number lines y-4 to y-1 U above the rest. A region on them has cy = Y - 3 + U, with rows of lines y-7 to y-5
+        // in the ring ahead of its stale rows.
+        int up = random_range(4, 6);
+        y = k + 7;
+        for (int i = k; i <= y; i++) begin
+          number.push_back((number[i - 1] + 1 + ((i == y - 4) ? up : 0) - ((i == y) ? up : 0)) & 16'hFFFF);
+          lines.push_back(scene_blank());
+        end
+        for (int a = 1; a <= 2; a++) begin
+          int x = 900 * a - 800 + random_range(0, 500);
+          for (int i = y - 2 * a; i < y; i++)
+            paint(lines[i], x, x);
+        end
+      end
+    end
+    write_register(A_LINE_NUMBER, first);
+    base = line_index + 1;
+    foreach (lines[k])
+      send(lines[k]);
+    start_window(base + 8, base + lines.size() + 6);
+    for (int k = 1; k < lines.size(); k++) begin
+      if (number[k] == ((number[k - 1] + 1) & 16'hFFFF))
+        continue;
+      wait_line_index(base + k - 1);
+      write_at = start_cycle[line_index] + random_range(150, 250);
+      while (cycle < write_at)
+        @(posedge clk_core);
+      write_register(A_LINE_NUMBER, number[k]);
+    end
+    flush();
+    $display("  %0d patches, header to header %0d..%0d cycles, first header at most %0d cycles after the line start",
+             patches_done - patches_before, window_min_interval, window_max_interval, window_max_first_header);
+    check(patches_done - patches_before == 5 * (cases / 2) + 3 * (cases % 2),
+          $sformatf("stale first rows: %0d patches sent", patches_done - patches_before));
+    check(window_min_interval == 33 && window_max_interval == 33,
+          $sformatf("stale first rows: headers %0d..%0d cycles apart, want 33", window_min_interval,
+                    window_max_interval));
+    check(window_max_first_header <= 10,
+          $sformatf("stale first rows: first header %0d cycles after its line start", window_max_first_header));
+    check(late_total == late_before, $sformatf("stale first rows: %0d requests dropped as LATE", late_total - late_before));
+    window_first = 1 << 30;
+    window_last = -1;
+    check_counters("after the cases of stale first rows");
   endtask
 
   // Number every line 100 above the last, so that every row of every patch is stale, with 15 one-pixel regions on each
