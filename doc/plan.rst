@@ -133,6 +133,11 @@ of that bank, so its three reads take up to 6 cycles. A row goes into a row buff
 the rows of the next request start as soon as those of the patch on the output are all in buffers, ahead of its take, which
 keeps that row in time at the start of a patch. A line start before the take drops those rows, and the request goes as LATE.
 
+The header waits for the reads of the first row read. The two rows behind it have only 2 and 4 cycles more for their first
+beats, and either can lie in the bank being written, also behind rows sent as 0. The header therefore also waits until the
+next row has the reads of its first beat granted and the row after it its first read. A row sent as 0 by its tag counts as
+read once the tag is checked.
+
 Layouts
 =======
 
@@ -249,8 +254,10 @@ A batch of 15 patches takes 15 x 33 + 8 = 503 cycles of the 512 in its line time
 
 The first request of a batch is taken in the cycle in which the crop engine sees the line start. Its first row goes into a
 row buffer in that cycle, from values that the crop engine computes in the line time before, with the number of the batch
-line read from its slot tag. The row's reads are granted in the next 5 cycles even in the bank being written, the header is
-issued in the next cycle and presented 2 cycles later, within 8 cycles of the take.
+line read from its slot tag, and the next rows follow one a cycle. The first row's reads are granted in the next 5 cycles even
+in the bank being written. In that bank the second row has the two reads of its first beat granted by the 5th cycle after the
+take, and the third row its first read by the 4th. The header is therefore issued at most 6 cycles after the take and
+presented 2 cycles later, within 8 cycles of the take.
 
 Labels
 ------

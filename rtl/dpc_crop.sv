@@ -263,6 +263,13 @@ module dpc_crop (
     logic        current_valid;
     logic        current_aborted;
     logic        header_ready;
+    logic [2:0]  follow_read;
+    logic [2:0]  follow;
+    logic [2:0]  after_read;
+    logic [2:0]  after;
+    logic [3:0]  rows_behind;
+    logic        follow_ready;
+    logic        after_ready;
     logic        data_ready;
     logic [2:0]  data_required;
     logic        row_zero;
@@ -966,13 +973,31 @@ module dpc_crop (
     assign header_ready  = buf_meta[head]
                         && (row_zero ? buf_passed[head]
                                      : (buf_all_issued[head] && (buf_need[head][2] || buf_issued_late[head])));
+
+    // The two rows behind the first one have only 2 and 4 cycles more for
+    // their beats, and either can lie in the bank being written, where its
+    // reads come every other cycle. So the header also waits until the row
+    // behind has the reads of its first beat granted and the row after it
+    // its first read. A row sent as 0 by its tag has every read marked
+    // issued, so it passes at once.
+    assign follow_read  = order_read + 3'd1;
+    assign after_read   = order_read + 3'd2;
+    assign follow       = order_buffer[follow_read];
+    assign after        = order_buffer[after_read];
+    assign rows_behind  = desc_last[beat_id] - desc_first[beat_id];
+    assign follow_ready = (rows_behind == 4'd0)
+                       || ((order_count >= 4'd2) && (order_id[follow_read] == beat_id)
+                           && ((buf_issued[follow] & 3'b011) == 3'b011));
+    assign after_ready  = (rows_behind <= 4'd1)
+                       || ((order_count >= 4'd3) && (order_id[after_read] == beat_id)
+                           && ((buf_issued[after] & buf_need[after]) != 3'b000));
     assign data_required = beat_half ? 3'b111 : 3'b011;
     assign data_ready    = buf_meta[head]
                         && (row_zero ? buf_passed[head] : ((buf_arrived[head] & data_required) == data_required));
 
     assign x_free       = !x_valid || x_move;
     assign issue_header = x_free && current_valid && !current_aborted && !drop_current && beat_header
-                       && (!desc_rows[beat_id] || (head_here && header_ready));
+                       && (!desc_rows[beat_id] || (head_here && header_ready && follow_ready && after_ready));
     assign issue_data   = x_free && current_valid && !current_aborted && !drop_current && !beat_header
                        && (!beat_in_range || (head_here && data_ready));
     assign skip_row     = current_valid && current_aborted && head_here && buf_meta[head] && buf_passed[head];
