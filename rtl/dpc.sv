@@ -177,7 +177,7 @@ module dpc #(
     logic        ev_oversized;
     logic        ev_late;
     logic        ev_stale;
-    logic        ev_link_drop;
+    logic [2:0]  ev_link_drop;
 
     dpc_axil_regs #(
         .LABELS (LABELS)
@@ -235,6 +235,7 @@ module dpc #(
     logic [7:0]  info_threshold;
     logic [15:0] info_number;
     logic [4:0]  info_slot;
+    logic [7:0]  refiled_runs;
 
     dpc_pixel_in u_pixel_in (
         .clk             (clk),
@@ -264,7 +265,8 @@ module dpc #(
         .info_last_word  (info_last_word),
         .info_threshold  (info_threshold),
         .info_number     (info_number),
-        .info_slot       (info_slot)
+        .info_slot       (info_slot),
+        .refiled_runs    (refiled_runs)
     );
 
     // line ring, one BIST bundle per bank
@@ -344,6 +346,7 @@ module dpc #(
         .info_threshold (info_threshold),
         .info_number    (info_number),
         .info_slot      (info_slot),
+        .refiled_runs   (refiled_runs),
         .ext_rd_req     (ext_rd_req),
         .ext_rd_bank    (ext_rd_bank),
         .ext_rd_addr    (ext_rd_addr),

@@ -53,7 +53,7 @@ module dpc_axil_regs #(
     input  logic        ev_oversized,
     input  logic        ev_late,
     input  logic        ev_stale,
-    input  logic        ev_link_drop
+    input  logic [2:0]  ev_link_drop
 );
 
     localparam int COUNTERS = 9;
@@ -232,7 +232,8 @@ module dpc_axil_regs #(
     logic [15:0]         line_readback;
     logic [31:0]         counter [COUNTERS];
 
-    // RUN_DROP can count several runs in one cycle, every other counter one.
+    // RUN_DROP and LINK_DROP can count several runs in one cycle, every
+    // other counter one.
     assign events[0] = {2'b00, ev_line};
     assign events[1] = {2'b00, ev_patch};
     assign events[2] = ev_run_drop;
@@ -241,7 +242,7 @@ module dpc_axil_regs #(
     assign events[5] = {2'b00, ev_oversized};
     assign events[6] = {2'b00, ev_late};
     assign events[7] = {2'b00, ev_stale};
-    assign events[8] = {2'b00, ev_link_drop};
+    assign events[8] = ev_link_drop;
 
     // LABELS is at most 192, so bit 8 of the count is never set.
     assign unused_labels_bit = labels_in_use[8];
@@ -284,7 +285,7 @@ module dpc_axil_regs #(
 
     // count events, saturating
     for (genvar n = 0; n < COUNTERS; n++) begin : count
-        if (n == 2) begin : several
+        if ((n == 2) || (n == 8)) begin : several
             logic [32:0] sum;
 
             assign sum = {1'b0, counter[n]} + 33'(event_captured[n]);

@@ -38,7 +38,8 @@ module dpc_pixel_in (
     output logic [7:0]  info_last_word,
     output logic [7:0]  info_threshold,
     output logic [15:0] info_number,
-    output logic [4:0]  info_slot
+    output logic [4:0]  info_slot,
+    output logic [7:0]  refiled_runs
 );
 
     logic        ready;
@@ -54,11 +55,17 @@ module dpc_pixel_in (
     logic [7:0]  threshold;
     logic [7:0]  hit;
     logic [63:0] occupancy;
+    logic        hit_last;
+    logic [7:0]  starts;
+    logic [2:0]  start_count;
+    logic [7:0]  run_sum;
+    logic [7:0]  line_runs;
     logic [63:0] table_occupancy [8];
     logic [7:0]  table_last_word [8];
     logic [7:0]  table_threshold [8];
     logic [15:0] table_number [8];
     logic [4:0]  table_slot [8];
+    logic [7:0]  table_runs [8];
     logic        write_beat;
     logic        beat_clk;
     logic [7:0]  entry_clk;
@@ -197,6 +204,31 @@ module dpc_pixel_in (
         end
     end
 
+    // Count the runs of the line up to the 128th, for a line that the
+    // extractor never gets to read.
+    always_comb begin
+        starts      = hit & ~{hit[6:0], hit_last};
+        start_count = '0;
+        for (int i = 0; i < 8; i++) begin
+            start_count = start_count + 3'(starts[i]);
+        end
+    end
+
+    assign run_sum = line_runs + 8'(start_count);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_runs <= '0;
+            hit_last  <= 1'b0;
+        end else if (dp_clear || first_beat) begin
+            line_runs <= '0;
+            hit_last  <= 1'b0;
+        end else if (wr_valid) begin
+            line_runs <= run_sum[7] ? 8'd128 : run_sum;
+            hit_last  <= hit[7];
+        end
+    end
+
     // File the finished line at the next line start. Beats arrive at most
     // every other cycle, so the last beat of the line has reached the
     // occupancy register by then. The extractor reads an entry only after
@@ -216,6 +248,7 @@ module dpc_pixel_in (
         logic [7:0]  stored_threshold;
         logic [15:0] stored_number;
         logic [4:0]  stored_slot;
+        logic [7:0]  stored_runs;
 
         always_ff @(posedge entry_clk[e] or negedge rst_n) begin
             if (!rst_n) begin
@@ -224,12 +257,14 @@ module dpc_pixel_in (
                 stored_threshold <= '0;
                 stored_number    <= '0;
                 stored_slot      <= '0;
+                stored_runs      <= '0;
             end else begin
                 stored_occupancy <= occupancy;
                 stored_last_word <= next_word[7:0] - 8'd1;
                 stored_threshold <= threshold;
                 stored_number    <= line_number;
                 stored_slot      <= line_slot;
+                stored_runs      <= line_runs;
             end
         end
 
@@ -238,18 +273,22 @@ module dpc_pixel_in (
         assign table_threshold[e] = stored_threshold;
         assign table_number[e]    = stored_number;
         assign table_slot[e]      = stored_slot;
+        assign table_runs[e]      = stored_runs;
     end
 
     // Take the number of the line 7 line starts back, whose batch goes out
     // in the line time that starts. Its entry is not the one written at
-    // this edge.
+    // this edge. Keep the run count of the line 8 back, whose entry is.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             batch_number <= '0;
+            refiled_runs <= '0;
         end else if (dp_clear) begin
             batch_number <= '0;
+            refiled_runs <= '0;
         end else if (first_beat) begin
             batch_number <= table_number[line_seq[2:0] - 3'd6];
+            refiled_runs <= table_runs[line_seq[2:0]];
         end
     end
 

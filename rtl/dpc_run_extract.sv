@@ -18,6 +18,7 @@ module dpc_run_extract (
     input  logic [7:0]  info_threshold,
     input  logic [15:0] info_number,
     input  logic [4:0]  info_slot,
+    input  logic [7:0]  refiled_runs,
 
     // ring read port
     output logic        ext_rd_req,
@@ -38,7 +39,7 @@ module dpc_run_extract (
 
     // counter events
     output logic [2:0]  ev_run_drop,
-    output logic        ev_link_drop
+    output logic [2:0]  ev_link_drop
 );
 
     localparam int WORD_DEPTH  = 6;
@@ -223,9 +224,11 @@ module dpc_run_extract (
     logic        accept_eol;
     logic [7:0]  deadline_lag;
     logic        cut;
-    logic [8:0]  link_pending;
+    logic [10:0] link_pending;
     logic [1:0]  link_add;
     logic [1:0]  link_added;
+    logic        unread;
+    logic [7:0]  unread_runs;
 
     // gated clocks of the payload registers
     logic        capture_clk;
@@ -314,7 +317,8 @@ module dpc_run_extract (
                 half           <= info_slot >= 5'd12;
                 bank           <= (info_slot >= 5'd12) ? 4'(info_slot - 5'd12) : info_slot[3:0];
                 // The line's entry is refiled 8 line starts later, so a line
-                // that starts this late is sent as an end-of-line alone.
+                // that starts this late is sent as an end-of-line alone. Its
+                // runs were counted when the entry was refiled.
                 pending_groups <= (lag <= 8'd8) ? info_occupancy : 64'd0;
             end else if (issue_end) begin
                 active <= 1'b0;
@@ -960,9 +964,18 @@ module dpc_run_extract (
         end
     end
 
-    // spread link drops to one event a cycle
+    // A line whose entry the pixel input refiles before the reader has
+    // begun it is never read, so all its runs up to the 128th count as
+    // dropped from the run count filed with it. Its deadline has passed by
+    // then, and it is cut in its turn with no runs.
+    assign unread      = line_start && !lag[7] && ((lag > 8'd9) || ((lag == 8'd9) && !active));
+    assign unread_runs = unread ? refiled_runs : 8'd0;
+
+    // Pass on up to 7 link drops a cycle. The input brings at most 2 a
+    // cycle on average, so the count has room for a burst of eight unread
+    // lines of 128 runs.
     assign link_add     = 2'(discard_pop && !head_eol) + 2'(found && !found_eol && !limit_reached && peel_cut);
-    assign ev_link_drop = link_pending != 9'd0;
+    assign ev_link_drop = (link_pending[10:3] != 8'd0) ? 3'd7 : link_pending[2:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -973,7 +986,7 @@ module dpc_run_extract (
             link_pending <= '0;
         end else begin
             link_added   <= link_add;
-            link_pending <= link_pending + 9'(link_added) - 9'(ev_link_drop);
+            link_pending <= link_pending + 11'(link_added) + 11'(unread_runs) - 11'(ev_link_drop);
         end
     end
 

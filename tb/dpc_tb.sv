@@ -1977,6 +1977,7 @@ module dpc_tb;
     short_line_after_bist();
     check_counters("after the one-beat lines");
     deadline_stop();
+    deadline_queued();
   endtask
 
   // short lines and the link deadline
@@ -2083,6 +2084,67 @@ module dpc_tb;
     check(patches_checked - checked == 8, $sformatf("%0d of 8 regions after the cut lines gave their patch",
                                                     patches_checked - checked));
     check_counters("after the cut lines");
+  endtask
+
+  // Input A again, counted: lines A+1 and A+2 are cut while line A is still read, and the pixel input refiles their
+  // entries long before the reader is free. At most about 10 of the 383 runs can be linked in the 10 cycles of line
+  // times A+4 to A+8, so the rest must be in LINK_DROP.
+  task automatic deadline_queued();
+    dpc_line line;
+    int first;
+    int last_index;
+    int checked;
+    longint at_start;
+    longint at_end;
+    phase("3 virus lines of 383 runs and 10 one-beat lines, LINK_DROP of the queued cut lines");
+    for (int k = 0; k < 16; k++)
+      send(scene_blank());
+    wait_source_idle();
+    read_counter(C_LINK_DROP, at_start);
+    first = model.seq + 1;
+    last_index = line_index + 13;
+    relaxed_first = first - 1;
+    relaxed_last = first + 12;
+    relaxed_kind = BATCH_FREE;
+    relaxed_epoch = epoch;
+    for (int y = 0; y < 3; y++) begin
+      line = scene_blank();
+      for (int k = 0; k < 128; k++)
+        case ((y + k) % 3)
+          0: begin
+            paint(line, 16 * k, 16 * k + 1);
+            paint(line, 16 * k + 4, 16 * k + 5);
+          end
+          1: paint(line, 16 * k + 1, 16 * k + 4);
+          default: ;
+        endcase
+      send(line);
+    end
+    for (int k = 0; k < 10; k++)
+      send(one_beat());
+    for (int k = 0; k < 12; k++)
+      send(scene_blank());
+    wait_line_index(last_index + 9);
+    wait_mid_line();
+    read_counter(C_LINK_DROP, at_end);
+    $display("  LINK_DROP rose by %0d for 383 runs, %0d patches of their batches", at_end - at_start, free_patches);
+    check(at_end - at_start >= 359, $sformatf("LINK_DROP rose by %0d for the 383 runs of the queued cut lines, want at least 359",
+                                              at_end - at_start));
+    clear_counters("after the queued cut lines");
+
+    phase("isolated one-pixel regions after the queued cut lines");
+    checked = patches_checked;
+    for (int k = 0; k < 8; k++) begin
+      line = scene_blank();
+      if (k % 2 == 0)
+        paint(line, 300 + 200 * k, 300 + 200 * k);
+      send(line);
+    end
+    flush();
+    $display("  %0d of 4 regions gave their patch", patches_checked - checked);
+    check(patches_checked - checked == 4, $sformatf("%0d of 4 regions after the queued cut lines gave their patch",
+                                                    patches_checked - checked));
+    check_counters("after the queued cut lines");
   endtask
 
   // read the counters that account for the runs of a cut line

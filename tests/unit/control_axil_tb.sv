@@ -105,7 +105,7 @@ module control_axil_tb;
         .ev_oversized    (events[5]),
         .ev_late         (events[6]),
         .ev_stale        (events[7]),
-        .ev_link_drop    (events[8])
+        .ev_link_drop    ({2'b00, events[8]})
     );
 
     task automatic fail(input string message);

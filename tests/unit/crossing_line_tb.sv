@@ -124,7 +124,7 @@ module crossing_line_tb;
         .ev_oversized    (1'b0),
         .ev_late         (1'b0),
         .ev_stale        (1'b0),
-        .ev_link_drop    (1'b0)
+        .ev_link_drop    (3'd0)
     );
 
     task automatic fail(input string message);

@@ -69,7 +69,8 @@ module dpc_front_tb;
     logic [15:0] run_line;
     logic [7:0]  run_seq;
     logic [2:0]  ev_run_drop;
-    logic        ev_link_drop;
+    logic [2:0]  ev_link_drop;
+    logic [7:0]  refiled_runs;
 
     logic        req_valid = 1'b0;
     logic        req_ready;
@@ -117,7 +118,8 @@ module dpc_front_tb;
         .info_last_word  (info_last_word),
         .info_threshold  (info_threshold),
         .info_number     (info_number),
-        .info_slot       (info_slot)
+        .info_slot       (info_slot),
+        .refiled_runs    (refiled_runs)
     );
 
     dpc_ring u_ring (
@@ -172,6 +174,7 @@ module dpc_front_tb;
         .info_threshold (info_threshold),
         .info_number    (info_number),
         .info_slot      (info_slot),
+        .refiled_runs   (refiled_runs),
         .ext_rd_req     (ext_rd_req),
         .ext_rd_bank    (ext_rd_bank),
         .ext_rd_addr    (ext_rd_addr),
@@ -407,7 +410,7 @@ module dpc_front_tb;
 
     always @(posedge clk) begin
         run_drops += int'(ev_run_drop);
-        if (ev_link_drop) link_drops++;
+        link_drops += int'(ev_link_drop);
         if (rst_n && run_valid && run_ready) begin
             if ((int'(run_seq) != run_line_index) || (int'(run_line) != line_num(run_line_index))) begin
                 fail($sformatf("run of line %0d/%0d, expected line %0d", run_seq, run_line, run_line_index));
