@@ -56,10 +56,10 @@ Every line whose deadline has passed is cut in this way, the next one as soon as
 token of the one before, however short the line times are. A line that the extractor has not finished reading counts as
 extracted when it is cut, and its remaining words are read only to count the dropped runs, so the linker never gets ahead
 of the extractor. A line whose deadline passes while an earlier cut line is still being read is cut at once as well: it
-files its line number at the cut and is read after the earlier one, again only to count its runs. The count is exact when
-the extractor begins each such line by line time y+8, while the pixel input still holds the line's occupancy, and has
-read it before line y+24 rewrites its slot. A line begun later is passed over, and its runs are dropped without a count.
-This needs line times far below 512 cycles.
+files its line number at the cut and is read after the earlier one, again only to count its runs. The pixel input refiles
+a line's entry 8 line starts after filing it. A line that the extractor has not begun by then, queued or not, is never
+read: the run count filed with the entry goes into LINK_DROP at the refiling, and the line is cut in its turn with no
+runs. A line that is read must be read before line y+24 rewrites its slot. This needs line times far below 512 cycles.
 
 A region is at most 8 lines tall, so its bottom row is y-1, its top at least y-8, and its centroid row cy lies in y-8 to y-1.
 The window rows cy-8 to cy+7 therefore lie in y-16 to y+6. In line time y+7 the newest of these rows is complete, and the
@@ -87,11 +87,12 @@ written in line time t is never read in that line time. The crop reads rows up t
 reads line y in line times y+4 to y+6, while the written lines are y+4 to y+6 in other slots. A read therefore never meets a
 write at one address, and no bypass is needed.
 
-The pixel input also keeps one occupancy bit for each 32-pixel group (64 bits a line, for the 8 lines between writing and
-extraction), computed with the line's threshold, which is latched at line start and kept with the slot. It also keeps the
-last word that the line wrote, because a line that ends early leaves the rest of its slot as it was. The extractor reads
-only the occupied groups, and no word after the line's last, and forms runs with start, end and peak. The pixel count and
-x sum of a run follow from start and end.
+The pixel input also keeps one occupancy bit for each 32-pixel group (64 bits a line, for the 8 lines between writing
+and extraction), computed with the line's threshold, which is latched at line start and kept with the slot. It also
+keeps the last word that the line wrote, because a line that ends early leaves the rest of its slot as it was, and the
+number of its runs up to the 128th, for a line that the extractor never reads. The extractor reads only the occupied
+groups, and no word after the line's last, and forms runs with start, end and peak. The pixel count and x sum of a run
+follow from start and end.
 
 Run linker and labels
 ---------------------
@@ -295,7 +296,8 @@ One module per file, under ``rtl/``.
      - Function
    * - Pixel input
      - ``dpc_pixel_in``
-     - AXI4-Stream slave, line counter and sequence, write beat register, line threshold latch, occupancy bits and last word
+     - AXI4-Stream slave, line counter and sequence, write beat register, line threshold latch, occupancy bits, last word
+       and run count
    * - Ring
      - ``dpc_ring``, 12 x ``dpc_ring_bank``
      - Slot counters and tags, address mapping, port arbitration for each bank, read capture at each macro

@@ -1,7 +1,7 @@
 Bench: the link deadline with short line times
 ==============================================
 
-The ``edges`` run now has three cases of line times shorter than 512 cycles, each after 24 blank lines, with
+The ``edges`` run now has four cases of line times shorter than 512 cycles, each after 24 blank lines, with
 ``patch_tready`` high:
 
 * A line y of 128 one-pixel runs (pixel 16k + 3), then 6 one-beat lines and blank lines. Only 12 cycles pass from the
@@ -11,6 +11,7 @@ The ``edges`` run now has three cases of line times shorter than 512 cycles, eac
 * 3 full lines of the virus pattern (cell k of line y has pixels 0-1 and 4-5 set when (y + k) mod 3 is 0, pixels 1-4
   when it is 1), 10 one-beat lines of zeros and 12 blank lines, then 16 full lines with one isolated one-pixel region on
   every other line. Every one of these 8 regions must give its patch.
+* The virus case again, with LINK_DROP read before and after it (see Lines read after their entries).
 
 The model cannot tell which runs of a cut line were linked. The bench therefore takes any patch of the batches of the
 virus case's cut lines, only patches of the model's batch for the batch that holds the 128 or 40 regions, counts neither
@@ -75,7 +76,7 @@ case (``edges`` run)                                   before           after fi
 128 runs, 6 one-beat lines: LATE, first header         2, 117 cycles    0, 8 cycles       0, 6 cycles
 40 runs, 7 one-beat lines: LINK_DROP (not linked)      0 (39)           14 (39)           39 (39)
 40 runs, 7 one-beat lines: LATE, first header          10, 354 cycles   0, 82 cycles      0, 82 cycles
-virus lines, 10 one-beat lines: LINK_DROP              128              6                 128
+virus lines, 10 one-beat lines: LINK_DROP              128              6                 383
 virus lines, 10 one-beat lines: later regions sent     0 of 8           8 of 8            8 of 8
 =====================================================  ===============  ================  ===============
 
@@ -83,16 +84,32 @@ The first header of the 128-run case comes 6 cycles into its line time with the 
 RTL, against 8 before them. The last column is from the ``edges`` run of ``tests/run_bench.sh``, which passes all 12 runs
 (34.2 s of wall time on the shared machine, against 41.9 s before the change under a heavier load).
 
+Lines read after their entries
+------------------------------
+
+In the virus case line y (the first virus line) was cut after 9 cycles of reading, and lines y+1 to y+6 were cut within
+the next 50 cycles and queued. Reading the rest of line y took about 290 cycles, and by then the pixel input had refiled
+the entries of the queued lines (line starts had moved 12 lines past line y+1). The reader began them with no groups,
+so the runs of the other two virus lines, about 128 each, were dropped without a count: LINK_DROP read 128 where at
+most about 10 of the 383 runs can be linked in line times y+4 to y+8.
+
+The pixel input now counts the runs of each line as it is written, up to 128, and files the count with the line's entry.
+When an entry is refiled before the extractor has begun its line (``unread`` in ``rtl/dpc_run_extract.sv``), queued or
+not, the count goes into the pending link drops, and the line is cut in its turn with no runs. Link drops now go out up
+to 7 a cycle, since lines of 128 runs can come faster than one run a cycle. The ``edges`` run has a fourth case for this,
+the virus input again with LINK_DROP read before and after it and 4 isolated regions after it:
+
+::
+
+    before:  ERROR 1158860 ns (cycle 136337): LINK_DROP rose by 128 for the 383 runs of the queued cut lines, want at least 359
+    after:   LINK_DROP rose by 383 for 383 runs, 0 patches of their batches
+             4 of 4 regions gave their patch
+
+The bench checks at least 359 there, not the exact figure, since the virus runs merge and no run count follows from the
+requests. Runs past the 128th of a line that is never read are counted in neither LINK_DROP nor RUN_DROP.
+
 Open
 ----
-
-The count is not exact in the virus case. Line y (the first virus line) was cut after 9 cycles of reading, and lines y+1
-to y+6 were cut within the next 50 cycles and queued. Reading the rest of line y took about 290 cycles, and by then the
-pixel input had refiled the entries of the queued lines (line starts had moved 12 lines past line y+1). The reader passed
-them over, so the runs of the other two virus lines, about 128 each, were dropped without a count: LINK_DROP reads 128.
-The bench still checks only that LINK_DROP is not 0 there. An exact count in such a case needs the line information of
-every queued line kept until the reader gets to it, or a run count filed with each line by the pixel input; neither was
-tried. A drain that runs until line y+24 rewrites the line's slot would count the new line's runs; no run reaches that.
 
 The first header of the batch of line y's regions still comes 82 cycles into line time y+8 with 7 one-beat lines. A
 build with probes in the extractor, linker and close unit (not kept) traced it on the RTL before these changes, cycles
