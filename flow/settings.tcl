@@ -24,10 +24,9 @@ foreach corner $corner_names {
         lappend corner_libs($corner) $sram_dir/lib/${macro}_$macro_suffix.lib
     }
 }
-# Threads of every flow stage, pinned so that a run repeats exactly. The
-# sign-off run of the repaired RTL has the machine to itself: 12 of its 15
-# cores, with room for the bench and CI beside it.
-set thread_count 12
+# Threads of every flow stage, pinned so that a run repeats exactly: 8 of
+# the 15 cores, which leaves room for a second flow run, the bench and CI.
+set thread_count 8
 
 # Wire model for placement and global-route estimates. Capacitance in fF/um
 # at the nominal extraction: a least-squares fit of sign-off's extracted net

@@ -44,8 +44,6 @@ Open items:
 - The route stage does not stop ahead of detailed routing when the global-route slack less its measured offset is
   negative, and global route before repair still reads well below the tree stage (`runs/groute_jump.rst`).
 - No decap cells (`runs/decap.rst`), and no downsizing off the critical paths.
-- With 7 one-beat lines after a line of 40 runs, the first header of its batch comes 82 cycles into the line time
-  (`runs/bench_link_deadline.rst`).
 - The core half of the MBIST status handshake clears only when both resets are seen, as at power-up.
 - The status bound of 16 `clk_test` cycles lets the first capture after a start show the previous BIST's done. The RTL
   delivers busy within 10 cycles in the unit test, and the port interface tells the reader to wait for busy.
