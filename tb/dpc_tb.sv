@@ -2128,8 +2128,8 @@ module dpc_tb;
     wait_mid_line();
     read_counter(C_LINK_DROP, at_end);
     $display("  LINK_DROP rose by %0d for 383 runs, %0d patches of their batches", at_end - at_start, free_patches);
-    check(at_end - at_start >= 359, $sformatf("LINK_DROP rose by %0d for the 383 runs of the queued cut lines, want at least 359",
-                                              at_end - at_start));
+    check(at_end - at_start >= 359 && at_end - at_start <= 383,
+          $sformatf("LINK_DROP rose by %0d for the 383 runs of the queued cut lines, want 359 to 383", at_end - at_start));
     clear_counters("after the queued cut lines");
 
     phase("isolated one-pixel regions after the queued cut lines");
