@@ -105,7 +105,7 @@ the virus input again with LINK_DROP read before and after it and 4 isolated reg
     after:   LINK_DROP rose by 383 for 383 runs, 0 patches of their batches
              4 of 4 regions gave their patch
 
-The bench checks at least 359 there, not the exact figure, since the virus runs merge and no run count follows from the
+The bench checks 359 to 383 there, not the exact figure, since the virus runs merge and no run count follows from the
 requests. Runs past the 128th of a line that is never read are counted in neither LINK_DROP nor RUN_DROP.
 
 Open
