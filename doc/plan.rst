@@ -645,16 +645,16 @@ replaces the first estimate of about 31,000 instances. The floorplan was sized o
 W = 2,900.16 um at H = 3,008.88 um. The utilization target, the outline and the channel widths are derived above.
 
 The RTL of the main line, with the repairs of the link deadline, short lines, the crop engine's rows and the BIST start,
-abort and status, synthesizes to 54,648 logic cells, 12,251 of them registers, and 115,941 cells with the macros and the
-buffers and ties that ABC adds. The floorplan stage counts 54,626 cells of 969,136 um2, 2.4% more area than release
+abort and status, synthesizes to 55,306 logic cells, 12,336 of them registers, and 117,195 cells with the macros and the
+buffers and ties that ABC adds. The floorplan stage counts 55,282 cells of 977,875 um2, 3.3% more area than release
 1.0's, on the same outline (run record: Sign-off of the repaired RTL).
 
 The flow's synthesis is flat, and its statistics (``synth_stat.txt``) count the whole block as one module. The count by
 unit below is therefore made by ``scripts/unit_cells.tcl`` from the RTL of the main line. It synthesizes the same RTL
 with the libraries, don't-use list and ABC settings of ``flow/synth.tcl`` but keeps the hierarchy
 (``read_slang --keep-hierarchy`` and no ``-flatten``), and ``scripts/unit_cells.py`` sums its statistics by unit. You
-can make the table again with ``make unit-cells``, which writes it to ``build/unit_cells``. The run at commit 4ebf83f
-gives 57,404 logic cells and 12,365 registers, 5.0% and 0.9% more than the flat netlist, because no optimization crosses
+can make the table again with ``make unit-cells``, which writes it to ``build/unit_cells``. The run at commit 76c332d
+gives 57,954 logic cells and 12,450 registers, 4.8% and 0.9% more than the flat netlist, because no optimization crosses
 a unit boundary there. Buffers, ties and macros are left out.
 
 .. list-table::
@@ -666,37 +666,37 @@ a unit boundary there. Buffers, ties and macros are left out.
      - Registers
      - Share
    * - Run linker, label table
-     - 12,889
+     - 12,980
      - 1,828
-     - 22.5%
+     - 22.4%
    * - Run linker, other (with the run buffer wrappers)
-     - 2,746
+     - 2,738
      - 561
-     - 4.8%
+     - 4.7%
    * - Run extractor
-     - 9,921
-     - 3,155
+     - 10,035
+     - 3,157
      - 17.3%
    * - Region store (with the record wrappers)
-     - 8,762
+     - 8,742
      - 1,477
-     - 15.3%
+     - 15.1%
    * - Ring (with the ring wrappers)
      - 6,540
      - 1,344
-     - 11.4%
+     - 11.3%
    * - Crop engine
-     - 7,052
+     - 7,107
      - 1,977
      - 12.3%
    * - Pixel input
-     - 3,492
-     - 1,031
-     - 6.1%
+     - 3,663
+     - 1,112
+     - 6.3%
    * - Control
-     - 3,146
-     - 468
-     - 5.5%
+     - 3,293
+     - 470
+     - 5.7%
    * - Close unit
      - 2,017
      - 367
@@ -714,6 +714,6 @@ a unit boundary there. Buffers, ties and macros are left out.
      - 6
      - 0.0%
    * - Total
-     - 57,404
-     - 12,365
+     - 57,954
+     - 12,450
      - 100%
