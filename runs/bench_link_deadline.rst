@@ -106,12 +106,24 @@ the virus input again with LINK_DROP read before and after it and 4 isolated reg
              4 of 4 regions gave their patch
 
 The bench checks 359 to 383 there, not the exact figure, since the virus runs merge and no run count follows from the
-requests. Runs past the 128th of a line that is never read are counted in neither LINK_DROP nor RUN_DROP.
+requests.
 
 Open
 ----
 
-The first header of the batch of line y's regions still comes 82 cycles into line time y+8 with 7 one-beat lines. A
+Runs past the 128th of a line that is never read are counted in neither LINK_DROP nor RUN_DROP. A bench probe (not
+kept) sent 16 blank lines, three full lines of N one-pixel runs, 10 one-beat lines and 12 blank lines, with
+``patch_tready`` high. With N = 1024, RUN_DROP rose by 896 where the port interface (Runs) and the bench's model give
+2,688: the 896 runs each of the two lines that are never read count nowhere. With N = 200 it rose by 72 for 216, and
+with N = 128 the run passed. The pixel input files only a count capped at 128 (``line_runs``), and the extractor adds
+it to LINK_DROP alone; RUN_DROP counts only in the peel stage of a line that is read. The same probe found that such a
+line's end-of-line token carries the number of the line whose entry replaced its own (lines 17 to 20 carried 25 to 28).
+No patch or counter showed it: a line loaded from a refiled entry has no run linked, and the close unit reads a line's
+number only as the top of a region. This is not mended.
+
+The port interface (Throughput and latency) now states that after line times shorter than 512 cycles the first request
+of a batch is taken as soon as the close unit has written it. The trace below shows why. The first header of the batch
+of line y's regions comes 82 cycles into line time y+8 with 7 one-beat lines. A
 build with probes in the extractor, linker and close unit (not kept) traced it on the RTL before these changes, cycles
 counted from the start of the run:
 
@@ -127,12 +139,11 @@ counted from the start of the run:
   52631 and its line end at 52650. The close unit committed the batch of one region at 52677, and the header came at
   52688.
 
-This was not mended. The wait on ``batch_scanned`` is what keeps the closing sets of two batches apart in the label
+The wait on ``batch_scanned`` is what keeps the closing sets of two batches apart in the label
 table, so a shorter line end needs a second closing set or a shorter END path through the region store and close unit.
 As long as each line end takes 12 cycles, line times shorter than that leave the linker further behind on every line,
-whether lines are cut or not. A batch whose line is linked only by a cut at the start of its line time cannot meet the
-crop timing of the port interface (the first request within 2 cycles of the line time's start) either: the close unit
-takes 12 cycles a region and commits the batch after its last one, so 15 regions need about 180 cycles before the first
+whether lines are cut or not. A batch whose line is linked only by a cut at the start of its line time cannot have its first request taken within 2
+cycles of the line time's start either: the close unit takes 12 cycles a region and commits the batch after its last one, so 15 regions need about 180 cycles before the first
 header. The bench checks the first header of a cut line's batch only in the 128-run case (10 cycles at most), where
 line y+1 is not cut.
 
