@@ -7,11 +7,12 @@ around the defects of one sensor tap and sends them to the DMA engine. The chip 
 copies are identical, have no connection between them, and each has its own pins, clocks, resets, supply taps and test
 access port.
 
-Every figure in these notes comes from the release run of release 1.0 (run record: Release 1.0), that is from its final
-layout, its hand-off views, its sign-off run and its clock report, unless the text names another source. Sign-off passes
-on that layout (``SIGNOFF PASS``, 28 checks passed, with lock, frozen, rebuilt, levels, faults and record not applicable in that run), with a worst
-setup slack of +0.265 ns and a worst hold slack of +0.019 ns over every mode and corner. Every one of the project's own
-checks passes in the same run.
+Every figure in these notes comes from release 1.1 (run record: Sign-off of the repaired RTL, section Sign-off of the
+main line), that is from the final layout of its release build, its hand-off views, its clock report and drop maps, and
+sign-off's release run on that layout, unless the text names another source. Sign-off passes on that layout
+(``signoff run --release``: ``SIGNOFF PASS``, 29 checks passed, with lock, frozen, rebuilt, levels and faults not
+applicable in that run), with a worst setup slack of +0.291 ns and a worst hold slack of +0.016 ns over every mode and corner. Every
+one of the project's own checks of the final results passes in the same build.
 
 Outline
 =======
@@ -141,31 +142,32 @@ arrival to latest late arrival), in the functional mode unless stated. Use them 
      - Fast corner (ns)
      - Skew, slow and fast (ns)
    * - ``clk_core``
-     - 11,890
-     - 2.053 to 2.784
-     - 0.857 to 1.285
-     - 0.495 and 0.330
+     - 12,189
+     - 1.792 to 2.477
+     - 0.759 to 1.109
+     - 0.488 and 0.268
    * - ``clk_axil``
      - 116
-     - 2.516 to 2.901
-     - 1.100 to 1.263
-     - 0.091 and 0.036
+     - 2.323 to 2.645
+     - 1.013 to 1.156
+     - 0.067 and 0.034
    * - ``clk_test``
-     - 94
-     - 2.523 to 2.861
-     - 1.056 to 1.202
-     - 0.072 and 0.035
+     - 67
+     - 2.372 to 2.702
+     - 0.997 to 1.143
+     - 0.080 and 0.041
    * - ``clk_test``, scan shift mode
-     - 12,100
-     - 2.096 to 2.861
-     - 0.880 to 1.311
-     - 0.524 and 0.330
+     - 12,372
+     - 2.109 to 2.827
+     - 0.898 to 1.263
+     - 0.488 and 0.268
 
 Each clock is within the specification's limits of 3.0 ns insertion and 0.6 ns skew in all three modes at both corners.
-The largest figures are at the slow corner, 2.901 ns insertion for ``clk_axil`` and 0.524 ns skew for ``clk_test`` in the
-scan shift mode. The BIST mode gives the functional mode's figures. The Liberty views
-carry the same trees without derates as clock tree path arcs, for example ``clk_core`` at 2.141 to 2.626 ns (slow), 1.340
-to 1.731 ns (typical) and 0.895 to 1.216 ns (fast) for a rising edge.
+The largest figures are at the slow corner, 2.827 ns insertion for ``clk_test`` in the scan shift mode and 0.488 ns skew
+for ``clk_core`` and for ``clk_test`` in that mode. The BIST mode gives the functional mode's figures. In the functional mode
+the latest arrivals at the slow corner are 0.16 to 0.31 ns earlier than in release 1.0, so a chip tree balanced to
+release 1.0's latencies must be balanced again. The Liberty views carry the same trees without derates as clock tree path arcs, for example
+``clk_core`` at 1.871 to 2.338 ns (slow), 1.182 to 1.509 ns (typical) and 0.793 to 1.050 ns (fast) for a rising edge.
 
 The port list, the protocols, the register map and the port budgets are in the port interface. The budgets count from
 the mean clock arrival at the block's registers, and the view SDC names, for each clock, the register whose arrival is
@@ -206,7 +208,7 @@ holds that copy's datapath (``pix_tready`` low) and takes at most 40,000 ``clk_c
 it lets finish, so you stop the tap's pixel stream for that time. The copies' BISTs are independent and can run at once. The
 power of a BIST was not simulated.
 
-The flow stitches 8 scan chains in each copy, of 1,496 or 1,497 registers, from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+The flow stitches 8 scan chains in each copy, of 1,533 or 1,534 registers, from ``scan_in[7:0]`` to ``scan_out[7:0]``.
 Shift runs on ``clk_test`` with ``test_mode`` and ``scan_en`` at 1, and the tester drives and samples every pin with 10 ns
 each way. The copies' chains can be shifted in parallel or one copy at a time.
 
@@ -225,17 +227,17 @@ two workloads on the final netlist:
      - VDD worst drop
      - VSS worst drop
    * - Power virus
-     - 108.31 mW
-     - 10.17 mV (0.85%)
-     - 10.36 mV (0.86%)
+     - 90.67 mW (release 1.0: 108.31 mW)
+     - 7.82 mV (0.65%)
+     - 8.16 mV (0.68%)
    * - Sustained
-     - 106.50 mW
-     - 9.83 mV (0.82%)
-     - 10.01 mV (0.83%)
+     - 88.77 mW (release 1.0: 106.50 mW)
+     - 7.60 mV (0.63%)
+     - 7.79 mV (0.65%)
 
-The worst point of both rails and both workloads lies in the east half of the lower arm, at x 2,066 um, y 1,459 um on
-VDD and x 2,059 um, y 1,168 um on VSS. At 1.25 times the virus power the block's own drop becomes about 1.06% on VDD and
-1.08% on VSS, against its 2% limit.
+The worst points lie in the east half of the lower arm, at x 2,098 um, y 1,156 um on VDD and x 2,114 um, y 1,153 um on
+VSS, except the sustained workload's worst VDD point at the inner corner (x 1,471 um, y 1,489 um). At 1.25 times the
+virus power the block's own drop becomes about 0.82% on VDD and 0.85% on VSS, against its 2% limit.
 
 The drop maps (``make drop-maps``) mark a hot spot where the drop is over 75% of the 1.6% limit, or over 50% of it and
 1.92 mV above the tiles 60 to 150 um around. They find none on either map. The earlier layout's hot spots over the record
@@ -282,14 +284,14 @@ Hand-off views
 For chip sign-off you time the block flat, from ``dpc.v`` and the SPEF of each corner with the kit's cell and SRAM Liberty
 of that corner and the block's SDC of each mode, one corner at a time. Use the Liberty only to plan, for these reasons:
 
-- It has no derates, while flat timing with the constraints' 5% OCV needs up to 368 ps more at the slow corner
-  (``axil_awready`` clock to output) and 140 ps more at the fast corner.
-- It gives each output its latest clock-to-output only. The earliest change comes up to 1.34 ns sooner at the slow corner
-  (``axil_wready``) and 0.46 ns at the fast corner (``pix_tready``), which a hold check against the model does not see.
+- It has no derates, while flat timing with the constraints' 5% OCV needs up to 282 ps more at the slow corner
+  (``axil_awready`` clock to output) and 108 ps more at the fast corner.
+- It gives each output its latest clock-to-output only. The earliest change comes up to 1.28 ns sooner at the slow corner
+  and 0.50 ns at the fast corner (``pix_tready`` at both), which a hold check against the model does not see.
 - Its setup and hold values leave out the block's clock uncertainty, and it has no arc of the scan shift mode, since it is
   written from the functional constraints alone.
 - Its clock-to-output tables count the net from the block's output buffer to the pin only through the output pin's
-  capacitance. On the views of the closure by ECO rounds that net was up to 0.244 pF on the west-edge outputs, and a
+  capacitance. On release 1.0's views that net was up to 0.244 pF on the west-edge outputs, and a
   timer that leaves an output pin's capacitance out of the load was up to 1.07 ns optimistic there. OpenSTA adds it.
 
 ``dpc.gds`` is a link to ``final.gds``, the layout that sign-off checked.
@@ -303,7 +305,7 @@ obstructions, under which every wire, strap and macro shape of the block must li
 fast corners it holds every arc of the Liberty view (setup and hold of each input against each clock edge, clock to output
 at the budget's load, clock insertion) to flat timing of ``dpc.v`` with that corner's SPEF and cells, under the functional
 SDC without the port delays, driving cells and derates that the model leaves out. It fails on any arc more than 5 ps from
-flat timing. That tolerance covers the linear interpolation of the model's load tables, which accounts for up to 2.16 ps on
+flat timing. That tolerance covers the linear interpolation of the model's load tables, which accounts for up to 2.11 ps on
 these views, and a fault such as a model of the wrong corner or a driving cell counted into the arcs lies well above it.
 ``make views-check-bad`` runs the check on a copy with one pin moved and one arc changed, and expects it to fail on both.
 
@@ -320,28 +322,28 @@ between the model and flat timing in each port group:
      - Fast corner (ps)
    * - ``axil_*``
      - 246
-     - 2.12 (``axil_rdata[15]`` clock to output)
-     - 2.01
+     - 2.11 (``axil_rdata[7]`` clock to output)
+     - 1.94
    * - ``patch_*``
      - 138
-     - 0.36
-     - 0.23
+     - 0.37
+     - 0.24
    * - ``pix_*``
      - 266
-     - 0.18
-     - 0.18
+     - 0.05
+     - 0.11
    * - ``rst_*``
      - 8
      - 0.00
      - 0.00
    * - ``scan_*``
      - 32
-     - 2.16 (``scan_out[3]`` clock to output)
+     - 2.09 (``scan_out[5]`` clock to output)
      - 1.92
    * - ``tap_*``
      - 10
-     - 1.34
-     - 1.00
+     - 1.70
+     - 1.60
    * - ``clk_*`` (insertion)
      - 16
      - 0.00
@@ -369,9 +371,8 @@ It found no fault. What it notes, and what these views still lack:
 Defects of release 1.0
 ======================
 
-The RTL of release 1.0 has the defects below. The RTL of the main line mends each of them without a change at the ports,
-and its testbench holds a test for each that fails on release 1.0's RTL. No layout of the mended RTL is signed off yet, so
-a chip built from release 1.0 shows them.
+The RTL of release 1.0 has the defects below. Release 1.1 mends each of them without a change at the ports, and its
+testbench holds a test for each that fails on release 1.0's RTL. A chip built from release 1.0 shows them.
 
 .. list-table::
    :header-rows: 1
@@ -398,68 +399,20 @@ a chip built from release 1.0 shows them.
    * - ``rst_core_n`` asserted close to a ``clk_axil`` edge just after a line start
      - LINE_NUMBER can read a mix of the line number and 0 for two or three cycles.
 
-Release 1.1 candidate
-=====================
-
-Release 1.1 redraws the clock trees for power on the same outline, pins and macros, and carries the RTL that mends the
-defects above. It is not signed off. Its flow was laid out on release 1.0's RTL (flow of commit 86a26b7, run record:
-Release 1.1), and that layout failed sign-off's slack check by 0.031 ns on one BIST path and its electrical check on one
-net (330.1 fF against 300 fF). Use release 1.0's figures in the sections above until release 1.1 is signed off. These
-are the figures of that layout, so that you can see what the new trees change:
+Known defects of release 1.1
+============================
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 20 20 20
+   :widths: 36 64
 
-   * - Clock
-     - Sinks
-     - Slow corner (ns)
-     - Fast corner (ns)
-     - Skew, slow and fast (ns)
-   * - ``clk_core``
-     - 11,890
-     - 1.787 to 2.423
-     - 0.741 to 1.076
-     - 0.440 and 0.254
-   * - ``clk_axil``
-     - 116
-     - 2.311 to 2.643
-     - 1.002 to 1.150
-     - 0.078 and 0.039
-   * - ``clk_test``
-     - 94
-     - 2.473 to 2.811
-     - 1.036 to 1.190
-     - 0.078 and 0.045
-   * - ``clk_test``, scan shift mode
-     - 12,100
-     - 2.078 to 2.843
-     - 0.868 to 1.220
-     - 0.538 and 0.257
-
-Every clock arrives 0.02 to 0.36 ns earlier at the slow corner than in release 1.0, so a chip tree balanced to release
-1.0's latencies must be balanced again. Power and static drop at the typical corner, from the release run's drop maps
-(sign-off's power and ir checks, one run for each workload):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 27 27
-
-   * - Workload
-     - Power
-     - VDD worst drop
-     - VSS worst drop
-   * - Power virus
-     - 90.02 mW (release 1.0: 108.31 mW)
-     - 7.84 mV (0.65%)
-     - 8.05 mV (0.67%)
-   * - Sustained
-     - 88.17 mW (release 1.0: 106.50 mW)
-     - 7.50 mV (0.63%)
-     - 7.71 mV (0.64%)
-
-The worst points lie in the east half of the lower arm, at x 2,050 um, y 1,164 um on VDD and x 1,991 um, y 1,319 um on
-VSS, and neither map has a hot spot. The hand-off views of that layout pass the views check within 2.20 ps.
+   * - Input
+     - Effect in release 1.1
+   * - Full lines of more than 128 runs followed by line times shorter than 512 cycles, so that the extractor never reads
+       a line before the pixel input reuses its line-table entry
+     - RUN_DROP misses that line's runs past the 128th: with three lines of 1,024 one-pixel runs and ten one-beat lines
+       after them, it rose by 896 where the port interface gives 2,688. LINK_DROP counts the line's first 128 runs.
+       Patches of later lines are not affected.
 
 Estimates
 =========

@@ -74,6 +74,11 @@ main line 4ebf83f, clock tree                      clock tree     0.00      0.00
 main line 48abcf4, clock tree (gates moved)        clock tree     0.00      0.00      0.00       -         -    1,357,053
 main line 48abcf4, global route and repair         global route   -0.06     -0.08     0.00       0         -    -
 trial, Metal2 at 0.4, global route and repair      global route   0.00      0.00      -0.02      0         -    -
+main line 5ed496a, finish, extracted               final          -0.23     -0.26     -0.03      -         0    -
+release 1.1 build 4d8b83d, clock tree              clock tree     -0.70     -0.86     0.00       -         -    1,366,336
+release 1.1 build, global route and repair         global route   -0.26     -0.28     0.00       0         -    -
+release 1.1 build, finish, extracted               final          -1.75     -2.80     -0.02      -         0    -
+release 1.1 build, sign-off after ECO rounds       final          +0.29     0.00      +0.02      -         0    1,390,400
 =================================================  =============  ========  ========  =========  ========  ===  ==========
 
 The trial rows are recorded in the floorplan trial's run record, the design rows in the placement run record.
@@ -116,3 +121,8 @@ which balanced the core tree to the line table's late branches (2.845 ns) and wa
 48abcf4 with the clock gates moved, at 12 threads; its tree row's area is the cell area that the stage reports, and its
 global-route row the stage's figure at its end. The Metal2 trial is the global route of that run's tree-stage database
 with the Metal2 adjustment at 0.4 (hold at the slow corner).
+The last five rows are in the same record, Sign-off of the main line: the ``make signoff`` of 5ed496a at 7 threads,
+stopped in its ECO, and the release build of 4d8b83d at 8 threads. The finishing rows are the flow's extraction with
+sign-off's scaling (hold at the slow corner), the tree row's area is the cell area that the stage reports, and the
+sign-off row gives sign-off's worst slack at the slow corner, its worst hold over every mode and corner (shift mode, fast
+corner) and the standard-cell area of its placement check.

@@ -2,7 +2,8 @@ Sign-off of the repaired RTL
 ============================
 
 This record covers the tree stage's late gated branches on the repaired RTL, the change to the flow that removes them,
-and the ``make signoff`` of the main line that follows from an empty build folder.
+the ``make signoff`` runs of the main line from empty build folders, the Metal2 adjustment that shortened their detailed
+routing, and the release build and release run of release 1.1.
 
 Late gated branches of the line table
 -------------------------------------
@@ -170,7 +171,7 @@ violations:
 
 Four nets still break an antenna rule after the stage's three rounds; the flow leaves them to the ECO's routes, which
 repair antennas in the same way (``flow/eco.tcl``). The flow now sets Metal2 to 0.4 (``flow/settings.tcl``). It is
-judged on global routing and the route stage: the ECO and sign-off on this setting have not been run.
+judged on global routing and the route stage here; the builds below carry it through the ECO and sign-off.
 
 The trial's finishing stage (fill and extraction) followed, and sign-off's timing and layout checks on its layout before
 any ECO (``signoff run signoff/dpc.toml --only parasitics,slack,electrical,routing,antenna`` in the trial's clone) read:
@@ -192,3 +193,159 @@ ring read registers over the capacitance limit at the slow corner (worst 337.4 f
 above break the antenna rule. These are the kinds of miss that the ECO's rounds repair; release 1.1's first build
 entered its ECO at -0.743 ns of setup, -0.144 ns of shift-mode hold and 80 pins over a slew or capacitance limit (run
 record: Release 1.1).
+
+Sign-off of the main line
+-------------------------
+
+Two ``make signoff`` runs went side by side from empty build folders in clean clones. The first, of commit 5ed496a
+(the nine repairs, without the crop-row and LINK_DROP repairs that followed), started at 12:50 UTC at 7 threads
+(``FLOW_SETTINGS`` overriding the thread count only), to try the ECO on the Metal2 adjustment of 0.4 before the release
+build reached it. The second, of commit 4d8b83d (the RTL as released, the flow at its committed 8 threads), started at
+14:16 UTC.
+
+The first build's stages reproduced the Metal2 trial above figure for figure, up to the finish (setup -0.228 ns, hold
+-0.031 ns, extracted). Its ECO's first round then spent 92 minutes in its repair session: the detailed route of the
+changed nets stopped at 100 violations (shorts and spacing on Metal2 to Metal4, all within 50 um of one point at the east
+mouth of the ring channel between banks 4 and 5, where the buffered ``A_DIN`` nets enter), unchanged over five
+iterations of 1 to 15 minutes, and one later iteration took 49 minutes before they cleared. A trial that took out the
+wires of every net within 10 um of such violations and routed them again (458 nets) left 130 violations after seven
+iterations, so it was not kept. The build was stopped in its second round, which read setup -0.260 ns and 9 pins over a
+limit; it gives no sign-off figure.
+
+The release build's stages, from their logs:
+
+::
+
+    synthesis: 117195 cells, 61889 of them buffers and ties, 55306 others, 12336 registers
+    flow: floorplan: 55282 cells of 977875 um2, macros 2092739 um2
+    flow: place: setup WNS 0.000 ns, TNS 0.00 ns, hold WNS -0.348 ns (slow corner, ideal clocks)
+    flow: cts: moved 127 clock gates to their registers' centers, by 583 um at most
+    flow: cts: 5575 registers on the register tree at 1.932 ns on average, latest of 151 branches at 2.372 ns (u_store_rec_1_u_sram_clock_root43807)
+    flow: cts: hold cells 4801 um2 of 1366336 um2 cell area (0.4%)
+    flow: cts: slow corner: setup WNS -0.698 ns, TNS -0.86 ns, hold WNS 0.000 ns
+    flow: groute: before repair, slow corner: setup WNS -3.538 ns, TNS -225.09 ns, hold WNS -0.033 ns
+    flow: groute: slow corner: setup WNS -0.258 ns, TNS -0.28 ns, hold WNS 0.000 ns
+    [INFO GRT-0018] Total wirelength: 8873877 um
+    flow: route: antenna round 1: 135 nets over the rule, 197 diodes added within a margin of 20%
+    flow: route: antenna round 2: 15 nets over the rule, 27 diodes added within a margin of 20%
+    flow: route: antenna round 3: 0 nets over the rule, 0 diodes added within a margin of 20%
+    flow: route: 0 routing violations left
+    flow: finish: slow corner: setup WNS -1.753 ns, TNS -2.80 ns, hold WNS -0.019 ns (extracted)
+
+The tree stage's hold repair left setup 0.698 ns short on two endpoints, and the global routes' worst path was again the
+ring read into the extractor's capture mask (``u_extract.capture_mask[5]``), 0.258 ns short after repair with no overflow.
+The route stage took 62 minutes at 8 threads, antenna rounds included, and left no routing or antenna violation. The
+extracted finish read -1.753 ns (TNS -2.80 ns), where weak gates drive long wires (an ``sg13g2_nand4_1`` stage of
+3.07 ns). The part times (``build/signoff_times.txt``): gds 6,367 s, eco 5,652 s.
+
+The ECO's rounds, on sign-off's parasitics of each round's layout:
+
+=====  ===============================  ====================  ==========================================
+round  setup, hold, shift-mode hold     pins over a limit     repair
+=====  ===============================  ====================  ==========================================
+1      -1.753, 0.000, -0.033 ns         111                   294 cells, 167 in shift-mode hold repair
+2      -0.181, 0.000, 0.000 ns          2                     25 cells, 3 in shift-mode hold repair
+3      0.000, 0.000, 0.000 ns           1                     9 cells, 1 in shift-mode hold repair
+4      0.000, 0.000, 0.000 ns           0                     closed
+=====  ===============================  ====================  ==========================================
+
+Each round's detailed route ended at 0 violations within eight iterations, and the ECO took 94 minutes in all.
+
+The build's part times (``build/signoff_times.txt``):
+
+::
+
+    # make signoff at 4d8b83d, started 2026-12-27 14:16 UTC
+    part               result  seconds
+    gds                pass    6367
+    eco                pass    5652
+    views              pass    368
+    views-check        pass    158
+    scan-check-final   pass    74
+    xcheck             pass    17
+    xcheck-final       pass    13
+    check-floorplan    pass    7
+    signoff-run        fail    282
+    clock-report       pass    326
+    hold-buffers       pass    3
+    drop-maps          pass    839
+    total              fail    13824
+
+The ``signoff-run`` part (``signoff run signoff/dpc.toml --record``, a full run) was stopped after 282 s, so that the
+release run below had the machine: with both full runs and the build's own checks the load stood at 27 on 15 cores. That
+stop is the part's only failure, and it is why the target ends ``total fail``. In its place, as soon as the ECO had
+written its GDS, the figure checks ran with ``--record`` on the same layout (``signoff run signoff/dpc.toml --only
+bench,size,placement,routing,power,slack,sdc,constrained,exceptions,goals --record``, 10 of 10 passed), and their 21
+figures went into ``runs/signoff.csv`` (commit 10b5669):
+
+::
+
+    figures: bench_sustained_start_ns=56937 bench_sustained_end_ns=1.3527e+05 bench_patches_per_line=15 bench_patch_cycles=33 bench_virus_start_ns=52585 bench_virus_end_ns=1.7444e+05 bench_cluster_start_ns=39529 bench_cluster_end_ns=1.5703e+05 synth_cells=1.1718e+05 die_area_um2=8.7262e+06 core_area_um2=8.6003e+06 cell_area_um2=1.3904e+06 wire_length_um=7.143e+06 power_mw=90.672 period_ns=8.5 setup_slack_ns=0.29144 hold_slack_ns=0.015615 timed_endpoints=1.1466e+05 exceptions=18 excepted_endpoints=520 max_delays_ns=8.5
+
+The build's own checks of the final results all passed: ``VIEWS CHECK PASS`` (largest difference 2.11 ps, slow,
+``axil_rdata[7]``), ``SCAN PASS`` (8 chains of 1,533 or 1,534 registers), the four-state checks on both netlists, the
+floorplan check (utilization over the L 52.7%), ``CLOCK REPORT PASS`` (below), hold cells 0.68% of the standard-cell
+area (581 ``sg13g2_dlygate4sd3_1``, 9,487 um2), and the drop maps with no hot spot (virus 90.67 mW, worst 7.82 mV on
+VDD and 8.16 mV on VSS; sustained 88.77 mW, 7.60 mV and 7.79 mV).
+
+::
+
+    clock     mode   corner  sinks  macro  min ns  max ns    skew    slew result
+    clk_core  func   slow   12189     36   1.792   2.477   0.488   0.323 PASS
+    clk_axil  func   slow     116      0   2.323   2.645   0.067   0.267 PASS
+    clk_test  func   slow      67      0   2.372   2.702   0.080   0.144 PASS
+    clk_test  shift  slow   12372     36   2.109   2.827   0.488   0.323 PASS
+    clk_core  func   fast   12189     36   0.759   1.109   0.268   0.221 PASS
+    clk_axil  func   fast     116      0   1.013   1.156   0.034   0.148 PASS
+    clk_test  func   fast      67      0   0.997   1.143   0.041   0.069 PASS
+    clk_test  shift  fast   12372     36   0.898   1.263   0.268   0.221 PASS
+
+The BIST mode's rows equal the functional mode's. ``clk_test`` in the scan shift mode misses the tree redesign's aim of
+2.7 ns insertion at the slow corner (2.827 ns); its skew (0.488 ns) meets the aim of 0.5 ns.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/dpc.toml --release`` ran from 17:45 UTC in a clean clone of commit 10b5669 whose build folder
+reads the release build's ``build/flow`` (its lock line, not applicable there, is left out below):
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 23 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  antenna      1 of 1 items passed, 77 s
+    PASS  placement    3 of 3 items passed, 103 s
+    PASS  bench        17 of 17 items passed, 128 s
+    PASS  equiv        6 of 6 items passed, 149 s
+    PASS  crossings    12 of 12 items passed, 157 s
+    PASS  coverage     3 of 3 items passed, 193 s
+    PASS  grid         7 of 7 items passed, 276 s
+    PASS  parasitics   3 of 3 items passed, 363 s
+    PASS  electrical   28 of 28 items passed, 365 s
+    PASS  slack        63 of 63 items passed, 368 s
+    PASS  corners      15 of 15 items passed, 368 s
+    PASS  clocks       27 of 27 items passed, 564 s
+    PASS  exceptions   3 of 3 items passed, 565 s
+    PASS  constrained  26 of 26 items passed, 565 s
+    PASS  sdc          31 of 31 items passed, 570 s
+    PASS  macros       15 of 15 items passed, 624 s
+    PASS  routing      6 of 6 items passed, 652 s
+    PASS  power        5 of 5 items passed, 683 s
+    PASS  rtl          6 of 6 items passed, 808 s
+    PASS  ir           2 of 2 items passed, 832 s
+    PASS  gatesim      24 of 24 items passed, 833 s
+    PASS  mutants      2 of 2 items passed, 917 s
+    PASS  drc          3 of 3 items passed, 1014 s
+    PASS  lvs          12 of 12 items passed, 1047 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS dpc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check passed. Coverage was 99.70% of lines and 99.61% of branches, and the mutants check caught 29 of 30 and 19 of
+20 in control logic (survivors: ``u_close.ev_batch_drop`` and ``u_extract.scan_valid`` never reset). Lock reads as not
+applicable in the clone, which has no locked files beside it; ``signoff lock`` in the repository passes.

@@ -10,37 +10,35 @@ chip carries four copies.
 
 ## Status
 
-Release 1.0 is signed off. It is the flow of commit cbd85fa at the frozen RTL, and its release run (`runs/release.rst`)
-ended `SIGNOFF PASS dpc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, with
-`signoff run signoff/dpc.toml --release` then ending `SIGNOFF PASS dpc: 29 passed; not applicable: lock, frozen,
-rebuilt, levels, faults`. The targets table below gives its figures. `retired/eco_vias.tcl` is release 1.0's supply via
-repair after the ECO; it runs at cbd85fa only (`make vias` there), and no build or CI of the main line runs it.
+Release 1.1 is signed off. Its layout is the release build of commit 4d8b83d, made by `make signoff` from an empty build
+folder in a clean clone. Its release run, `signoff run signoff/dpc.toml --release` at commit 10b5669 (which adds only a
+bench bound, documents and the recorded figures) on that build's final layout, ended `SIGNOFF PASS dpc: 29 passed; not
+applicable: lock, frozen, rebuilt, levels, faults` (`runs/signoff_repaired.rst`, Sign-off of the main line). `signoff
+lock` passes in the repository. The targets table below gives its figures.
 
-Release 1.0's RTL has the defects that the integration notes list (Defects of release 1.0). The RTL of the main line
-mends them without a change at the ports, and each has a testbench test that fails on release 1.0's RTL
-(`runs/bench_link_deadline.rst`, `runs/bench_short_line.rst`, `runs/bench_crop_rows.rst`, the `bist` and `resets` runs,
-and `make unit-crossings` for the two crossings, which need path delays). The main line also carries release 1.1's flow:
-clock trees drawn for power (`runs/clock_trees_power.rst`), global routes that take the vertical tracks east of the ring
-column (`runs/groute_jump.rst`), carried straps' supply vias drawn right by the grid stage, and an ECO of up to four
-repair rounds that times the input ports as sign-off does (`runs/port_hold.rst`, `runs/release_1_1.rst`). Its tree stage moves each clock gate
-to its registers' center, which keeps the core tree off the pixel input's late line-table branches
-(`runs/signoff_repaired.rst`), and its global router uses a Metal2 adjustment of 0.4, where release 1.1's 0.15 left the
-detailed router 2 hours of work, mostly on Metal2 (same record).
+Release 1.1 carries the RTL that mends the defects of release 1.0 that the integration notes list (Defects of release
+1.0), and two more that the first repairs left: a patch of more than 33 cycles when the first row of a batch's first
+request is sent as 0, and a LINK_DROP count that missed the runs of cut lines queued behind an earlier one. None of them
+changes the ports. Each has a testbench test that fails on the RTL before its repair (`runs/bench_link_deadline.rst`,
+`runs/bench_short_line.rst`, `runs/bench_crop_rows.rst`, `runs/bench_crop_first_rows.rst`, the `bist` and `resets`
+runs, and `make unit-crossings` for the two crossings, which need path delays). Its flow draws the clock trees for power
+(`runs/clock_trees_power.rst`), moves each clock gate to its registers' center, routes globally with a Metal2 adjustment
+of 0.4 (`runs/signoff_repaired.rst`), takes the vertical tracks east of the ring column (`runs/groute_jump.rst`), draws
+carried straps' supply vias at the grid stage, and closes timing by ECO rounds that time the input ports as sign-off
+does (`runs/port_hold.rst`, `runs/release_1_1.rst`).
 
-No layout of the main line is signed off yet, so release 1.1 is not released. Release 1.1's flow on release 1.0's RTL
-passed sign-off only as a trial with a fourth repair round (90.02 mW under the power virus against 108.31 mW, setup
-+0.232 ns, hold +0.053 ns; `runs/release_1_1.rst`). The `make signoff` of the main line at commit 48abcf4, from an empty
-build folder at 12 threads, met setup at the tree stage and was 0.060 ns short at global route, then spent 2 h 07 min
-in its first detailed route and stalled in the incremental route of its first antenna round, so it gave no finished
-layout (`runs/signoff_repaired.rst`).
+Release 1.0 is the flow of commit cbd85fa at the frozen RTL, signed off by its release run (`runs/release.rst`).
+`retired/eco_vias.tcl` is release 1.0's supply via repair after the ECO; it runs at cbd85fa only (`make vias` there),
+and no build or CI of the main line runs it.
 
 Open items:
 
-- The sign-off of the main line's layout, and `--release` on it. One `make signoff` from an empty build folder takes
-  longer than 6 hours with release 1.1's routing; the Metal2 adjustment of 0.4, which took the first detailed route
-  from 2 h 07 min at 12 threads to 54 min at 6, is judged on global routing and that route only.
-- Clock aims of the tree redesign (2.7 ns insertion and 0.5 ns skew at slow): release 1.1's trial missed them for
-  `clk_test` in shift (2.843 ns, 0.538 ns), inside the specification's 3.0 ns and 0.6 ns.
+- Clock aims of the tree redesign (2.7 ns insertion and 0.5 ns skew at slow): release 1.1 misses the insertion aim for
+  `clk_test` in the scan shift mode (2.827 ns, skew 0.488 ns), inside the specification's 3.0 ns and 0.6 ns.
+- An ECO round's detailed route can stall on a crowded spot: on commit 5ed496a's build, 100 shorts at the east mouth of
+  the ring channel between banks 4 and 5 held for five iterations and took 92 minutes to clear. Release 1.1's build did
+  not stall (eight iterations a round), and a trial that rerouted the nets around such violations did not converge
+  (`runs/signoff_repaired.rst`).
 - The route stage does not stop ahead of detailed routing when the global-route slack less its measured offset is
   negative, and global route before repair still reads well below the tree stage (`runs/groute_jump.rst`).
 - No decap cells (`runs/decap.rst`), and no downsizing off the critical paths.
@@ -59,29 +57,29 @@ Open items:
 
 ## Targets and results
 
-The measured figures are release 1.0's, from its release run.
+The measured figures are release 1.1's, from the release build of 4d8b83d and its release run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup and hold, every mode, slow, typical and fast corners | met | setup +0.265 ns (func and bist, slow), hold +0.019 ns (shift, fast) | signoff slack |
+| Setup and hold, every mode, slow, typical and fast corners | met | setup +0.291 ns (func and bist, slow), hold +0.016 ns (shift, fast) | signoff slack |
 | Slew, capacitance and fanout limits | met | met, every mode and corner | signoff electrical |
 | Clock-pin slew at the typical corner | 150 ps | met on every sink | signoff clocks |
-| Clock insertion delay and skew, every mode and corner | 3.0 ns, 0.6 ns | slow: clk_core 2.784 ns and 0.495 ns, clk_axil 2.901 and 0.091 ns, clk_test (shift) 2.861 and 0.524 ns; fast: clk_core 1.285 and 0.330 ns | `scripts/clock_report.sh` (CLOCK REPORT PASS) |
-| Static IR drop per rail at 1.25 times the power-virus power | 2% (1.6% at the simulated 108.31 mW) | 0.848% VDD (10.17 mV), 0.863% VSS (10.36 mV), lower arm east half | signoff ir, `scripts/drop_map.py` |
+| Clock insertion delay and skew, every mode and corner | 3.0 ns, 0.6 ns | slow: clk_core 2.477 ns and 0.488 ns, clk_axil 2.645 and 0.067 ns, clk_test (shift) 2.827 and 0.488 ns; fast: clk_core 1.109 and 0.268 ns | `scripts/clock_report.sh` (CLOCK REPORT PASS) |
+| Static IR drop per rail at 1.25 times the power-virus power | 2% (1.6% at the simulated 90.67 mW) | 0.652% VDD (7.82 mV), 0.680% VSS (8.16 mV), lower arm east half | signoff ir, `scripts/drop_map.py` |
 | IR hot spots under the power virus | none | none on either workload | `scripts/drop_map.py` (drop-maps) |
-| Hold buffers | under 10% of cell area | 1.06% (891 cells, 14,760 of 1,393,802 um2) | `scripts/hold_buffers.tcl` |
-| Utilization of the L-shaped core | 52% | 52.1% (3,346,593 of 6,418,698 um2) | `make check-floorplan` |
+| Hold buffers | under 10% of cell area | 0.68% (581 cells, 9,487 of 1,390,400 um2) | `scripts/hold_buffers.tcl` |
+| Utilization of the L-shaped core | 52% | 52.7% (3,383,877 of 6,418,698 um2) | `make check-floorplan` |
 | Die area (bounding box of the L) | at most 8,727,000 um2 | 8,726,233 um2 (2,900.16 x 3,008.88 um) | signoff goals |
 | DRC, LVS, antennas, routing | clean | clean (drc, lvs 12 of 12 items, antenna, routing) | signoff drc, lvs, antenna, routing |
 | Patches a line time, sustained workload | at least 15 | 15 | signoff bench |
 | Cycles a patch, sustained workload | at most 33 | 33 | signoff bench |
-| Cells after synthesis (buffers and ties aside) | at most 93,000 | 52,588 (planned about 52,600; first estimate 31,000) | `make synth` |
+| Cells after synthesis (buffers and ties aside) | at most 93,000 | 55,306 (117,179 with the buffers and ties that ABC adds; first estimate 31,000) | `make synth` |
 | Memory BIST in simulation of both netlists | passes | passes, every gatesim item | signoff gatesim |
-| Line and branch coverage | 90% | 99.1% of lines, 98.7% of branches (the check passes in this run) | signoff coverage, figures of `runs/coverage.rst` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (the check passes in this run) | signoff mutants, figures of `runs/coverage.rst` |
-| Scan shift through every chain, final netlist | passes | 8 chains of 1,496 or 1,497 registers | `tests/scan/run_scan.sh` |
+| Line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | signoff mutants |
+| Scan shift through every chain, final netlist | passes | 8 chains of 1,533 or 1,534 registers | `tests/scan/run_scan.sh` |
 | Control outputs known after reset, both netlists | passes | passes | `tests/xcheck/run_xcheck.sh` |
-| Hand-off views against the layout | within 5 ps | 2.16 ps at most (slow, `scan_out[3]`) | `make views-check` (VIEWS CHECK PASS) |
+| Hand-off views against the layout | within 5 ps | 2.11 ps at most (slow, `axil_rdata[7]`) | `make views-check` (VIEWS CHECK PASS) |
 
 ## Running the tests
 
