@@ -61,5 +61,6 @@ All twelve runs pass with ``tests/run_bench.sh`` (built with 3 make jobs): 47.4 
 46.4 s and 2.8 s before the new phase, both measured while a layout run shared the machine. The phase adds about 440 us of
 simulated time to the wrap run. ``signoff run signoff/dpc.toml --only design,bench,coverage`` passes, with 99.7% of lines
 and 99.6% of branches covered, and the front unit testbench (``tests/unit/run_front.sh``) passes with a worst header
-latency of 7 cycles from the take. Not run: the mutants check, and timing of the changed header condition on a synthesized
-or laid-out netlist.
+latency of 7 cycles from the take. The mutants check was not run on this branch alone. The release run of release 1.1
+(run record: Sign-off of the repaired RTL) passes mutants, 29 of 30 and 19 of 20 in control, and times the changed
+header condition in its layout.

@@ -108,6 +108,6 @@ figures (OpenSTA, not kept):
      - 3.19 ns
      - 3.10 ns
 
-Not checked: timing on a placed or routed database, since the block has not been built with this RTL. A patch held by
-backpressure for more than a line time can still lose rows whose slots are rewritten, which are then sent as 0 and
-counted in STALE, and no run holds the output that long within a patch.
+The changed logic is timed in release 1.1's layout, whose sign-off passes (run record: Sign-off of the repaired RTL).
+Not checked: a patch held by backpressure for more than a line time can still lose rows whose slots are rewritten,
+which are then sent as 0 and counted in STALE, and no run holds the output that long within a patch.

@@ -147,4 +147,4 @@ cycles of the line time's start either: the close unit takes 12 cycles a region 
 header. The bench checks the first header of a cut line's batch only in the 128-run case (10 cycles at most), where
 line y+1 is not cut.
 
-Not checked: timing of the changed logic (no synthesis or layout after the change).
+The changed logic is timed in release 1.1's layout, whose sign-off passes (run record: Sign-off of the repaired RTL).

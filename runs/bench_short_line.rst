@@ -34,5 +34,5 @@ one-beat line over a line of 200s  cx 17, count 29 (run 3..31)  cx 5, count 5
 one-beat first line after a BIST   cx 17, count 29              cx 5, count 5
 =================================  ==========================  ==========================
 
-Not checked: timing of the changed logic (no synthesis or layout after the change), and a short line of more than one
-beat whose last word is in the middle of an occupied group, which no run sends.
+Not checked: a short line of more than one beat whose last word is in the middle of an occupied group, which no run
+sends. The changed logic is timed in release 1.1's layout, whose sign-off passes (run record: Sign-off of the repaired RTL).
