@@ -164,7 +164,7 @@ module dpc #(
     logic        cfg_line_load;
     logic [15:0] cfg_line_number;
     logic        line_start;
-    logic [7:0]  line_seq;
+    logic [15:0] line_seq;
     logic [15:0] line_number;
     logic [4:0]  line_slot;
     logic [15:0] batch_number;
@@ -235,7 +235,7 @@ module dpc #(
     logic [7:0]  info_threshold;
     logic [15:0] info_number;
     logic [4:0]  info_slot;
-    logic [7:0]  refiled_runs;
+    logic [10:0] refiled_runs;
 
     dpc_pixel_in u_pixel_in (
         .clk             (clk),
@@ -577,7 +577,7 @@ module dpc #(
         .bist_hold      (bist_hold),
         .scan_en        (scan_en),
         .line_start     (line_start),
-        .line_seq       (line_seq),
+        .line_seq       (line_seq[7:0]),
         .line_slot      (line_slot),
         .batch_number   (batch_number),
         .req_valid      (req_valid),

@@ -20,7 +20,7 @@ module dpc_pixel_in (
 
     // line schedule
     output logic        line_start,
-    output logic [7:0]  line_seq,
+    output logic [15:0] line_seq,
     output logic [15:0] line_number,
     output logic [4:0]  line_slot,
     output logic [15:0] batch_number,
@@ -39,7 +39,7 @@ module dpc_pixel_in (
     output logic [7:0]  info_threshold,
     output logic [15:0] info_number,
     output logic [4:0]  info_slot,
-    output logic [7:0]  refiled_runs
+    output logic [10:0] refiled_runs
 );
 
     logic        ready;
@@ -58,14 +58,14 @@ module dpc_pixel_in (
     logic        hit_last;
     logic [7:0]  starts;
     logic [2:0]  start_count;
-    logic [7:0]  run_sum;
-    logic [7:0]  line_runs;
+    logic [10:0] run_sum;
+    logic [10:0] line_runs;
     logic [63:0] table_occupancy [8];
     logic [7:0]  table_last_word [8];
     logic [7:0]  table_threshold [8];
     logic [15:0] table_number [8];
     logic [4:0]  table_slot [8];
-    logic [7:0]  table_runs [8];
+    logic [10:0] table_runs [8];
     logic        write_beat;
     logic        beat_clk;
     logic [7:0]  entry_clk;
@@ -150,7 +150,7 @@ module dpc_pixel_in (
             line_start  <= 1'b0;
             line_number <= '0;
             next_number <= '0;
-            line_seq    <= 8'd255;
+            line_seq    <= 16'hFFFF;
             line_slot   <= 5'd23;
             bank        <= 4'd11;
             half        <= 1'b1;
@@ -159,7 +159,7 @@ module dpc_pixel_in (
             line_start  <= 1'b0;
             line_number <= '0;
             next_number <= '0;
-            line_seq    <= 8'd255;
+            line_seq    <= 16'hFFFF;
             line_slot   <= 5'd23;
             bank        <= 4'd11;
             half        <= 1'b1;
@@ -169,7 +169,7 @@ module dpc_pixel_in (
             if (first_beat) begin
                 line_number <= start_number;
                 next_number <= start_number + 16'd1;
-                line_seq    <= line_seq + 8'd1;
+                line_seq    <= line_seq + 16'd1;
                 line_slot   <= (line_slot == 5'd23) ? 5'd0 : line_slot + 5'd1;
                 bank        <= (bank == 4'd11) ? 4'd0 : bank + 4'd1;
                 threshold   <= cfg_threshold;
@@ -204,8 +204,8 @@ module dpc_pixel_in (
         end
     end
 
-    // Count the runs of the line up to the 128th, for a line that the
-    // extractor never gets to read.
+    // Count the runs of the line, at most 1,024 in 2,048 pixels, for a line
+    // that the extractor never gets to read.
     always_comb begin
         starts      = hit & ~{hit[6:0], hit_last};
         start_count = '0;
@@ -214,7 +214,7 @@ module dpc_pixel_in (
         end
     end
 
-    assign run_sum = line_runs + 8'(start_count);
+    assign run_sum = line_runs + 11'(start_count);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -224,7 +224,7 @@ module dpc_pixel_in (
             line_runs <= '0;
             hit_last  <= 1'b0;
         end else if (wr_valid) begin
-            line_runs <= run_sum[7] ? 8'd128 : run_sum;
+            line_runs <= run_sum;
             hit_last  <= hit[7];
         end
     end
@@ -248,7 +248,7 @@ module dpc_pixel_in (
         logic [7:0]  stored_threshold;
         logic [15:0] stored_number;
         logic [4:0]  stored_slot;
-        logic [7:0]  stored_runs;
+        logic [10:0] stored_runs;
 
         always_ff @(posedge entry_clk[e] or negedge rst_n) begin
             if (!rst_n) begin

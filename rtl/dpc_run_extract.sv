@@ -9,7 +9,7 @@ module dpc_run_extract (
 
     // line schedule
     input  logic        line_start,
-    input  logic [7:0]  line_seq,
+    input  logic [15:0] line_seq,
 
     // line information from the pixel input
     output logic [2:0]  info_index,
@@ -18,7 +18,7 @@ module dpc_run_extract (
     input  logic [7:0]  info_threshold,
     input  logic [15:0] info_number,
     input  logic [4:0]  info_slot,
-    input  logic [7:0]  refiled_runs,
+    input  logic [10:0] refiled_runs,
 
     // ring read port
     output logic        ext_rd_req,
@@ -87,11 +87,11 @@ module dpc_run_extract (
     // issue state
     logic        started;
     logic        active;
-    logic [7:0]  extract_seq;
-    logic [7:0]  read_seq;
+    logic [15:0] extract_seq;
+    logic [15:0] read_seq;
     logic        queued;
-    logic [7:0]  lag;
-    logic [7:0]  ahead;
+    logic [15:0] lag;
+    logic [15:0] ahead;
     logic        begin_line;
     logic [63:0] pending_groups;
     logic [5:0]  group;
@@ -154,7 +154,7 @@ module dpc_run_extract (
     logic [7:0]  peel_mask;
     logic [7:0]  peel_peak [8];
     logic [7:0]  peel_live;
-    logic [7:0]  peel_seq;
+    logic [15:0] peel_seq;
     logic        open;
     logic [10:0] open_start;
     logic [7:0]  open_peak;
@@ -177,7 +177,7 @@ module dpc_run_extract (
     logic [10:0] found_end;
     logic [7:0]  found_peak;
     logic        peel_cut;
-    logic [7:0]  peel_distance;
+    logic [15:0] peel_distance;
     logic        limit_reached;
     logic [2:0]  drop_count;
 
@@ -202,9 +202,9 @@ module dpc_run_extract (
 
     // output and line deadline
     logic [15:0] line_table [4];
-    logic [7:0]  load_seq;
-    logic [7:0]  accept_seq;
-    logic [7:0]  cut_upto;
+    logic [15:0] load_seq;
+    logic [15:0] accept_seq;
+    logic [15:0] cut_upto;
     logic        cut_done;
     logic        overdue;
     logic        accepted;
@@ -214,21 +214,24 @@ module dpc_run_extract (
     logic        cut_queued;
     logic        table_load;
     logic        override;
-    logic [6:0]  discard;
-    logic [6:0]  discard_next;
+    logic [15:0] discard;
+    logic [15:0] discard_next;
     logic        discarding;
     logic        load;
     logic        load_override;
     logic        load_fifo;
     logic        discard_pop;
     logic        accept_eol;
-    logic [7:0]  deadline_lag;
+    logic [15:0] deadline_lag;
     logic        cut;
     logic [10:0] link_pending;
     logic [1:0]  link_add;
     logic [1:0]  link_added;
     logic        unread;
     logic [7:0]  unread_runs;
+    logic [9:0]  unread_excess;
+    logic [2:0]  run_added;
+    logic [12:0] run_pending;
 
     // gated clocks of the payload registers
     logic        capture_clk;
@@ -247,7 +250,7 @@ module dpc_run_extract (
     assign ahead      = extract_seq - accept_seq;
     assign queued     = read_seq != extract_seq;
     assign begin_line = started && !active && !bist_hold
-                     && (queued || ((lag >= 8'd4) && !lag[7] && (ahead < 8'd4)));
+                     && (queued || ((lag >= 16'd4) && (ahead < 16'd4)));
     assign info_index = active ? extract_seq[2:0] : read_seq[2:0];
 
     assign credit     = in_flight < 3'(WORD_DEPTH);
@@ -297,10 +300,10 @@ module dpc_run_extract (
             // A cut line is counted as extracted at its cut, and its reads go
             // on only to count its dropped runs.
             if ((cut && at_issue) || (issue_end && !draining)) begin
-                extract_seq <= extract_seq + 8'd1;
+                extract_seq <= extract_seq + 16'd1;
             end
             if (issue_end) begin
-                read_seq <= read_seq + 8'd1;
+                read_seq <= read_seq + 16'd1;
             end
             if (drain_start) begin
                 draining <= 1'b1;
@@ -319,7 +322,7 @@ module dpc_run_extract (
                 // The line's entry is refiled 8 line starts later, so a line
                 // that starts this late is sent as an end-of-line alone. Its
                 // runs were counted when the entry was refiled.
-                pending_groups <= (lag <= 8'd8) ? info_occupancy : 64'd0;
+                pending_groups <= (lag <= 16'd8) ? info_occupancy : 64'd0;
             end else if (issue_end) begin
                 active <= 1'b0;
             end else if (active && !group_valid && (pending_groups != 64'd0)) begin
@@ -573,7 +576,7 @@ module dpc_run_extract (
     // closed when the next word is not adjacent or starts with a clear pixel.
     // Past the run limit a whole word goes in one cycle.
     assign peel_distance = cut_upto - peel_seq;
-    assign peel_cut      = (peel_distance != 8'd0) && !peel_distance[7];
+    assign peel_cut      = (peel_distance != 16'd0) && !peel_distance[15];
     assign limit_reached = run_index == 8'(RUN_LIMIT);
 
     always_comb begin
@@ -693,7 +696,7 @@ module dpc_run_extract (
             if (peel_go && peel_eol) begin
                 open <= 1'b0;
                 if (!open || limit_reached) begin
-                    peel_seq        <= peel_seq + 8'd1;
+                    peel_seq        <= peel_seq + 16'd1;
                     last_word_valid <= 1'b0;
                     run_index       <= '0;
                 end
@@ -745,13 +748,10 @@ module dpc_run_extract (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            emit_valid  <= 1'b0;
-            ev_run_drop <= '0;
+            emit_valid <= 1'b0;
         end else if (dp_clear) begin
-            emit_valid  <= 1'b0;
-            ev_run_drop <= '0;
+            emit_valid <= 1'b0;
         end else begin
-            ev_run_drop <= drop_count;
             if (emit_load) begin
                 emit_valid <= 1'b1;
             end else if (emit_push) begin
@@ -848,8 +848,8 @@ module dpc_run_extract (
     // Count the lines whose tokens are discarded up to their end of line.
     // Each is the line being read, queued behind it, or has its end-of-line
     // token in the pipeline.
-    assign discard_next = discard + 7'(cut && (load_seq == accept_seq) && !(load_fifo && head_eol))
-                        - 7'(discard_pop && head_eol);
+    assign discard_next = discard + 16'(cut && (load_seq == accept_seq) && !(load_fifo && head_eol))
+                        - 16'(discard_pop && head_eol);
     assign accept_eol    = run_valid && run_ready && run_eol;
 
     // Cut the oldest unfinished line once line time y+6 has ended, and the
@@ -891,7 +891,7 @@ module dpc_run_extract (
             run_end   <= run_fifo_end[run_read];
             run_peak  <= run_fifo_peak[run_read];
             run_line  <= line_table[load_seq[1:0]];
-            run_seq   <= load_seq;
+            run_seq   <= load_seq[7:0];
         end
     end
 
@@ -921,28 +921,28 @@ module dpc_run_extract (
         end else begin
             if (load_override) begin
                 run_valid <= 1'b1;
-                load_seq  <= load_seq + 8'd1;
+                load_seq  <= load_seq + 16'd1;
             end else if (load_fifo) begin
                 run_valid <= 1'b1;
                 if (head_eol) begin
-                    load_seq <= load_seq + 8'd1;
+                    load_seq <= load_seq + 16'd1;
                 end
             end else if (load) begin
                 run_valid <= 1'b0;
             end
 
             if (accept_eol) begin
-                accept_seq <= accept_seq + 8'd1;
+                accept_seq <= accept_seq + 16'd1;
             end
 
             // register the deadline test of the oldest unaccepted line
-            overdue  <= started && (deadline_lag >= 8'd7) && !deadline_lag[7];
+            overdue  <= started && (deadline_lag >= 16'd7);
             accepted <= accept_eol;
 
             // Keep the cut mark on the peel stage while no cut is pending.
-            // A mark left behind would come round as a cut 128 lines later.
+            // A mark left behind would come round as a cut 32,768 lines later.
             if (cut) begin
-                cut_upto <= accept_seq + 8'd1;
+                cut_upto <= accept_seq + 16'd1;
             end else if (!peel_cut) begin
                 cut_upto <= peel_seq;
             end
@@ -960,18 +960,22 @@ module dpc_run_extract (
             end
 
             discard    <= discard_next;
-            discarding <= discard_next != 7'd0;
+            discarding <= discard_next != 16'd0;
         end
     end
 
     // A line whose entry the pixel input refiles before the reader has
-    // begun it is never read, so all its runs up to the 128th count as
-    // dropped from the run count filed with it. Its deadline has passed by
-    // then, and it is cut in its turn with no runs.
-    assign unread      = line_start && !lag[7] && ((lag > 8'd9) || ((lag == 8'd9) && !active));
-    assign unread_runs = unread ? refiled_runs : 8'd0;
+    // begun it is never read. Its runs up to the 128th count as dropped in
+    // LINK_DROP and the rest in RUN_DROP, from the run count filed with it.
+    // Its deadline has passed by then, and it is cut in its turn with no
+    // runs. The lag is as wide as the line number, so however far the line
+    // starts move on while a cut line is still read, every refiled line
+    // behind the reader is seen.
+    assign unread        = line_start && ((lag > 16'd9) || ((lag == 16'd9) && !active));
+    assign unread_runs   = !unread ? 8'd0 : (refiled_runs > 11'(RUN_LIMIT)) ? 8'(RUN_LIMIT) : refiled_runs[7:0];
+    assign unread_excess = (unread && (refiled_runs > 11'(RUN_LIMIT))) ? 10'(refiled_runs - 11'(RUN_LIMIT)) : 10'd0;
 
-    // Pass on up to 7 link drops a cycle. The input brings at most 2 a
+    // Pass on up to 7 link drops a cycle. The input brings at most 2 runs a
     // cycle on average, so the count has room for a burst of eight unread
     // lines of 128 runs.
     assign link_add     = 2'(discard_pop && !head_eol) + 2'(found && !found_eol && !limit_reached && peel_cut);
@@ -990,12 +994,32 @@ module dpc_run_extract (
         end
     end
 
+    // Pass on up to 7 run drops a cycle, from the peel stage (at most 5 a
+    // cycle) and from unread lines (at most 896 a line). The eight lines of
+    // the line table hold at most 7,168 runs past the 128th, and the peel
+    // stage adds fewer than are passed on, so 13 bits do not overflow.
+    assign ev_run_drop = (run_pending[12:3] != 10'd0) ? 3'd7 : run_pending[2:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_added   <= '0;
+            run_pending <= '0;
+        end else if (dp_clear) begin
+            run_added   <= '0;
+            run_pending <= '0;
+        end else begin
+            run_added   <= drop_count;
+            run_pending <= run_pending + 13'(run_added) + 13'(unread_excess) - 13'(ev_run_drop);
+        end
+    end
+
     // check the line counts of the cut
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
         end else if (!dp_clear) begin
-            assert (ahead <= 8'd4);
-            assert ({1'b0, discard} <= 8'(WORD_DEPTH + RUN_DEPTH + 3) + (extract_seq - read_seq));
+            assert (ahead <= 16'd4);
+            assert ({1'b0, discard} <= 17'(WORD_DEPTH + RUN_DEPTH + 3) + 17'(extract_seq - read_seq));
+            assert ({1'b0, run_pending} + 14'(run_added) + 14'(unread_excess) < 14'd8192);
         end
     end
 

@@ -1978,6 +1978,9 @@ module dpc_tb;
     check_counters("after the one-beat lines");
     deadline_stop();
     deadline_queued();
+    deadline_burst(300);
+    deadline_burst(600);
+    unread_run_drop();
   endtask
 
   // short lines and the link deadline
@@ -2030,23 +2033,9 @@ module dpc_tb;
                                                      ready.completed, ready.wanted));
   endtask
 
-  // Input A: lines cut before the extractor begins them must leave the extractor and linker in step.
-  task automatic deadline_stop();
+  // the three virus lines of input A: 129, 127 and 128 runs
+  task automatic send_virus_lines();
     dpc_line line;
-    int first;
-    int last_index;
-    int checked;
-    longint link_drops;
-    phase("3 full lines of the virus pattern and 10 one-beat lines, after 24 blank lines");
-    for (int k = 0; k < 16; k++)
-      send(scene_blank());
-    wait_source_idle();
-    first = model.seq + 1;
-    last_index = line_index + 13;
-    relaxed_first = first - 1;
-    relaxed_last = first + 12;
-    relaxed_kind = BATCH_FREE;
-    relaxed_epoch = epoch;
     for (int y = 0; y < 3; y++) begin
       line = scene_blank();
       for (int k = 0; k < 128; k++)
@@ -2060,6 +2049,44 @@ module dpc_tb;
         endcase
       send(line);
     end
+  endtask
+
+  // an isolated one-pixel region on every other one of the full lines, each of which must give its patch
+  task automatic isolated_patches(input string name, input string after, input int lines = 8, input int x0 = 300,
+                                  input int dx = 200);
+    dpc_line line;
+    int checked;
+    phase(name);
+    checked = patches_checked;
+    for (int k = 0; k < lines; k++) begin
+      line = scene_blank();
+      if (k % 2 == 0)
+        paint(line, x0 + dx * k, x0 + dx * k);
+      send(line);
+    end
+    flush();
+    $display("  %0d of %0d regions gave their patch", patches_checked - checked, lines / 2);
+    check(patches_checked - checked == lines / 2, $sformatf("%0d of %0d regions %s gave their patch",
+                                                            patches_checked - checked, lines / 2, after));
+  endtask
+
+  // Input A: lines cut before the extractor begins them must leave the extractor and linker in step.
+  task automatic deadline_stop();
+    dpc_line line;
+    int first;
+    int last_index;
+    longint link_drops;
+    phase("3 full lines of the virus pattern and 10 one-beat lines, after 24 blank lines");
+    for (int k = 0; k < 16; k++)
+      send(scene_blank());
+    wait_source_idle();
+    first = model.seq + 1;
+    last_index = line_index + 13;
+    relaxed_first = first - 1;
+    relaxed_last = first + 12;
+    relaxed_kind = BATCH_FREE;
+    relaxed_epoch = epoch;
+    send_virus_lines();
     for (int k = 0; k < 10; k++)
       send(one_beat());
     for (int k = 0; k < 12; k++)
@@ -2071,18 +2098,8 @@ module dpc_tb;
     check(link_drops > 0, "no run of the cut lines counted in LINK_DROP");
     clear_counters("after the cut lines");
 
-    phase("full lines with one isolated one-pixel region on every other line, patch_tready high");
-    checked = patches_checked;
-    for (int k = 0; k < 16; k++) begin
-      line = scene_blank();
-      if (k % 2 == 0)
-        paint(line, 100 + 120 * k, 100 + 120 * k);
-      send(line);
-    end
-    flush();
-    $display("  %0d of 8 regions gave their patch", patches_checked - checked);
-    check(patches_checked - checked == 8, $sformatf("%0d of 8 regions after the cut lines gave their patch",
-                                                    patches_checked - checked));
+    isolated_patches("full lines with one isolated one-pixel region on every other line, patch_tready high",
+                     "after the cut lines", 16, 100, 120);
     check_counters("after the cut lines");
   endtask
 
@@ -2090,10 +2107,8 @@ module dpc_tb;
   // entries long before the reader is free. At most about 10 of the 383 runs can be linked in the 10 cycles of line
   // times A+4 to A+8, so the rest must be in LINK_DROP.
   task automatic deadline_queued();
-    dpc_line line;
     int first;
     int last_index;
-    int checked;
     longint at_start;
     longint at_end;
     phase("3 virus lines of 383 runs and 10 one-beat lines, LINK_DROP of the queued cut lines");
@@ -2107,19 +2122,7 @@ module dpc_tb;
     relaxed_last = first + 12;
     relaxed_kind = BATCH_FREE;
     relaxed_epoch = epoch;
-    for (int y = 0; y < 3; y++) begin
-      line = scene_blank();
-      for (int k = 0; k < 128; k++)
-        case ((y + k) % 3)
-          0: begin
-            paint(line, 16 * k, 16 * k + 1);
-            paint(line, 16 * k + 4, 16 * k + 5);
-          end
-          1: paint(line, 16 * k + 1, 16 * k + 4);
-          default: ;
-        endcase
-      send(line);
-    end
+    send_virus_lines();
     for (int k = 0; k < 10; k++)
       send(one_beat());
     for (int k = 0; k < 12; k++)
@@ -2132,19 +2135,115 @@ module dpc_tb;
           $sformatf("LINK_DROP rose by %0d for the 383 runs of the queued cut lines, want 359 to 383", at_end - at_start));
     clear_counters("after the queued cut lines");
 
-    phase("isolated one-pixel regions after the queued cut lines");
-    checked = patches_checked;
-    for (int k = 0; k < 8; k++) begin
-      line = scene_blank();
-      if (k % 2 == 0)
-        paint(line, 300 + 200 * k, 300 + 200 * k);
+    isolated_patches("isolated one-pixel regions after the queued cut lines", "after the queued cut lines");
+    check_counters("after the queued cut lines");
+  endtask
+
+  // n one-beat lines, of four one-pixel runs or of zeros, and 12 blank lines; the run counters once the last
+  // one-beat line's deadline has passed
+  task automatic one_beat_tail(input int n, input bit four_runs, input int last_index, output longint value [COUNTERS]);
+    dpc_line line;
+    for (int k = 0; k < n; k++) begin
+      line = new();
+      line.beats = 1;
+      if (four_runs)
+        for (int x = 0; x < 8; x += 2)
+          paint(line, x, x);
       send(line);
     end
-    flush();
-    $display("  %0d of 4 regions gave their patch", patches_checked - checked);
-    check(patches_checked - checked == 4, $sformatf("%0d of 4 regions after the queued cut lines gave their patch",
-                                                    patches_checked - checked));
-    check_counters("after the queued cut lines");
+    for (int k = 0; k < 12; k++)
+      send(scene_blank());
+    wait_line_index(last_index + 9);
+    wait_mid_line();
+    read_run_counters(value);
+  endtask
+
+  // Input A with n one-beat lines of four one-pixel runs after it. The virus lines hold 129, 127 and 128 runs: 383
+  // below the limit, and one 129th. Line A is cut at its deadline and read on to count its runs while the one-beat
+  // lines start every other cycle, so the extractor falls over 128 line starts behind and
+  // the linker still has cut lines to take when the first blank line starts. The linker takes at most one run a
+  // cycle, and a run of line k can be linked only by the end of line time k+6. Apart from the last six one-beat
+  // lines (24 runs), every run that is linked is linked in the 2n+4 cycles between the first one-beat line's start
+  // and the first blank line's start, so at most 2n+44 of the 383+4n runs are linked and the rest are in LINK_DROP.
+  task automatic deadline_burst(input int n);
+    dpc_line line;
+    int first;
+    int last_index;
+    int runs;
+    longint at_start [COUNTERS];
+    longint at_end [COUNTERS];
+    longint link_drops;
+    phase($sformatf("3 virus lines of 383 runs and %0d one-beat lines of 4 runs, LINK_DROP past 128 line starts behind",
+                    n));
+    for (int k = 0; k < 16; k++)
+      send(scene_blank());
+    wait_source_idle();
+    read_run_counters(at_start);
+    first = model.seq + 1;
+    last_index = line_index + 3 + n;
+    relaxed_first = first - 1;
+    relaxed_last = first + 3 + n;
+    relaxed_kind = BATCH_FREE;
+    relaxed_epoch = epoch;
+    send_virus_lines();
+    one_beat_tail(n, 1, last_index, at_end);
+    runs = 383 + 4 * n;
+    link_drops = at_end[C_LINK_DROP] - at_start[C_LINK_DROP];
+    $display("  LINK_DROP rose by %0d for %0d runs, RUN_DROP by %0d", link_drops, runs,
+             at_end[C_RUN_DROP] - at_start[C_RUN_DROP]);
+    check(link_drops >= runs - (2 * n + 44) && link_drops <= runs,
+          $sformatf("LINK_DROP rose by %0d for the %0d runs of the cut lines, want %0d to %0d", link_drops, runs,
+                    runs - (2 * n + 44), runs));
+    check(at_end[C_RUN_DROP] - at_start[C_RUN_DROP] == 1,
+          $sformatf("RUN_DROP rose by %0d for the 129th run of the first virus line, want 1",
+                    at_end[C_RUN_DROP] - at_start[C_RUN_DROP]));
+    clear_counters($sformatf("after %0d one-beat lines", n));
+
+    isolated_patches($sformatf("isolated one-pixel regions after %0d one-beat lines", n),
+                     $sformatf("after %0d one-beat lines", n));
+    check_counters($sformatf("after %0d one-beat lines", n));
+  endtask
+
+  // Three full lines of 1,024 one-pixel runs and ten one-beat lines of zeros. Line A is cut while it is read, and
+  // lines A+1 and A+2 are refiled before the reader gets to them, so they are never read. Every run past the 128th of
+  // each line counts in RUN_DROP, read or not: 896 a line.
+  task automatic unread_run_drop();
+    dpc_line line;
+    int first;
+    int last_index;
+    longint at_start [COUNTERS];
+    longint at_end [COUNTERS];
+    longint link_drops;
+    longint run_drops;
+    phase("3 lines of 1,024 runs and 10 one-beat lines of zeros, RUN_DROP of the lines never read");
+    for (int k = 0; k < 16; k++)
+      send(scene_blank());
+    wait_source_idle();
+    read_run_counters(at_start);
+    first = model.seq + 1;
+    last_index = line_index + 13;
+    relaxed_first = first - 1;
+    relaxed_last = first + 13;
+    relaxed_kind = BATCH_FREE;
+    relaxed_epoch = epoch;
+    for (int y = 0; y < 3; y++) begin
+      line = scene_blank();
+      for (int x = 0; x < WIDTH; x += 2)
+        paint(line, x, x);
+      send(line);
+    end
+    one_beat_tail(10, 0, last_index, at_end);
+    link_drops = at_end[C_LINK_DROP] - at_start[C_LINK_DROP];
+    run_drops = at_end[C_RUN_DROP] - at_start[C_RUN_DROP];
+    $display("  RUN_DROP rose by %0d, LINK_DROP by %0d, for 3 lines of 1,024 runs", run_drops, link_drops);
+    check(run_drops == 3 * 896, $sformatf("RUN_DROP rose by %0d for 3 lines of 1,024 runs, want 2688", run_drops));
+    check(link_drops >= 256 && link_drops <= 384,
+          $sformatf("LINK_DROP rose by %0d for the first 128 runs of 3 lines, 2 of them never read, want 256 to 384",
+                    link_drops));
+    clear_counters("after the lines of 1,024 runs");
+
+    isolated_patches("isolated one-pixel regions after the lines of 1,024 runs", "after the lines of 1,024 runs");
+    check_counters("after the lines of 1,024 runs");
   endtask
 
   // read the counters that account for the runs of a cut line
