@@ -399,8 +399,11 @@ testbench holds a test for each that fails on release 1.0's RTL. A chip built fr
    * - ``rst_core_n`` asserted close to a ``clk_axil`` edge just after a line start
      - LINE_NUMBER can read a mix of the line number and 0 for two or three cycles.
 
-Known defects of release 1.1
-============================
+Defects of release 1.1
+======================
+
+The RTL of release 1.1 has the defects below. Release 1.2 mends them without a change at the ports, and its testbench
+holds a test for each that fails on release 1.1's RTL. A chip built from release 1.1 shows them.
 
 .. list-table::
    :header-rows: 1
@@ -408,11 +411,15 @@ Known defects of release 1.1
 
    * - Input
      - Effect in release 1.1
+   * - A heavy line followed by lines of a few cycles each, such as one-beat lines, so that 128 or more lines start while
+       the extractor still reads the cut heavy line or the linker takes the line ends behind it
+     - LINK_DROP misses the runs of the lines refiled while the extractor is 128 or more line starts behind, the cuts
+       stop, and 256 lines are neither cut nor counted: with three virus lines and 300 one-beat lines of four runs,
+       LINK_DROP rose by 900 of 1,583 runs, where at most 644 can be linked.
    * - Full lines of more than 128 runs followed by line times shorter than 512 cycles, so that the extractor never reads
        a line before the pixel input reuses its line-table entry
      - RUN_DROP misses that line's runs past the 128th: with three lines of 1,024 one-pixel runs and ten one-beat lines
-       after them, it rose by 896 where the port interface gives 2,688. LINK_DROP counts the line's first 128 runs.
-       Patches of later lines are not affected.
+       after them, it rose by 896 where the port interface gives 2,688.
 
 Estimates
 =========

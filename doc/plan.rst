@@ -58,8 +58,19 @@ extracted when it is cut, and its remaining words are read only to count the dro
 of the extractor. A line whose deadline passes while an earlier cut line is still being read is cut at once as well: it
 files its line number at the cut and is read after the earlier one, again only to count its runs. The pixel input refiles
 a line's entry 8 line starts after filing it. A line that the extractor has not begun by then, queued or not, is never
-read: the run count filed with the entry goes into LINK_DROP at the refiling, and the line is cut in its turn with no
-runs. A line that is read must be read before line y+24 rewrites its slot. This needs line times far below 512 cycles.
+read: of the run count filed with the entry, the runs up to the 128th go into LINK_DROP at the refiling and the rest into
+RUN_DROP, and the line is cut in its turn with no runs. A line that is read must be read before line y+24 rewrites its
+slot. This needs line times far below 512 cycles.
+
+Each line end holds the linker for about 12 cycles while the close unit scans its batch, so a stream of line times
+shorter than that leaves the linker further and further behind the line starts, and lines behind it are cut one after
+another. The pixel input counts line starts in 16 bits, and the extractor's counts of lines read, extracted, loaded,
+accepted and peeled, with the differences between them, are 16 bits too. They hold a backlog of 32,767 line starts,
+half the span of the line number; at a line start every 2 cycles and a line end every 12 it takes about 79,000 cycles
+(0.67 ms) of 2-cycle line times in a row to build up. The run sequence that goes with each run to the linker, and the
+line sequence that the crop engine compares with a request's batch, keep the low 8 bits. Runs are linked only for lines
+whose deadline has not passed, so the linker's line ends that close regions come within a few line starts of the
+newest line, and no line deep in a backlog has a region to close.
 
 A region is at most 8 lines tall, so its bottom row is y-1, its top at least y-8, and its centroid row cy lies in y-8 to y-1.
 The window rows cy-8 to cy+7 therefore lie in y-16 to y+6. In line time y+7 the newest of these rows is complete, and the
@@ -90,7 +101,7 @@ write at one address, and no bypass is needed.
 The pixel input also keeps one occupancy bit for each 32-pixel group (64 bits a line, for the 8 lines between writing
 and extraction), computed with the line's threshold, which is latched at line start and kept with the slot. It also
 keeps the last word that the line wrote, because a line that ends early leaves the rest of its slot as it was, and the
-number of its runs up to the 128th, for a line that the extractor never reads. The extractor reads only the occupied
+number of its runs (at most 1,024), for a line that the extractor never reads. The extractor reads only the occupied
 groups, and no word after the line's last, and forms runs with start, end and peak. The pixel count and x sum of a run
 follow from start and end.
 

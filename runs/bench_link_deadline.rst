@@ -111,15 +111,13 @@ requests.
 Open
 ----
 
-Runs past the 128th of a line that is never read are counted in neither LINK_DROP nor RUN_DROP. A bench probe (not
-kept) sent 16 blank lines, three full lines of N one-pixel runs, 10 one-beat lines and 12 blank lines, with
-``patch_tready`` high. With N = 1024, RUN_DROP rose by 896 where the port interface (Runs) and the bench's model give
-2,688: the 896 runs each of the two lines that are never read count nowhere. With N = 200 it rose by 72 for 216, and
-with N = 128 the run passed. The pixel input files only a count capped at 128 (``line_runs``), and the extractor adds
-it to LINK_DROP alone; RUN_DROP counts only in the peel stage of a line that is read. The same probe found that such a
-line's end-of-line token carries the number of the line whose entry replaced its own (lines 17 to 20 carried 25 to 28).
-No patch or counter showed it: a line loaded from a refiled entry has no run linked, and the close unit reads a line's
-number only as the top of a region. This is not mended.
+A bench probe (not kept) sent 16 blank lines, three full lines of N one-pixel runs, 10 one-beat lines and 12 blank
+lines, with ``patch_tready`` high. With N = 1024, RUN_DROP rose by 896 where the port interface (Runs) gives 2,688: the
+runs past the 128th of the two lines that are never read counted nowhere. That is mended, with a bench phase (run
+record: Bench, run counts of lines behind a backlog). The same probe found that such a line's end-of-line token carries
+the number of the line whose entry replaced its own (lines 17 to 20 carried 25 to 28). No patch or counter showed it: a
+line loaded from a refiled entry has no run linked, and the close unit reads a line's number only as the top of a
+region. This is not mended.
 
 The port interface (Throughput and latency) now states that after line times shorter than 512 cycles the first request
 of a batch is taken as soon as the close unit has written it. The trace below shows why. The first header of the batch

@@ -48,9 +48,11 @@ Open items:
 - Whether the crop engine's registered row placement belongs to the request that starts rests on a comment and a
   lockstep comparison. A bench check of it needs to reach inside the crop engine, which the sign-off bench does not
   allow, and no RTL assertion of it exists.
-- RUN_DROP misses the runs past the 128th of a line that the extractor never reads: a line whose line-table entry is
-  refiled before the extractor begins it, which takes full lines of more than 128 runs followed by line times shorter
-  than 512 cycles (`runs/bench_link_deadline.rst`, Open). Not mended; the port interface's Runs section is not met there.
+- A line that the extractor never reads sends its end-of-line token with the number of the line whose line-table entry
+  replaced its own. No port shows it, since such a line has no run linked (`runs/bench_link_deadline.rst`, Open).
+- The line sequence counts hold a backlog of 32,767 line starts, which no bench phase approaches, and that the crop
+  engine's 8-bit request compare never meets a request 128 or more line starts old rests on reasoning, with no
+  assertion or test (`runs/bench_line_backlog.rst`, Not covered).
 - The crop engine's header waits for the two rows behind the first one; that the rows further back are in time for their
   beats rests on a cycle count, with no proof (`runs/bench_crop_first_rows.rst`).
 - The bench takes 36 to 47 s on a loaded machine, near the 40 s guidance.
