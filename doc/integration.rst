@@ -7,12 +7,13 @@ around the defects of one sensor tap and sends them to the DMA engine. The chip 
 copies are identical, have no connection between them, and each has its own pins, clocks, resets, supply taps and test
 access port.
 
-Every figure in these notes comes from release 1.1 (run record: Sign-off of the repaired RTL, section Sign-off of the
-main line), that is from the final layout of its release build, its hand-off views, its clock report and drop maps, and
-sign-off's release run on that layout, unless the text names another source. Sign-off passes on that layout
-(``signoff run --release``: ``SIGNOFF PASS``, 29 checks passed, with lock, frozen, rebuilt, levels and faults not
-applicable in that run), with a worst setup slack of +0.291 ns and a worst hold slack of +0.016 ns over every mode and corner. Every
-one of the project's own checks of the final results passes in the same build.
+Every figure in these notes comes from release 1.2 (run record: Release 1.2, build and sign-off), that is from the final
+layout of its release build, its hand-off views, its clock report and drop maps, and sign-off's release run on that
+layout, unless the text names another source. Sign-off passes on that layout (``signoff run --release``: ``SIGNOFF
+PASS``, 29 checks passed, with lock, frozen, rebuilt, levels and faults not applicable in that run), with a worst setup
+slack of +0.172 ns and a worst hold slack of +0.069 ns over every mode and corner. Of the project's own checks of the
+final results, the clock report fails: ``clk_test`` in the scan shift mode has 0.677 ns of skew at the slow corner,
+over the specification's 0.6 ns (Clocks). Every other one passes in the same build.
 
 Outline
 =======
@@ -142,32 +143,36 @@ arrival to latest late arrival), in the functional mode unless stated. Use them 
      - Fast corner (ns)
      - Skew, slow and fast (ns)
    * - ``clk_core``
-     - 12,189
-     - 1.792 to 2.477
-     - 0.759 to 1.109
-     - 0.488 and 0.268
+     - 12,297
+     - 1.775 to 2.464
+     - 0.753 to 1.169
+     - 0.497 and 0.335
    * - ``clk_axil``
      - 116
-     - 2.323 to 2.645
-     - 1.013 to 1.156
-     - 0.067 and 0.034
+     - 2.209 to 2.720
+     - 0.953 to 1.192
+     - 0.271 and 0.136
    * - ``clk_test``
      - 67
-     - 2.372 to 2.702
-     - 0.997 to 1.143
-     - 0.080 and 0.041
+     - 2.478 to 2.815
+     - 1.051 to 1.201
+     - 0.075 and 0.039
    * - ``clk_test``, scan shift mode
-     - 12,372
-     - 2.109 to 2.827
-     - 0.898 to 1.263
-     - 0.488 and 0.268
+     - 12,480
+     - 2.081 to 2.983
+     - 0.895 to 1.326
+     - 0.677 and 0.335
 
-Each clock is within the specification's limits of 3.0 ns insertion and 0.6 ns skew in all three modes at both corners.
-The largest figures are at the slow corner, 2.827 ns insertion for ``clk_test`` in the scan shift mode and 0.488 ns skew
-for ``clk_core`` and for ``clk_test`` in that mode. The BIST mode gives the functional mode's figures. In the functional mode
-the latest arrivals at the slow corner are 0.16 to 0.31 ns earlier than in release 1.0, so a chip tree balanced to
-release 1.0's latencies must be balanced again. The Liberty views carry the same trees without derates as clock tree path arcs, for example
-``clk_core`` at 1.871 to 2.338 ns (slow), 1.182 to 1.509 ns (typical) and 0.793 to 1.050 ns (fast) for a rising edge.
+Each clock is within the specification's limits of 3.0 ns insertion and 0.6 ns skew in the functional and BIST modes at
+both corners, and within 3.0 ns insertion in the scan shift mode. In the scan shift mode at the slow corner ``clk_test``
+has 2.983 ns insertion and 0.677 ns skew, over the 0.6 ns limit: three ``clk_axil`` registers of the register block
+(``u_regs.ar_word[5]``, ``u_regs.lite_active``, ``u_regs.w_full``) lie about 700 um east of their leaf driver, and the
+buffer that keeps the first two within the clock slew limit makes ``u_regs.ar_word[5]`` the latest sink, 2.720 ns in the
+functional mode and 2.983 ns behind the shift mode's clock mux. Hold in the shift mode is met at both corners (+0.069 ns at worst, at the
+fast corner), and the shift clock runs at 40 ns. The BIST mode gives the functional mode's figures. Against release 1.1,
+``clk_axil``'s latest arrival at the slow corner is 0.075 ns later and ``clk_core``'s 0.013 ns earlier, so a chip tree
+balanced to release 1.1's latencies should be checked again. The Liberty views carry the same trees without derates as clock tree path arcs, for example
+``clk_core`` at 1.853 to 2.327 ns (slow), 1.169 to 1.555 ns (typical) and 0.788 to 1.108 ns (fast) for a rising edge.
 
 The port list, the protocols, the register map and the port budgets are in the port interface. The budgets count from
 the mean clock arrival at the block's registers, and the view SDC names, for each clock, the register whose arrival is
@@ -208,7 +213,7 @@ holds that copy's datapath (``pix_tready`` low) and takes at most 40,000 ``clk_c
 it lets finish, so you stop the tap's pixel stream for that time. The copies' BISTs are independent and can run at once. The
 power of a BIST was not simulated.
 
-The flow stitches 8 scan chains in each copy, of 1,533 or 1,534 registers, from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+The flow stitches 8 scan chains in each copy, of 1,547 or 1,548 registers, from ``scan_in[7:0]`` to ``scan_out[7:0]``.
 Shift runs on ``clk_test`` with ``test_mode`` and ``scan_en`` at 1, and the tester drives and samples every pin with 10 ns
 each way. The copies' chains can be shifted in parallel or one copy at a time.
 
@@ -227,17 +232,17 @@ two workloads on the final netlist:
      - VDD worst drop
      - VSS worst drop
    * - Power virus
-     - 90.67 mW (release 1.0: 108.31 mW)
-     - 7.82 mV (0.65%)
-     - 8.16 mV (0.68%)
+     - 91.18 mW (release 1.0: 108.31 mW)
+     - 7.93 mV (0.66%)
+     - 8.34 mV (0.70%)
    * - Sustained
-     - 88.77 mW (release 1.0: 106.50 mW)
-     - 7.60 mV (0.63%)
-     - 7.79 mV (0.65%)
+     - 89.27 mW (release 1.0: 106.50 mW)
+     - 7.61 mV (0.63%)
+     - 7.98 mV (0.67%)
 
-The worst points lie in the east half of the lower arm, at x 2,098 um, y 1,156 um on VDD and x 2,114 um, y 1,153 um on
-VSS, except the sustained workload's worst VDD point at the inner corner (x 1,471 um, y 1,489 um). At 1.25 times the
-virus power the block's own drop becomes about 0.82% on VDD and 0.85% on VSS, against its 2% limit.
+The worst points lie in the east half of the lower arm, at x 1,974 um, y 1,338 um on VDD and x 2,081 um, y 133 um on
+VSS (beside run buffer 0), for both workloads. At 1.25 times the virus power the block's own drop becomes about 0.83% on
+VDD and 0.87% on VSS, against its 2% limit.
 
 The drop maps (``make drop-maps``) mark a hot spot where the drop is over 75% of the 1.6% limit, or over 50% of it and
 1.92 mV above the tiles 60 to 150 um around. They find none on either map. The earlier layout's hot spots over the record
@@ -305,11 +310,11 @@ obstructions, under which every wire, strap and macro shape of the block must li
 fast corners it holds every arc of the Liberty view (setup and hold of each input against each clock edge, clock to output
 at the budget's load, clock insertion) to flat timing of ``dpc.v`` with that corner's SPEF and cells, under the functional
 SDC without the port delays, driving cells and derates that the model leaves out. It fails on any arc more than 5 ps from
-flat timing. That tolerance covers the linear interpolation of the model's load tables, which accounts for up to 2.11 ps on
+flat timing. That tolerance covers the linear interpolation of the model's load tables, which accounts for up to 2.26 ps on
 these views, and a fault such as a model of the wrong corner or a driving cell counted into the arcs lies well above it.
 ``make views-check-bad`` runs the check on a copy with one pin moved and one arc changed, and expects it to fail on both.
 
-Run on the release build's views, the check ends ``VIEWS CHECK PASS`` after about 3 minutes. The largest difference
+Run on the release build's views, the check ends ``VIEWS CHECK PASS`` after 209 s. The largest difference
 between the model and flat timing in each port group:
 
 .. list-table::
@@ -322,32 +327,32 @@ between the model and flat timing in each port group:
      - Fast corner (ps)
    * - ``axil_*``
      - 246
-     - 2.11 (``axil_rdata[7]`` clock to output)
-     - 1.94
+     - 2.26 (``axil_rdata[3]`` clock to output)
+     - 2.11
    * - ``patch_*``
      - 138
-     - 0.37
+     - 0.36
      - 0.24
    * - ``pix_*``
      - 266
-     - 0.05
-     - 0.11
+     - 0.30
+     - 0.13
    * - ``rst_*``
      - 8
      - 0.00
      - 0.00
    * - ``scan_*``
      - 32
-     - 2.09 (``scan_out[5]`` clock to output)
-     - 1.92
+     - 2.17 (``scan_out[5]`` clock to output)
+     - 2.02
    * - ``tap_*``
      - 10
-     - 1.70
-     - 1.60
+     - 1.75
+     - 1.27
    * - ``clk_*`` (insertion)
      - 16
-     - 0.00
      - 0.01
+     - 0.00
    * - ``test_mode``
      - 0
      - no arc, none in flat timing (held by case analysis)

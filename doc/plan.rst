@@ -655,17 +655,18 @@ replaces the first estimate of about 31,000 instances. The floorplan was sized o
 946,469 um2 after stripping the buffers that ABC adds, which with scan, a repair allowance of 11% and the macros set
 W = 2,900.16 um at H = 3,008.88 um. The utilization target, the outline and the channel widths are derived above.
 
-The RTL of the main line, with the repairs of the link deadline, short lines, the crop engine's rows and the BIST start,
-abort and status, synthesizes to 55,306 logic cells, 12,336 of them registers, and 117,195 cells with the macros and the
-buffers and ties that ABC adds. The floorplan stage counts 55,282 cells of 977,875 um2, 3.3% more area than release
-1.0's, on the same outline (run record: Sign-off of the repaired RTL).
+The RTL of the main line, with the repairs of the link deadline, short lines, the crop engine's rows, the BIST start,
+abort and status, and the run counts of lines behind a backlog, synthesizes to 55,786 logic cells, 12,444 of them
+registers, and 118,320 cells with the macros and the buffers and ties that ABC adds. The floorplan stage counts 55,765
+cells of 988,331 um2, 4.4% more area than release 1.0's, on the same outline (run record: Release 1.2, build and
+sign-off). The wider line sequence counts and run counts of release 1.2 added 108 registers and 480 logic cells.
 
 The flow's synthesis is flat, and its statistics (``synth_stat.txt``) count the whole block as one module. The count by
 unit below is therefore made by ``scripts/unit_cells.tcl`` from the RTL of the main line. It synthesizes the same RTL
 with the libraries, don't-use list and ABC settings of ``flow/synth.tcl`` but keeps the hierarchy
 (``read_slang --keep-hierarchy`` and no ``-flatten``), and ``scripts/unit_cells.py`` sums its statistics by unit. You
-can make the table again with ``make unit-cells``, which writes it to ``build/unit_cells``. The run at commit 76c332d
-gives 57,954 logic cells and 12,450 registers, 4.8% and 0.9% more than the flat netlist, because no optimization crosses
+can make the table again with ``make unit-cells``, which writes it to ``build/unit_cells``. The run at commit 9367060
+gives 59,064 logic cells and 12,558 registers, 5.9% and 0.9% more than the flat netlist, because no optimization crosses
 a unit boundary there. Buffers, ties and macros are left out.
 
 .. list-table::
@@ -677,41 +678,41 @@ a unit boundary there. Buffers, ties and macros are left out.
      - Registers
      - Share
    * - Run linker, label table
-     - 12,980
+     - 13,009
      - 1,828
-     - 22.4%
+     - 22.0%
    * - Run linker, other (with the run buffer wrappers)
-     - 2,738
+     - 2,759
      - 561
      - 4.7%
    * - Run extractor
-     - 10,035
-     - 3,157
-     - 17.3%
+     - 10,903
+     - 3,227
+     - 18.5%
    * - Region store (with the record wrappers)
-     - 8,742
+     - 8,766
      - 1,477
-     - 15.1%
+     - 14.8%
    * - Ring (with the ring wrappers)
      - 6,540
      - 1,344
-     - 11.3%
+     - 11.1%
    * - Crop engine
-     - 7,107
+     - 7,125
      - 1,977
-     - 12.3%
+     - 12.1%
    * - Pixel input
-     - 3,663
-     - 1,112
-     - 6.3%
+     - 3,834
+     - 1,150
+     - 6.5%
    * - Control
-     - 3,293
+     - 3,272
      - 470
-     - 5.7%
+     - 5.5%
    * - Close unit
      - 2,017
      - 367
-     - 3.5%
+     - 3.4%
    * - Memory BIST
      - 471
      - 84
@@ -725,6 +726,6 @@ a unit boundary there. Buffers, ties and macros are left out.
      - 6
      - 0.0%
    * - Total
-     - 57,954
-     - 12,450
+     - 59,064
+     - 12,558
      - 100%

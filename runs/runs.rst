@@ -79,6 +79,10 @@ release 1.1 build 4d8b83d, clock tree              clock tree     -0.70     -0.8
 release 1.1 build, global route and repair         global route   -0.26     -0.28     0.00       0         -    -
 release 1.1 build, finish, extracted               final          -1.75     -2.80     -0.02      -         0    -
 release 1.1 build, sign-off after ECO rounds       final          +0.29     0.00      +0.02      -         0    1,390,400
+release 1.2 build 9367060, clock tree              clock tree     -0.29     -1.22     0.00       -         -    1,383,311
+release 1.2 build, global route and repair         global route   -0.60     -1.96     0.00       0         -    -
+release 1.2 build, finish, extracted               final          -0.44     -1.20     -0.06      -         0    -
+release 1.2 build, sign-off after ECO rounds       final          +0.17     0.00      +0.07      -         0    1,405,507
 =================================================  =============  ========  ========  =========  ========  ===  ==========
 
 The trial rows are recorded in the floorplan trial's run record, the design rows in the placement run record.
@@ -126,3 +130,5 @@ stopped in its ECO, and the release build of 4d8b83d at 8 threads. The finishing
 sign-off's scaling (hold at the slow corner), the tree row's area is the cell area that the stage reports, and the
 sign-off row gives sign-off's worst slack at the slow corner, its worst hold over every mode and corner (shift mode, fast
 corner) and the standard-cell area of its placement check.
+The release 1.2 rows are in the run record Release 1.2, build and sign-off: the release build of 9367060 at 8 threads,
+with the same kinds of figures as the release 1.1 rows above them.

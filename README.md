@@ -10,18 +10,25 @@ chip carries four copies.
 
 ## Status
 
-Release 1.1 is signed off. Its layout is the release build of commit 4d8b83d, made by `make signoff` from an empty build
-folder in a clean clone. Its release run, `signoff run signoff/dpc.toml --release` at commit 10b5669 (which adds only a
-bench bound, documents and the recorded figures) on that build's final layout, ended `SIGNOFF PASS dpc: 29 passed; not
-applicable: lock, frozen, rebuilt, levels, faults` (`runs/signoff_repaired.rst`, Sign-off of the main line). `signoff
-lock` passes in the repository. The targets table below gives its figures.
+Release 1.2 is signed off. Its layout is the release build of commit 9367060, made by `make signoff` from an empty build
+folder in a clean clone. Its release run, `signoff run signoff/dpc.toml --release` at commit 2e6fe4d (which adds only
+documents, run records and the recorded figures) on that build's final layout, ended `SIGNOFF PASS dpc: 29 passed; not
+applicable: lock, frozen, rebuilt, levels, faults` (`runs/release_1_2.rst`). `signoff lock` passes in the repository.
+The targets table below gives its figures. One target that the project measures itself is not met: the clock skew of
+`clk_test` in the scan shift mode (Open items).
 
-Release 1.1 carries the RTL that mends the defects of release 1.0 that the integration notes list (Defects of release
+Release 1.2 mends two defects of release 1.1 that the integration notes list (Defects of release 1.1): LINK_DROP missed
+the runs of lines refiled while the extractor was 128 or more line starts behind, and RUN_DROP missed the runs past the
+128th of a line that the extractor never reads. The line sequence counts are now as wide as the line number, and such a
+line's runs past the 128th go to RUN_DROP. The ports do not change, and the testbench's `edges` run has a test for each
+that fails on release 1.1's RTL (`runs/bench_line_backlog.rst`).
+
+Release 1.1 carried the RTL that mended the defects of release 1.0 that the integration notes list (Defects of release
 1.0), and two more that the first repairs left: a patch of more than 33 cycles when the first row of a batch's first
 request is sent as 0, and a LINK_DROP count that missed the runs of cut lines queued behind an earlier one. None of them
 changes the ports. Each has a testbench test that fails on the RTL before its repair (`runs/bench_link_deadline.rst`,
 `runs/bench_short_line.rst`, `runs/bench_crop_rows.rst`, `runs/bench_crop_first_rows.rst`, the `bist` and `resets`
-runs, and `make unit-crossings` for the two crossings, which need path delays). Its flow draws the clock trees for power
+runs, and `make unit-crossings` for the two crossings, which need path delays). Its flow, which release 1.2 keeps, draws the clock trees for power
 (`runs/clock_trees_power.rst`), moves each clock gate to its registers' center, routes globally with a Metal2 adjustment
 of 0.4 (`runs/signoff_repaired.rst`), takes the vertical tracks east of the ring column (`runs/groute_jump.rst`), draws
 carried straps' supply vias at the grid stage, and closes timing by ECO rounds that time the input ports as sign-off
@@ -33,11 +40,14 @@ and no build or CI of the main line runs it.
 
 Open items:
 
-- Clock aims of the tree redesign (2.7 ns insertion and 0.5 ns skew at slow): release 1.1 misses the insertion aim for
-  `clk_test` in the scan shift mode (2.827 ns, skew 0.488 ns), inside the specification's 3.0 ns and 0.6 ns.
+- Clock skew in the scan shift mode: `clk_test` has 0.677 ns of skew at the slow corner, over the specification's 0.6 ns
+  (`scripts/clock_report.sh` ends CLOCK REPORT FAIL), and 2.983 ns insertion, inside 3.0 ns but over the tree redesign's
+  aim of 2.7 ns. The latest sink is `u_regs.ar_word[5]`: with two other `clk_axil` registers it lies about 700 um east of
+  its leaf driver, and the ECO's clock slew repair gave it a buffer of its own at the end of that wire. Shift-mode hold is
+  met (+0.069 ns at worst). No ECO for it has been run (`runs/release_1_2.rst`, The clock report fails).
 - An ECO round's detailed route can stall on a crowded spot: on commit 5ed496a's build, 100 shorts at the east mouth of
-  the ring channel between banks 4 and 5 held for five iterations and took 92 minutes to clear. Release 1.1's build did
-  not stall (eight iterations a round), and a trial that rerouted the nets around such violations did not converge
+  the ring channel between banks 4 and 5 held for five iterations and took 92 minutes to clear. Release 1.1's and 1.2's builds did
+  not stall (at most eleven iterations a round), and a trial that rerouted the nets around such violations did not converge
   (`runs/signoff_repaired.rst`).
 - The route stage does not stop ahead of detailed routing when the global-route slack less its measured offset is
   negative, and global route before repair still reads well below the tree stage (`runs/groute_jump.rst`).
@@ -59,29 +69,29 @@ Open items:
 
 ## Targets and results
 
-The measured figures are release 1.1's, from the release build of 4d8b83d and its release run.
+The measured figures are release 1.2's, from the release build of 9367060 and its release run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup and hold, every mode, slow, typical and fast corners | met | setup +0.291 ns (func and bist, slow), hold +0.016 ns (shift, fast) | signoff slack |
+| Setup and hold, every mode, slow, typical and fast corners | met | setup +0.172 ns (func and bist, slow), hold +0.069 ns (shift, fast) | signoff slack |
 | Slew, capacitance and fanout limits | met | met, every mode and corner | signoff electrical |
 | Clock-pin slew at the typical corner | 150 ps | met on every sink | signoff clocks |
-| Clock insertion delay and skew, every mode and corner | 3.0 ns, 0.6 ns | slow: clk_core 2.477 ns and 0.488 ns, clk_axil 2.645 and 0.067 ns, clk_test (shift) 2.827 and 0.488 ns; fast: clk_core 1.109 and 0.268 ns | `scripts/clock_report.sh` (CLOCK REPORT PASS) |
-| Static IR drop per rail at 1.25 times the power-virus power | 2% (1.6% at the simulated 90.67 mW) | 0.652% VDD (7.82 mV), 0.680% VSS (8.16 mV), lower arm east half | signoff ir, `scripts/drop_map.py` |
+| Clock insertion delay and skew, every mode and corner | 3.0 ns, 0.6 ns | not met: clk_test (shift, slow) 2.983 ns and 0.677 ns skew; met elsewhere: slow clk_core 2.464 and 0.497 ns, clk_axil 2.720 and 0.271 ns; fast clk_core 1.169 and 0.335 ns, clk_test (shift) 1.326 and 0.335 ns | `scripts/clock_report.sh` (CLOCK REPORT FAIL) |
+| Static IR drop per rail at 1.25 times the power-virus power | 2% (1.6% at the simulated 91.18 mW) | 0.661% VDD (7.93 mV), 0.695% VSS (8.34 mV), lower arm east half | signoff ir, `scripts/drop_map.py` |
 | IR hot spots under the power virus | none | none on either workload | `scripts/drop_map.py` (drop-maps) |
-| Hold buffers | under 10% of cell area | 0.68% (581 cells, 9,487 of 1,390,400 um2) | `scripts/hold_buffers.tcl` |
-| Utilization of the L-shaped core | 52% | 52.7% (3,383,877 of 6,418,698 um2) | `make check-floorplan` |
+| Hold buffers | under 10% of cell area | 0.63% (541 cells, 8,834 of 1,405,507 um2) | `scripts/hold_buffers.tcl` |
+| Utilization of the L-shaped core | 52% | 53.0% (3,401,328 of 6,418,698 um2) | `make check-floorplan` |
 | Die area (bounding box of the L) | at most 8,727,000 um2 | 8,726,233 um2 (2,900.16 x 3,008.88 um) | signoff goals |
 | DRC, LVS, antennas, routing | clean | clean (drc, lvs 12 of 12 items, antenna, routing) | signoff drc, lvs, antenna, routing |
 | Patches a line time, sustained workload | at least 15 | 15 | signoff bench |
 | Cycles a patch, sustained workload | at most 33 | 33 | signoff bench |
-| Cells after synthesis (buffers and ties aside) | at most 93,000 | 55,306 (117,179 with the buffers and ties that ABC adds; first estimate 31,000) | `make synth` |
+| Cells after synthesis (buffers and ties aside) | at most 93,000 | 55,763 (118,304 with the buffers and ties that ABC adds; first estimate 31,000) | `make synth` |
 | Memory BIST in simulation of both netlists | passes | passes, every gatesim item | signoff gatesim |
 | Line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | signoff mutants |
-| Scan shift through every chain, final netlist | passes | 8 chains of 1,533 or 1,534 registers | `tests/scan/run_scan.sh` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | signoff mutants |
+| Scan shift through every chain, final netlist | passes | 8 chains of 1,547 or 1,548 registers | `tests/scan/run_scan.sh` |
 | Control outputs known after reset, both netlists | passes | passes | `tests/xcheck/run_xcheck.sh` |
-| Hand-off views against the layout | within 5 ps | 2.11 ps at most (slow, `axil_rdata[7]`) | `make views-check` (VIEWS CHECK PASS) |
+| Hand-off views against the layout | within 5 ps | 2.26 ps at most (slow, `axil_rdata[3]`) | `make views-check` (VIEWS CHECK PASS) |
 
 ## Running the tests
 
