@@ -42,7 +42,7 @@ Open items:
 
 - Clock skew in the scan shift mode: `clk_test` has 0.677 ns of skew at the slow corner, over the specification's 0.6 ns
   (`scripts/clock_report.sh` ends CLOCK REPORT FAIL), and 2.983 ns insertion, inside 3.0 ns but over the tree redesign's
-  aim of 2.7 ns. The latest sink is `u_regs.ar_word[5]`: with two other `clk_axil` registers it lies about 700 um east of
+  aim of 2.7 ns, as are `clk_test` (2.815 ns) and `clk_axil` (2.720 ns) in the functional mode. The latest sink is `u_regs.ar_word[5]`: with two other `clk_axil` registers it lies about 700 um east of
   its leaf driver, and the ECO's clock slew repair gave it a buffer of its own at the end of that wire. Shift-mode hold is
   met (+0.069 ns at worst). No ECO for it has been run (`runs/release_1_2.rst`, The clock report fails).
 - An ECO round's detailed route can stall on a crowded spot: on commit 5ed496a's build, 100 shorts at the east mouth of
@@ -62,7 +62,8 @@ Open items:
   replaced its own. No port shows it, since such a line has no run linked (`runs/bench_link_deadline.rst`, Open).
 - The line sequence counts hold a backlog of 32,767 line starts, which no bench phase approaches, and that the crop
   engine's 8-bit request compare never meets a request 128 or more line starts old rests on reasoning, with no
-  assertion or test (`runs/bench_line_backlog.rst`, Not covered).
+  assertion or test. The bench's 600-line burst phase passes on release 1.1's RTL as well, so it tests no defect
+  (`runs/bench_line_backlog.rst`).
 - The crop engine's header waits for the two rows behind the first one; that the rows further back are in time for their
   beats rests on a cycle count, with no proof (`runs/bench_crop_first_rows.rst`).
 - The bench takes 36 to 47 s on a loaded machine, near the 40 s guidance.
