@@ -133,9 +133,36 @@ ns after the earliest core register. Release 1.1's build had the same tree at 2.
 The signoff command's ``clocks`` check (clock-pin slew) and ``slack`` check (every mode and corner, hold +0.069 ns at
 worst) pass on this layout. Its release run reports a ``clock_skew_ns`` figure of 0.644 ns and holds it to no limit; the
 0.6 ns skew target is the project's own check, and it is not met in the shift mode. No
-ECO for it has been run. It needs those registers nearer their leaf driver, or the split buffer fed from an earlier
-level of the ``clk_lite`` tree, in a scripted ECO round on the routed database with its own clock report, figure record
-and release run.
+ECO for it is in the released layout.
+
+A trial on a copy of the final database (not part of the release, and no stage of the flow) fed the split buffer from
+the level above its driver, ``clknet_4_11_0_clk_lite``, and routed the two nets again. In OpenROAD, after ``open_stage
+final slow`` and ``set_route_layers`` of ``flow/lib.tcl``:
+
+::
+
+    set pin [[$block findInst eco_clock_leaf44367] findITerm A]
+    set old [$pin getNet]
+    global_route -start_incremental
+    $pin disconnect
+    $pin connect [$block findNet clknet_4_11_0_clk_lite]
+    global_route -end_incremental -allow_congestion
+    foreach net [list $old [$block findNet clknet_4_11_0_clk_lite]] { odb::dbWire_destroy [$net getWire] }
+    detailed_route_with_antennas trial_skew
+
+The detailed route ended at 0 violations and 0 antenna violations in 8 minutes. ``scripts/clock_report.sh`` on the
+result, with ``CLOCK_MODES="func shift"`` and ``CLOCK_CORNERS=slow``, ended ``CLOCK REPORT PASS``:
+
+::
+
+    clk_core  func   slow   12297     36   1.774   2.465   0.498   0.412 PASS
+    clk_axil  func   slow     116      0   2.209   2.625   0.176   0.176 PASS
+    clk_test  func   slow      67      0   2.479   2.815   0.076   0.140 PASS
+    clk_test  shift  slow   12480     36   2.081   2.888   0.582   0.412 PASS
+
+The fast corner, the BIST mode, sign-off's timing and clock slew and the rest of sign-off were not run on it. To carry
+it into a release, the ECO's ``split_clock_net`` would feed its buffer from the driver's own input net, and the build
+and release run would be made again.
 
 Release run
 ~~~~~~~~~~~

@@ -44,7 +44,9 @@ Open items:
   (`scripts/clock_report.sh` ends CLOCK REPORT FAIL), and 2.983 ns insertion, inside 3.0 ns but over the tree redesign's
   aim of 2.7 ns, as are `clk_test` (2.815 ns) and `clk_axil` (2.720 ns) in the functional mode. The latest sink is `u_regs.ar_word[5]`: with two other `clk_axil` registers it lies about 700 um east of
   its leaf driver, and the ECO's clock slew repair gave it a buffer of its own at the end of that wire. Shift-mode hold is
-  met (+0.069 ns at worst). No ECO for it has been run (`runs/release_1_2.rst`, The clock report fails).
+  met (+0.069 ns at worst). A trial on a copy of the final database that fed that buffer from the level above gave
+  0.582 ns at the slow corner in the clock report, with the rest of sign-off not run on it; it is not in the released
+  layout (`runs/release_1_2.rst`, The clock report fails).
 - An ECO round's detailed route can stall on a crowded spot: on commit 5ed496a's build, 100 shorts at the east mouth of
   the ring channel between banks 4 and 5 held for five iterations and took 92 minutes to clear. Release 1.1's and 1.2's builds did
   not stall (at most eleven iterations a round), and a trial that rerouted the nets around such violations did not converge
