@@ -17,7 +17,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 $(foreach name,FLOW_SDC FLOW_KEEP_BUFFERS FLOW_NETLIST FLOW_WIDTH FLOW_SETTINGS FLOW_DESIGN,\
 	$(if $(filter undefined,$(origin $(name))),,$(eval export $(name))))
 
-.PHONY: all synth floorplan scan pins grid place cts groute route finish gds picture routed-picture trial signoff views xcheck xcheck-bad scan-check scan-check-bad \
+.PHONY: all synth floorplan scan pins grid place cts groute route finish gds picture routed-picture trial signoff views xcheck xcheck-bad scan-check scan-check-bad antenna-check antenna-check-bad \
 	ci ci-bench ci-flow ci-early unit-crossings check-floorplan check-floorplan-bad FORCE
 
 all: place
@@ -93,7 +93,7 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.sum
 ROUTE_FROM := $(if $(filter 1,$(TRIAL)),place,cts)
 
 $(FLOW_OUT)/groute.sum: FORCE | $(FLOW_OUT)/$(ROUTE_FROM).odb
-	$(call digest,$(FLOW_OUT)/$(ROUTE_FROM).sum flow/groute.tcl $(LIBRARY))
+	$(call digest,$(FLOW_OUT)/$(ROUTE_FROM).sum flow/groute.tcl flow/block_diodes.tcl $(LIBRARY))
 
 $(FLOW_OUT)/groute.odb: $(FLOW_OUT)/groute.sum
 	$(call stage,groute)
@@ -128,7 +128,7 @@ doc/layout.png: $(FLOW_OUT)/place.odb scripts/layout_picture.tcl scripts/layout_
 # gains nothing; then GDS again. It runs once for each routed database.
 .PHONY: eco
 eco: $(FLOW_OUT)/eco.done
-$(FLOW_OUT)/eco.done: $(FLOW_OUT)/route.odb flow/eco.sh flow/eco_lib.tcl flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl | $(FLOW_OUT)/final.gds
+$(FLOW_OUT)/eco.done: $(FLOW_OUT)/route.odb flow/eco.sh flow/eco_lib.tcl flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl flow/block_diodes.tcl | $(FLOW_OUT)/final.gds
 	@echo "make: ECO in $(FLOW_OUT)"
 	FLOW_OUT=$(FLOW_OUT) flow/eco.sh
 	FLOW_OUT=$(FLOW_OUT) $(KLAYOUT) -r flow/gds.py > $(FLOW_OUT)/gds_eco.log 2>&1 || { tail -20 $(FLOW_OUT)/gds_eco.log; exit 1; }
@@ -225,7 +225,7 @@ views: $(VIEW_FILES)
 # nothing.
 SIGNOFF_PARTS := gds eco views views-check
 SIGNOFF_BESIDE := signoff-run
-SIGNOFF_CHECKS := scan-check-final xcheck xcheck-final check-floorplan clock-report hold-buffers drop-maps
+SIGNOFF_CHECKS := scan-check-final xcheck xcheck-final check-floorplan clock-report hold-buffers drop-maps antenna-check
 SIGNOFF_TIMES := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),/dev/null,build/signoff_times.txt)
 SIGNOFF_LOG := build/signoff_run.log
 
@@ -286,12 +286,42 @@ check-floorplan-bad: $(FLOW_OUT)/place.odb
 		else echo "make: check_floorplan failed as it should"; fi; \
 	done
 
+# Strict antenna check of the final GDS, with the metal and gates inside the
+# SRAM macros (scripts/antenna_check.sh); about half an hour
+.PHONY: antenna-check antenna-check-bad
+ANTENNA_OUT ?= build/antenna
+
+antenna-check: $(FLOW_OUT)/final.gds
+	scripts/antenna_check.sh $(FLOW_OUT)/final.gds dpc $(ANTENNA_OUT)/final
+
+# The same check on probe layouts built from the kit's cells
+# (scripts/antenna_probe.py): it must fail on an inverter whose input carries
+# a Metal1 plate at a ratio of 360, on that gate alone, and pass the probes at
+# a ratio of 210 and with a diode on the plate.
+antenna-check-bad:
+	@mkdir -p $(ANTENNA_OUT)/probe
+	$(DROP_PYTHON) scripts/antenna_probe.py $(ANTENNA_OUT)/probe/bad.gds over stand diode
+	$(DROP_PYTHON) scripts/antenna_probe.py $(ANTENNA_OUT)/probe/good.gds stand diode
+	@echo "make: expecting the antenna check to fail on probe_over"
+	@if ANTENNA_THREADS=2 scripts/antenna_check.sh $(ANTENNA_OUT)/probe/bad.gds antenna_probe $(ANTENNA_OUT)/probe/bad; then \
+		echo "make: the antenna check passed a gate at a ratio of 360"; exit 1; fi
+	@faults=$$(grep '^fault' $(ANTENNA_OUT)/probe/bad/antenna_report.txt | awk '{print $$6}' | sort -u | tr '\n' ' '); \
+	if [ "$$faults" != "probe_over " ]; then \
+		echo "make: the antenna check named faults in '$$faults', not in probe_over alone"; exit 1; fi
+	@echo "make: the antenna check failed as it should, on probe_over alone"
+	ANTENNA_THREADS=2 scripts/antenna_check.sh $(ANTENNA_OUT)/probe/good.gds antenna_probe $(ANTENNA_OUT)/probe/good
+	@grep -q '^stands .* cell probe_stand ' $(ANTENNA_OUT)/probe/good/antenna_report.txt || \
+		{ echo "make: the antenna check did not list probe_stand as standing"; exit 1; }
+	@if grep -q 'probe_diode' $(ANTENNA_OUT)/probe/good/antenna_report.txt; then \
+		echo "make: the antenna check flagged the gate with a diode"; exit 1; fi
+	@echo "make: the antenna check passed the probes at 210 and with a diode"
+
 # Continuous integration runs every part and fails at the end if one failed.
 # The function checks include coverage and mutants now that every bench run passes.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 ci:
-	@status=0; for target in ci-bench unit-crossings ci-flow ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-check scan-check-bad hot-spots-bad; do \
+	@status=0; for target in ci-bench unit-crossings ci-flow ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-check scan-check-bad hot-spots-bad antenna-check-bad; do \
 		echo "make: ci: $$target"; $(MAKE) --no-print-directory $$target || { echo "make: ci: $$target failed"; status=1; }; \
 	done; exit $$status
 

@@ -14,6 +14,7 @@
 set stage eco
 source flow/lib.tcl
 source flow/eco_lib.tcl
+source flow/block_diodes.tcl
 set round $::env(ECO_ROUND)
 open_stage eco_shift $eco_corners
 set block [ord::get_db_block]
@@ -331,7 +332,13 @@ progress "sized up [size_up_clock_drivers $eco_clock_slew] clock drivers"
 # the ECO's own figure (-0.007 ns against +0.031 ns, scan paths between the
 # core and lite trees).
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+# a diode beside each macro pin and each gate that a macro drives, for the
+# nets that this round's buffers split
+set diodes [place_block_diodes $antenna_diode]
+progress "block diodes: [dict get $diodes targets] pins beside a macro, [dict get $diodes present] with a diode, [dict get $diodes added] diodes added"
 set changed [legalize_changed $before]
+set misses [block_diode_misses]
+progress "block diodes after legalization: [dict get $misses misses] of [dict get $misses targets] pins without a diode within $block_diode_reach um, farthest [dict get $misses worst] um: [dict get $misses pins]"
 progress "ECO added or resized $changed cells"
 foreach corner $eco_corners {
     progress "after the ECO's repair, [timing_summary $corner]"

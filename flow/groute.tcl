@@ -2,6 +2,7 @@
 
 set stage groute
 source flow/lib.tcl
+source flow/block_diodes.tcl
 set timed [expr {[llength $sdc_files] > 0}]
 set source_stage [expr {$timed ? "cts" : "place"}]
 open_stage $source_stage [expr {$timed ? $repair_corners : "slow"}]
@@ -163,9 +164,15 @@ if {$timed} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
     progress "repair on the global routes added [expr {[llength [$block getInsts]] - $before}] cells"
     global_route -start_incremental
+    # diodes beside the macros' inputs and the gates that the macros drive,
+    # after timing repair so that no repair buffer splits a diode from its pin
+    set diodes [place_block_diodes $antenna_diode]
+    progress "block diodes: [dict get $diodes targets] pins beside a macro, [dict get $diodes present] with a diode, [dict get $diodes added] diodes added"
     detailed_placement -max_displacement {1500 1500}
     global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/groute_congestion_incremental.rpt
     check_placement -verbose
+    set misses [block_diode_misses]
+    progress "block diodes after legalization: [dict get $misses misses] of [dict get $misses targets] pins without a diode within $block_diode_reach um, farthest [dict get $misses worst] um: [dict get $misses pins]"
     global_connect
     estimate_parasitics -global_routing
     foreach corner $repair_corners {
