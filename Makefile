@@ -125,12 +125,16 @@ doc/layout.png: $(FLOW_OUT)/place.odb scripts/layout_picture.tcl scripts/layout_
 # parasitics of the finished layout (its [files] are build/flow's), hold
 # repair in the shift mode, repair in the functional mode, a detailed route of
 # the nets that changed and fill, until nothing is left to repair or a round
-# gains nothing; then GDS again. It runs once for each routed database.
+# gains nothing; then the drivers of the nets still over a slew or
+# capacitance limit on sign-off's parasitics are sized up (flow/eco_slew.sh);
+# then GDS again. It runs once for each routed database.
 .PHONY: eco
 eco: $(FLOW_OUT)/eco.done
-$(FLOW_OUT)/eco.done: $(FLOW_OUT)/route.odb flow/eco.sh flow/eco_lib.tcl flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl flow/block_diodes.tcl | $(FLOW_OUT)/final.gds
+$(FLOW_OUT)/eco.done: $(FLOW_OUT)/route.odb flow/eco.sh flow/eco_lib.tcl flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl flow/block_diodes.tcl \
+		flow/eco_slew.sh flow/eco_slew.tcl | $(FLOW_OUT)/final.gds
 	@echo "make: ECO in $(FLOW_OUT)"
 	FLOW_OUT=$(FLOW_OUT) flow/eco.sh
+	FLOW_OUT=$(FLOW_OUT) flow/eco_slew.sh
 	FLOW_OUT=$(FLOW_OUT) $(KLAYOUT) -r flow/gds.py > $(FLOW_OUT)/gds_eco.log 2>&1 || { tail -20 $(FLOW_OUT)/gds_eco.log; exit 1; }
 	@grep '^gds:' $(FLOW_OUT)/gds_eco.log
 	@touch $@
