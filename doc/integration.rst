@@ -404,6 +404,15 @@ testbench holds a test for each that fails on release 1.0's RTL. A chip built fr
    * - ``rst_core_n`` asserted close to a ``clk_axil`` edge just after a line start
      - LINE_NUMBER can read a mix of the line number and 0 for two or three cycles.
 
+Antennas at the SRAM macros
+===========================
+
+From release 1.3 each SRAM input has an antenna diode (``sg13g2_antennanp``) beside its pin, and so has each gate that
+an SRAM output drives: 3,141 pins in all. Inputs driven by a tie cell have none, since the tie cell beside the pin is
+itself a diffusion on the net. Sign-off's antenna check reads the routed wires against the macros' LEF pins and does
+not see the metal and gates inside the macros; the project's strict antenna check reads the final GDS with them (run
+record: Release 1.3, build and sign-off).
+
 Defects of release 1.1
 ======================
 
