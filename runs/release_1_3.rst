@@ -89,3 +89,55 @@ The worst setup path runs from ``u_link.runbuf[0].u_sram.expect_stage2[0]`` to `
 ``rst_axil_n`` in the shift mode at the fast corner (+0.051 ns). Against release 1.2 (+0.172 and +0.069 ns) both are
 smaller and met; the cell area grew by 19,000 um2 (1,405,507 to 1,424,500), mostly the 3,383 block diodes (5.44 um2
 each).
+
+Strict antenna check
+--------------------
+
+``scripts/antenna_check.sh build/flow/final.gds dpc`` (``make antenna-check``) on the final GDS, at 6 threads, from
+15:30 UTC; the deck ran for 1,969 s:
+
+::
+
+    antenna_report: 24 items on 6 gates in .../antenna/final/antenna.lyrdb
+    stands Ant.b_Metal4     ratio 204.2   cell dpc gate (2757.98,585.22;2757.98,585.35;2758.54,585.35;2758.54,585.22)
+    stands Ant.b_Metal4     ratio 204.2   cell dpc gate (2759.58,585.22;2759.58,585.35;2760.565,585.35;2760.565,585.22)
+    stands Ant.b_Metal4     ratio 202.7   cell dpc gate (2755.84,1392.91;2755.84,1393.04;2756.4,1393.04;2756.4,1392.91)
+    stands Ant.b_Metal4     ratio 202.7   cell dpc gate (2753.815,1392.91;2753.815,1393.04;2754.8,1393.04;2754.8,1392.91)
+    stands Ant.b_Metal4     ratio 201.0   cell dpc gate (2350.02,1355.8;2350.02,1356.54;2350.15,1356.54;2350.15,1355.8)
+    stands Ant.b_Metal4     ratio 201.0   cell dpc gate (2348.665,1353.72;2348.665,1354.84;2348.795,1354.84;2348.795,1353.72)
+    antenna_report: 0 gates over a limit (metal ratio over 220, or another rule), 6 gates from 200 up to 220 stand
+    ANTENNA CHECK PASS
+
+By location in the final database, the first two pairs of gates lie inside the record macros ``u_store.rec[0]`` and
+``u_store.rec[1]``, and the third pair in ``_114541_`` (``sg13g2_a22oi_1``). The report does not name the nets, and which
+macro inputs lead to the first two was not traced. All six are over the kit's limit of 200 and inside the 220 that the
+check lets stand. The same check on the layout before the slew ECO step (same diodes, two nets routed again) gave the
+same six gates and ratios. The check was not run on release 1.2's GDS.
+
+The release run
+---------------
+
+In a clean clone of commit 79e5345 (the figures above recorded), with ``build/flow`` linked to the build's flow folder,
+``signoff run signoff/dpc.toml --release`` ran from 15:40 to 16:06 UTC:
+
+::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS dpc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its IR drop: 7.93 mV (0.661%) on VDD and 8.39 mV (0.699%) on VSS; coverage 99.70% of lines and 99.61% of branches;
+mutants 28 of 30, 19 of 20 in control; LVS compared 327,060 instances and 77,769 nets. ``signoff/pending`` held the
+``tool:`` row for antennas inside the SRAM macros.
+
+The build's own checks on the final layout: ``VIEWS CHECK PASS`` (largest difference 2.16 ps, slow, ``axil_*``),
+``SCAN PASS`` (8 chains of 1,547 or 1,548 registers), and the four-state check of the final netlist.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit b5ac914, with an empty HOME, passed (15:31 to 15:55 UTC), the antenna probe test
+included.

@@ -83,6 +83,9 @@ release 1.2 build 9367060, clock tree              clock tree     -0.29     -1.2
 release 1.2 build, global route and repair         global route   -0.60     -1.96     0.00       0         -    -
 release 1.2 build, finish, extracted               final          -0.44     -1.20     -0.06      -         0    -
 release 1.2 build, sign-off after ECO rounds       final          +0.17     0.00      +0.07      -         0    1,405,507
+release 1.3 build 5aaeb1d, global route           global route   -0.60     -1.96     0.00       0         -    -
+release 1.3 build, finish, extracted               final          -0.45     -1.28     -0.03      -         0    -
+release 1.3 build, sign-off after ECO and slew     final          +0.09     0.00      +0.05      -         0    1,424,500
 =================================================  =============  ========  ========  =========  ========  ===  ==========
 
 The trial rows are recorded in the floorplan trial's run record, the design rows in the placement run record.
@@ -132,3 +135,5 @@ sign-off row gives sign-off's worst slack at the slow corner, its worst hold ove
 corner) and the standard-cell area of its placement check.
 The release 1.2 rows are in the run record Release 1.2, build and sign-off: the release build of 9367060 at 8 threads,
 with the same kinds of figures as the release 1.1 rows above them.
+The release 1.3 rows are in the run record Release 1.3, build and sign-off: the build of 5aaeb1d (release 1.2's RTL
+with the SRAM diodes) at 8 threads and its slew ECO step, with the same kinds of figures.

@@ -10,13 +10,21 @@ chip carries four copies.
 
 ## Status
 
-Release 1.2 is signed off. Its layout is the release build of commit 9367060, made by `make signoff` from an empty build
-folder in a clean clone. Its release run, `signoff run signoff/dpc.toml --release` at commit 2e6fe4d (which adds only
-documents, run records and the recorded figures) on that build's final layout, ended `SIGNOFF PASS dpc: 29 passed; not
-applicable: lock, frozen, rebuilt, levels, faults` (`runs/release_1_2.rst`). `signoff lock` passes in the repository.
-The targets table below gives its figures. One target that the project measures itself is not met: the clock skew of
-`clk_test` in the scan shift mode (Open items).
+Release 1.3 is the current layout: release 1.2's RTL (commit 9367060) with an antenna diode beside each SRAM input
+and beside each gate that an SRAM output drives, and a last ECO step that sizes up drivers of nets still over a slew
+limit. It was built by `make signoff` in a clean clone of commit 5aaeb1d, with the slew ECO step of commit 0f760be run
+on that build's ECO result (`runs/release_1_3.rst`). Its release run, `signoff run signoff/dpc.toml --release` at commit 79e5345 (which adds the recorded figures to
+that source) on that build's final layout, ended `SIGNOFF PASS dpc: 29 passed; not applicable: lock, frozen, rebuilt,
+levels, faults`, with the `tool:` row below in `signoff/pending`. `signoff lock` passes in the repository. The targets
+table below gives its figures. One target that the project measures itself is not met: the clock skew of `clk_test` in
+the scan shift mode (Open items).
 
+Sign-off's antenna check does not read the metal and gates inside the SRAM macros, so it stands open in
+`signoff/pending` as a `tool:` row, and the project's strict antenna check of the final GDS (`make antenna-check`,
+`scripts/antenna_check.sh`) stands in. On release 1.3's GDS it ended `ANTENNA CHECK PASS`: no gate over 220, and 6 gates (3 nets) from 201.0 to 204.2
+on Metal4, which stand (Open items).
+
+Release 1.2 was the layout of commit 9367060, signed off by its release run at commit 2e6fe4d (`runs/release_1_2.rst`).
 Release 1.2 mends two defects of release 1.1 that the integration notes list (Defects of release 1.1): LINK_DROP missed
 the runs of lines refiled while the extractor was 128 or more line starts behind, and RUN_DROP missed the runs past the
 128th of a line that the extractor never reads. The line sequence counts are now as wide as the line number, and such a
@@ -40,6 +48,14 @@ and no build or CI of the main line runs it.
 
 Open items:
 
+- Antennas inside the SRAM macros: sign-off's antenna check cannot see them (`tool:` row in `signoff/pending`); the
+  strict antenna check stands in. In release 1.3's GDS it lists 6 gates at ratios of 201.0 to 204.2 on Metal4, two pairs inside the record macros and one
+  `sg13g2_a22oi_1` input, which stand: they are over the kit's limit of 200 and inside the 220 that the check allows (`runs/release_1_3.rst`,
+  Strict antenna check). The check takes about half an hour and runs in `make signoff`, not in `make ci`, which runs
+  its probe test.
+- 15 of the 3,141 SRAM pins that get a diode have it more than 25 um away after legalization (27 to 154 um), at the
+  east record macro `u_store.rec[0]`; the ECO rounds add another diode for each, which legalization places as far.
+- The slew ECO step sizes drivers only. A net whose largest driver is still over the limit is left to sign-off.
 - Clock skew in the scan shift mode: `clk_test` has 0.677 ns of skew at the slow corner, over the specification's 0.6 ns
   (`scripts/clock_report.sh` ends CLOCK REPORT FAIL), and 2.983 ns insertion, inside 3.0 ns but over the tree redesign's
   aim of 2.7 ns, as are `clk_test` (2.815 ns) and `clk_axil` (2.720 ns) in the functional mode. The latest sink is `u_regs.ar_word[5]`: with two other `clk_axil` registers it lies about 700 um east of
@@ -72,20 +88,21 @@ Open items:
 
 ## Targets and results
 
-The measured figures are release 1.2's, from the release build of 9367060 and its release run.
+The measured figures are release 1.3's, from its build and its release run, except where a row names release 1.2.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup and hold, every mode, slow, typical and fast corners | met | setup +0.172 ns (func and bist, slow), hold +0.069 ns (shift, fast) | signoff slack |
+| Setup and hold, every mode, slow, typical and fast corners | met | setup +0.087 ns (func, slow), hold +0.051 ns (removal, shift, fast) | signoff slack |
 | Slew, capacitance and fanout limits | met | met, every mode and corner | signoff electrical |
 | Clock-pin slew at the typical corner | 150 ps | met on every sink | signoff clocks |
-| Clock insertion delay and skew, every mode and corner | 3.0 ns, 0.6 ns | not met: clk_test (shift, slow) 2.983 ns and 0.677 ns skew; met elsewhere: slow clk_core 2.464 and 0.497 ns, clk_axil 2.720 and 0.271 ns; fast clk_core 1.169 and 0.335 ns, clk_test (shift) 1.326 and 0.335 ns | `scripts/clock_report.sh` (CLOCK REPORT FAIL) |
-| Static IR drop per rail at 1.25 times the power-virus power | 2% (1.6% at the simulated 91.18 mW) | 0.661% VDD (7.93 mV), 0.695% VSS (8.34 mV), lower arm east half | signoff ir, `scripts/drop_map.py` |
-| IR hot spots under the power virus | none | none on either workload | `scripts/drop_map.py` (drop-maps) |
-| Hold buffers | under 10% of cell area | 0.63% (541 cells, 8,834 of 1,405,507 um2) | `scripts/hold_buffers.tcl` |
+| Clock insertion delay and skew, every mode and corner | 3.0 ns, 0.6 ns | release 1.2: not met: clk_test (shift, slow) 2.983 ns and 0.677 ns skew; met elsewhere: slow clk_core 2.464 and 0.497 ns, clk_axil 2.720 and 0.271 ns; fast clk_core 1.169 and 0.335 ns, clk_test (shift) 1.326 and 0.335 ns | `scripts/clock_report.sh` (CLOCK REPORT FAIL) |
+| Static IR drop per rail at 1.25 times the power-virus power | 2% (1.6% at the simulated 91.20 mW) | 0.661% VDD (7.93 mV), 0.699% VSS (8.39 mV) | signoff ir |
+| IR hot spots under the power virus | none | release 1.2: none on either workload | `scripts/drop_map.py` (drop-maps) |
+| Hold buffers | under 10% of cell area | release 1.2: 0.63% (541 cells, 8,834 of 1,405,507 um2) | `scripts/hold_buffers.tcl` |
 | Utilization of the L-shaped core | 52% | 53.0% (3,401,328 of 6,418,698 um2) | `make check-floorplan` |
 | Die area (bounding box of the L) | at most 8,727,000 um2 | 8,726,233 um2 (2,900.16 x 3,008.88 um) | signoff goals |
-| DRC, LVS, antennas, routing | clean | clean (drc, lvs 12 of 12 items, antenna, routing) | signoff drc, lvs, antenna, routing |
+| DRC, LVS, antennas, routing | clean | clean (drc, lvs, antenna, routing) | signoff drc, lvs, antenna, routing |
+| Antenna ratio in the GDS, with the SRAMs' metal and gates | 200 (220 may stand) | none over 220; 6 gates at 201.0 to 204.2 (Metal4) stand |  `make antenna-check` |
 | Patches a line time, sustained workload | at least 15 | 15 | signoff bench |
 | Cycles a patch, sustained workload | at most 33 | 33 | signoff bench |
 | Cells after synthesis (buffers and ties aside) | at most 93,000 | 55,763 (118,304 with the buffers and ties that ABC adds; first estimate 31,000) | `make synth` |
@@ -94,7 +111,7 @@ The measured figures are release 1.2's, from the release build of 9367060 and it
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | signoff mutants |
 | Scan shift through every chain, final netlist | passes | 8 chains of 1,547 or 1,548 registers | `tests/scan/run_scan.sh` |
 | Control outputs known after reset, both netlists | passes | passes | `tests/xcheck/run_xcheck.sh` |
-| Hand-off views against the layout | within 5 ps | 2.26 ps at most (slow, `axil_rdata[3]`) | `make views-check` (VIEWS CHECK PASS) |
+| Hand-off views against the layout | within 5 ps | 2.16 ps at most (slow, `axil_*`) | `make views-check` (VIEWS CHECK PASS) |
 
 ## Running the tests
 
@@ -106,7 +123,8 @@ make ci
 path delays (`make unit-crossings`: the LINE_NUMBER readback across a core reset, and the MBIST status into `clk_test` held to
 the port interface's bound of 16 `clk_test` cycles),
 the flow through global placement, `signoff run --early` on the placed database, and the project's own checks that need
-no layout (floorplan, four-state reset, scan shift, drop-map hot spots), each also on its bad input in `tests/cases/`. It takes about 15
+no layout (floorplan, four-state reset, scan shift, drop-map hot spots), each also on its bad input in `tests/cases/`,
+and the strict antenna check on its probe layouts (`make antenna-check-bad`). It takes about 15
 minutes on 15 cores. `tests/run_bench.sh` runs the testbench alone.
 
 ```
@@ -116,14 +134,14 @@ make signoff
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS, the timing ECO in rounds (`flow/eco.sh`), the
 hand-off views and their read-back check, then `signoff run signoff/dpc.toml --record` beside the project's checks of
 the final results (scan shift through every chain, four-state on both netlists, floorplan, clock insertion and skew,
-hold-buffer share, drop maps with their hot spots). Each part's result and time go to `build/signoff_times.txt`, and the
+hold-buffer share, drop maps with their hot spots, the strict antenna check of the GDS). Each part's result and time go to `build/signoff_times.txt`, and the
 target fails if any part failed. Only the sign-off command's SIGNOFF PASS signs the block off.
 
 ## Documents
 
 The specification is in `doc/`: the plan (floorplan, clocking, power and hot spots, sizes), the port interface, the
 design review and the integration notes for the chip team. `runs/` holds a record of each run that decided something,
-`runs/runs.rst` the table of flow runs, and `signoff/pending` every open item of a limit with its figure (it is empty).
+`runs/runs.rst` the table of flow runs, and `signoff/pending` every open item of a limit with its reason (one `tool:` row: antennas inside the SRAM macros).
 
 ## Tools
 
@@ -132,5 +150,5 @@ design review and the integration notes for the chip team. `runs/` holds a recor
 - Yosys (with its built-in `read_slang`)
 - Verilator
 - Icarus Verilog
-- KLayout
+- KLayout (GDS stream, pictures, and the strict antenna check, which reads the kit's antenna deck at run time)
 - The IHP SG13G2 PDK in `$PDK_ROOT` and the ORFS platform files in `$FLOW_HOME`
