@@ -7,7 +7,10 @@ around the defects of one sensor tap and sends them to the DMA engine. The chip 
 copies are identical, have no connection between them, and each has its own pins, clocks, resets, supply taps and test
 access port.
 
-Every figure in these notes comes from release 1.2 (run record: Release 1.2, build and sign-off), that is from the final
+Release 1.3 is the current layout: release 1.2's RTL laid out again with antenna diodes at the SRAM macros (Antennas at
+the SRAM macros), signed off by its release run with a worst setup slack of +0.087 ns and a worst hold figure of +0.051
+ns (run record: Release 1.3, build and sign-off). Its clock trees, power and drop figures were not yet written into these
+notes: every other figure in them comes from release 1.2 (run record: Release 1.2, build and sign-off), that is from the final
 layout of its release build, its hand-off views, its clock report and drop maps, and sign-off's release run on that
 layout, unless the text names another source. Sign-off passes on that layout (``signoff run --release``: ``SIGNOFF
 PASS``, 29 checks passed, with lock, frozen, rebuilt, levels and faults not applicable in that run), with a worst setup

@@ -111,8 +111,7 @@ Strict antenna check
 By location in the final database, the first two pairs of gates lie inside the record macros ``u_store.rec[0]`` and
 ``u_store.rec[1]``, and the third pair in ``_114541_`` (``sg13g2_a22oi_1``). The report does not name the nets, and which
 macro inputs lead to the first two was not traced. All six are over the kit's limit of 200 and inside the 220 that the
-check lets stand. The same check on the layout before the slew ECO step (same diodes, two nets routed again) gave the
-same six gates and ratios. The check was not run on release 1.2's GDS.
+check lets stand. The same check on the layout between the slew ECO step's two passes gave the same six gates and ratios. The check was not run on release 1.2's GDS.
 
 The release run
 ---------------
