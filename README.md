@@ -56,11 +56,13 @@ Open items:
 - 15 of the 3,141 SRAM pins that get a diode have it more than 25 um away after legalization (27 to 154 um), at the
   east record macro `u_store.rec[0]`; the ECO rounds add another diode for each, which legalization places as far.
 - The slew ECO step sizes drivers only. A net whose largest driver is still over the limit is left to sign-off.
-- Clock skew in the scan shift mode: `clk_test` has 0.677 ns of skew at the slow corner, over the specification's 0.6 ns
-  (`scripts/clock_report.sh` ends CLOCK REPORT FAIL), and 2.983 ns insertion, inside 3.0 ns but over the tree redesign's
-  aim of 2.7 ns, as are `clk_test` (2.815 ns) and `clk_axil` (2.720 ns) in the functional mode. The latest sink is `u_regs.ar_word[5]`: with two other `clk_axil` registers it lies about 700 um east of
-  its leaf driver, and the ECO's clock slew repair gave it a buffer of its own at the end of that wire. Shift-mode hold is
-  met (+0.069 ns at worst). A trial on a copy of the final database that fed that buffer from the level above gave
+- Clock skew in the scan shift mode: `clk_test` has 0.673 ns of skew at the slow corner in release 1.3 (0.677 ns in
+  release 1.2), over the specification's 0.6 ns (`scripts/clock_report.sh` ends CLOCK REPORT FAIL), and 2.973 ns
+  insertion, inside 3.0 ns but over the tree redesign's aim of 2.7 ns, as are `clk_test` (2.821 ns) and `clk_axil`
+  (2.714 ns) in the functional mode. The latest sink is `u_regs.ar_word[5]` in both releases: in release 1.2, with two
+  other `clk_axil` registers, it lay about 700 um east of its leaf driver, and the ECO's clock slew repair gave it a
+  buffer of its own at the end of that wire; release 1.3's tree there was not read. Sign-off's slack check passes in the
+  shift mode in both. A trial on a copy of the final database that fed that buffer from the level above gave
   0.582 ns at the slow corner in the clock report, with the rest of sign-off not run on it; it is not in the released
   layout (`runs/release_1_2.rst`, The clock report fails).
 - An ECO round's detailed route can stall on a crowded spot: on commit 5ed496a's build, 100 shorts at the east mouth of
@@ -95,10 +97,10 @@ The measured figures are release 1.3's, from its build and its release run, exce
 | Setup and hold, every mode, slow, typical and fast corners | met | setup +0.087 ns (func, slow), hold +0.051 ns (removal, shift, fast) | signoff slack |
 | Slew, capacitance and fanout limits | met | met, every mode and corner | signoff electrical |
 | Clock-pin slew at the typical corner | 150 ps | met on every sink | signoff clocks |
-| Clock insertion delay and skew, every mode and corner | 3.0 ns, 0.6 ns | release 1.2: not met: clk_test (shift, slow) 2.983 ns and 0.677 ns skew; met elsewhere: slow clk_core 2.464 and 0.497 ns, clk_axil 2.720 and 0.271 ns; fast clk_core 1.169 and 0.335 ns, clk_test (shift) 1.326 and 0.335 ns | `scripts/clock_report.sh` (CLOCK REPORT FAIL) |
+| Clock insertion delay and skew, every mode and corner | 3.0 ns, 0.6 ns | not met: clk_test (shift, slow) 2.973 ns and 0.673 ns skew; met elsewhere: slow clk_core 2.486 and 0.521 ns, clk_axil 2.714 and 0.265 ns; fast clk_core 1.137 and 0.302 ns, clk_test (shift) 1.302 and 0.312 ns | `scripts/clock_report.sh` (CLOCK REPORT FAIL) |
 | Static IR drop per rail at 1.25 times the power-virus power | 2% (1.6% at the simulated 91.20 mW) | 0.661% VDD (7.93 mV), 0.699% VSS (8.39 mV) | signoff ir |
 | IR hot spots under the power virus | none | release 1.2: none on either workload | `scripts/drop_map.py` (drop-maps) |
-| Hold buffers | under 10% of cell area | release 1.2: 0.63% (541 cells, 8,834 of 1,405,507 um2) | `scripts/hold_buffers.tcl` |
+| Hold buffers | under 10% of cell area | 0.61% (535 cells, 8,736 of 1,424,473 um2) | `scripts/hold_buffers.tcl` |
 | Utilization of the L-shaped core | 52% | 53.0% (3,401,328 of 6,418,698 um2) | `make check-floorplan` |
 | Die area (bounding box of the L) | at most 8,727,000 um2 | 8,726,233 um2 (2,900.16 x 3,008.88 um) | signoff goals |
 | DRC, LVS, antennas, routing | clean | clean (drc, lvs, antenna, routing) | signoff drc, lvs, antenna, routing |
