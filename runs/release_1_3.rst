@@ -133,7 +133,21 @@ mutants 28 of 30, 19 of 20 in control; LVS compared 327,060 instances and 77,769
 ``tool:`` row for antennas inside the SRAM macros.
 
 The build's own checks on the final layout: ``VIEWS CHECK PASS`` (largest difference 2.16 ps, slow, ``axil_*``),
-``SCAN PASS`` (8 chains of 1,547 or 1,548 registers), and the four-state check of the final netlist.
+``SCAN PASS`` (8 chains of 1,547 or 1,548 registers), the four-state check of the final netlist, and hold cells 0.61%
+of the standard-cell area (535 ``sg13g2_dlygate4sd3_1``, 8,736 of 1,424,473 um2). The clock report fails as in release
+1.2, on ``clk_test``'s skew in the scan shift mode at the slow corner (latest sink again ``u_regs.ar_word[5]``):
+
+::
+
+    clock     mode   corner  sinks  macro  min ns  max ns    skew    slew result
+    clk_core  func   slow   12297     36   1.773   2.486   0.521   0.323 PASS
+    clk_axil  func   slow     116      0   2.210   2.714   0.265   0.149 PASS
+    clk_test  func   slow      67      0   2.485   2.821   0.075   0.140 PASS
+    clk_test  shift  slow   12480     36   2.076   2.973   0.673   0.323 FAIL
+    clk_core  func   fast   12297     36   0.754   1.137   0.302   0.219 PASS
+    clk_test  shift  fast   12480     36   0.895   1.302   0.312   0.219 PASS
+
+The floorplan check reads the placed database, which is release 1.2's (53.0%).
 
 Continuous integration
 ----------------------
