@@ -149,6 +149,10 @@ of the standard-cell area (535 ``sg13g2_dlygate4sd3_1``, 8,736 of 1,424,473 um2)
 
 The floorplan check reads the placed database, which is release 1.2's (53.0%).
 
+The drop maps (``make drop-maps``, ``doc/drop_virus.png`` and ``doc/drop_sustained.png``) show no hot spot on either
+workload: virus 91.20 mW, worst 7.93 mV on VDD and 8.39 mV on VSS; sustained 89.29 mW, 7.61 mV and 8.02 mV, both in the lower
+arm's east half.
+
 Continuous integration
 ----------------------
 

@@ -90,7 +90,7 @@ Open items:
 
 ## Targets and results
 
-The measured figures are release 1.3's, from its build and its release run, except where a row names release 1.2.
+The measured figures are release 1.3's, from its build, its own checks and its release run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -98,8 +98,8 @@ The measured figures are release 1.3's, from its build and its release run, exce
 | Slew, capacitance and fanout limits | met | met, every mode and corner | signoff electrical |
 | Clock-pin slew at the typical corner | 150 ps | met on every sink | signoff clocks |
 | Clock insertion delay and skew, every mode and corner | 3.0 ns, 0.6 ns | not met: clk_test (shift, slow) 2.973 ns and 0.673 ns skew; met elsewhere: slow clk_core 2.486 and 0.521 ns, clk_axil 2.714 and 0.265 ns; fast clk_core 1.137 and 0.302 ns, clk_test (shift) 1.302 and 0.312 ns | `scripts/clock_report.sh` (CLOCK REPORT FAIL) |
-| Static IR drop per rail at 1.25 times the power-virus power | 2% (1.6% at the simulated 91.20 mW) | 0.661% VDD (7.93 mV), 0.699% VSS (8.39 mV) | signoff ir |
-| IR hot spots under the power virus | none | release 1.2: none on either workload | `scripts/drop_map.py` (drop-maps) |
+| Static IR drop per rail at 1.25 times the power-virus power | 2% (1.6% at the simulated 91.20 mW) | 0.661% VDD (7.93 mV), 0.699% VSS (8.39 mV), lower arm east half | signoff ir, `scripts/drop_map.py` |
+| IR hot spots under the power virus | none | none on either workload (virus 7.93 and 8.39 mV, sustained 7.61 and 8.02 mV) | `scripts/drop_map.py` (drop-maps) |
 | Hold buffers | under 10% of cell area | 0.61% (535 cells, 8,736 of 1,424,473 um2) | `scripts/hold_buffers.tcl` |
 | Utilization of the L-shaped core | 52% | 53.0% (3,401,328 of 6,418,698 um2) | `make check-floorplan` |
 | Die area (bounding box of the L) | at most 8,727,000 um2 | 8,726,233 um2 (2,900.16 x 3,008.88 um) | signoff goals |
