@@ -9,8 +9,9 @@ access port.
 
 Release 1.3 is the current layout: release 1.2's RTL laid out again with antenna diodes at the SRAM macros (Antennas at
 the SRAM macros), signed off by its release run with a worst setup slack of +0.087 ns and a worst hold figure of +0.051
-ns (run record: Release 1.3, build and sign-off). Its clock trees, power and drop figures were not yet written into these
-notes: every other figure in them comes from release 1.2 (run record: Release 1.2, build and sign-off), that is from the final
+ns (run record: Release 1.3, build and sign-off). The clock insertion table, the power and drop table and the views
+check's result are release 1.3's and say so; every other figure in these notes comes from release 1.2 (run record:
+Release 1.2, build and sign-off), that is from the final
 layout of its release build, its hand-off views, its clock report and drop maps, and sign-off's release run on that
 layout, unless the text names another source. Sign-off passes on that layout (``signoff run --release``: ``SIGNOFF
 PASS``, 29 checks passed, with lock, frozen, rebuilt, levels and faults not applicable in that run), with a worst setup
@@ -133,8 +134,8 @@ asynchronous to the other two.
 edge of ``clk_core``. The block times the paths between the two as synchronous and balances its ``clk_axil`` tree to the
 ``clk_core`` tree, so any difference in arrival between the two pins adds directly to the skew of those paths.
 
-The insertion delays below are from the pin to the registers and macro clock pins, with the 5% OCV derates (earliest early
-arrival to latest late arrival), in the functional mode unless stated. Use them to balance the chip's tree at each pin.
+The insertion delays below are release 1.3's, from the pin to the registers and macro clock pins, with the 5% OCV
+derates (earliest early arrival to latest late arrival), in the functional mode unless stated. Use them to balance the chip's tree at each pin.
 
 .. list-table::
    :header-rows: 1
@@ -147,35 +148,38 @@ arrival to latest late arrival), in the functional mode unless stated. Use them 
      - Skew, slow and fast (ns)
    * - ``clk_core``
      - 12,297
-     - 1.775 to 2.464
-     - 0.753 to 1.169
-     - 0.497 and 0.335
+     - 1.773 to 2.486
+     - 0.754 to 1.137
+     - 0.521 and 0.302
    * - ``clk_axil``
      - 116
-     - 2.209 to 2.720
-     - 0.953 to 1.192
-     - 0.271 and 0.136
+     - 2.210 to 2.714
+     - 0.958 to 1.190
+     - 0.265 and 0.129
    * - ``clk_test``
      - 67
-     - 2.478 to 2.815
-     - 1.051 to 1.201
-     - 0.075 and 0.039
+     - 2.485 to 2.821
+     - 1.055 to 1.207
+     - 0.075 and 0.041
    * - ``clk_test``, scan shift mode
      - 12,480
-     - 2.081 to 2.983
-     - 0.895 to 1.326
-     - 0.677 and 0.335
+     - 2.076 to 2.973
+     - 0.895 to 1.302
+     - 0.673 and 0.312
 
 Each clock is within the specification's limits of 3.0 ns insertion and 0.6 ns skew in the functional and BIST modes at
 both corners, and within 3.0 ns insertion in the scan shift mode. In the scan shift mode at the slow corner ``clk_test``
-has 2.983 ns insertion and 0.677 ns skew, over the 0.6 ns limit: three ``clk_axil`` registers of the register block
-(``u_regs.ar_word[5]``, ``u_regs.lite_active``, ``u_regs.w_full``) lie about 700 um east of their leaf driver, and the
-buffer that keeps the first two within the clock slew limit makes ``u_regs.ar_word[5]`` the latest sink, 2.720 ns in the
-functional mode and 2.983 ns behind the shift mode's clock mux. Hold in the shift mode is met at both corners (+0.069 ns at worst, at the
-fast corner), and the shift clock runs at 40 ns. The BIST mode gives the functional mode's figures. Against release 1.1,
-``clk_axil``'s latest arrival at the slow corner is 0.075 ns later and ``clk_core``'s 0.013 ns earlier, so a chip tree
-balanced to release 1.1's latencies should be checked again. The Liberty views carry the same trees without derates as clock tree path arcs, for example
-``clk_core`` at 1.853 to 2.327 ns (slow), 1.169 to 1.555 ns (typical) and 0.788 to 1.108 ns (fast) for a rising edge.
+has 2.973 ns insertion and 0.673 ns skew, over the 0.6 ns limit, and its latest sink is ``u_regs.ar_word[5]``, 2.714 ns
+in the functional mode and 2.973 ns behind the shift mode's clock mux. In release 1.2 (0.677 ns) three ``clk_axil``
+registers of the register block (``u_regs.ar_word[5]``, ``u_regs.lite_active``, ``u_regs.w_full``) lay about 700 um
+east of their leaf driver, and the buffer that kept the first two within the clock slew limit made
+``u_regs.ar_word[5]`` the latest sink; release 1.3's tree there was not read. Sign-off's hold and removal checks pass in
+the shift mode at both corners (+0.051 ns at worst, the removal check of ``u_lite_reset.release_n`` at the fast corner),
+and the shift clock runs at 40 ns. The BIST mode gives the functional mode's figures. Against release 1.2,
+``clk_core``'s latest arrival at the slow corner is 0.022 ns later and ``clk_axil``'s 0.006 ns earlier, so a chip tree
+balanced to release 1.2's latencies should be checked again. Release 1.3's Liberty views carry the same trees without
+derates as clock tree path arcs, for example ``clk_core`` at 1.851 to 2.348 ns (slow), 1.169 to 1.542 ns (typical) and
+0.788 to 1.077 ns (fast) for a rising edge.
 
 The port list, the protocols, the register map and the port budgets are in the port interface. The budgets count from
 the mean clock arrival at the block's registers, and the view SDC names, for each clock, the register whose arrival is
@@ -223,8 +227,8 @@ each way. The copies' chains can be shifted in parallel or one copy at a time.
 Power and IR drop
 =================
 
-Sign-off's power and ir checks on the final layout, at the typical corner (1.20 V), with the activity of the testbench's
-two workloads on the final netlist:
+Sign-off's power and ir checks on release 1.3's final layout (``make drop-maps``), at the typical corner (1.20 V), with
+the activity of the testbench's two workloads on the final netlist:
 
 .. list-table::
    :header-rows: 1
@@ -235,15 +239,15 @@ two workloads on the final netlist:
      - VDD worst drop
      - VSS worst drop
    * - Power virus
-     - 91.18 mW (release 1.0: 108.31 mW)
+     - 91.20 mW (release 1.0: 108.31 mW)
      - 7.93 mV (0.66%)
-     - 8.34 mV (0.70%)
+     - 8.39 mV (0.70%)
    * - Sustained
-     - 89.27 mW (release 1.0: 106.50 mW)
+     - 89.29 mW (release 1.0: 106.50 mW)
      - 7.61 mV (0.63%)
-     - 7.98 mV (0.67%)
+     - 8.02 mV (0.67%)
 
-The worst points lie in the east half of the lower arm, at x 1,974 um, y 1,338 um on VDD and x 2,081 um, y 133 um on
+The worst points lie in the east half of the lower arm, at x 1,968 um, y 1,338 um on VDD and x 2,081 um, y 133 um on
 VSS (beside run buffer 0), for both workloads. At 1.25 times the virus power the block's own drop becomes about 0.83% on
 VDD and 0.87% on VSS, against its 2% limit.
 
@@ -317,7 +321,8 @@ flat timing. That tolerance covers the linear interpolation of the model's load 
 these views, and a fault such as a model of the wrong corner or a driving cell counted into the arcs lies well above it.
 ``make views-check-bad`` runs the check on a copy with one pin moved and one arc changed, and expects it to fail on both.
 
-Run on the release build's views, the check ends ``VIEWS CHECK PASS`` after 209 s. The largest difference
+On release 1.3's views the check ends ``VIEWS CHECK PASS`` after 263 s, with 2.16 ps at most (slow, ``axil_*``). The
+table below is release 1.2's run (``VIEWS CHECK PASS`` after 209 s). The largest difference
 between the model and flat timing in each port group:
 
 .. list-table::
