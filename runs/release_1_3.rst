@@ -48,8 +48,9 @@ their logs:
 
 Synthesis, placement and the clock tree are release 1.2's (same RTL and flow). The global routes' slack after repair is
 release 1.2's to the picosecond (-0.600 ns), since the diodes come after the repair. The route stage took 73 minutes
-(11:09 to 12:22 UTC). The 15 pins whose diode the legalizer put more than 25 um away are inputs of the east record
-macro ``u_store.rec[0]`` (``B_DIN`` and ``B_BIST_DIN`` bits 24 to 31, and others), at 27 to 154 um.
+(11:09 to 12:22 UTC). The 15 pins whose diode the legalizer put more than 25 um away are all inputs of the record
+macro ``u_store.rec[0]``: ``B_DIN[24]`` to ``B_DIN[31]`` and ``B_BIST_DIN[25]`` to ``B_BIST_DIN[31]``, at 27 to 154 um
+(read again on the final database).
 
 The ECO's rounds, on sign-off's parasitics of each round's layout:
 
