@@ -243,67 +243,6 @@ proc read_cap_limits {} {
     return $limits
 }
 
-# Size up the driver of every clock sink whose slew at the typical corner is
-# over eco_clock_slew, to the next buffer of clock_buffers. On the frozen
-# layout a gated leaf buffer (sg13g2_buf_4) that drove 8 registers over
-# 204 x 98 um gave them 154.55 ps at the typical corner, against sign-off's
-# clock slew limit of 150 ps.
-# Give the sinks of DRIVER whose slew at the typical corner is over LIMIT a
-# buffer of their own at their centre, where the driver has no larger size.
-# On the clean build's routed database a sg13g2_buf_16 of the clk_lite tree
-# gave u_regs.aw_word[5] 0.158 ns at the end of a long leaf wire.
-proc split_clock_net {driver limit} {
-    global clock_buffers
-    set block [ord::get_db_block]
-    set net [[[$block findInst $driver] findITerm X] getNet]
-    set scenes [list [sta::find_scene typ]]
-    set loads {}
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set slew 0.0
-        foreach vertex [$pin vertices] {
-            foreach transition {rise fall} {
-                set slew [expr {max($slew, [$vertex slew_scenes_string $transition $scenes max 0 6])}]
-            }
-        }
-        if {$slew <= $limit} continue
-        lappend loads $pin
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    if {![llength $loads]} {
-        error "no sink of $driver is over $limit ns at the typical corner"
-    }
-    set count [llength $loads]
-    insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $loads -buffer_name eco_clock_leaf \
-        -location [list [dbu [expr {$sum_x / $count}]] [dbu [expr {$sum_y / $count}]]]
-}
-
-proc size_up_clock_drivers {limit} {
-    global clock_buffers clock_sink_buffer
-    set sizes [concat $clock_sink_buffer $clock_buffers]
-    set sized 0
-    dict for {name slew} [slow_clock_sinks typ $limit] {
-        set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
-        set index [lsearch -exact $sizes $master]
-        if {$index < 0 || $index == [llength $sizes] - 1} {
-            split_clock_net $name $limit
-            progress [format "  clock driver %s (%s) gave %.3f ns at the typical corner, its slow sinks take a buffer of their own" $name $master $slew]
-            incr sized
-            continue
-        }
-        set larger [lindex $sizes [expr {$index + 1}]]
-        replace_cell $name $larger
-        progress [format "  clock driver %s %s to %s, sinks at %.3f ns at the typical corner" $name $master $larger $slew]
-        incr sized
-    }
-    return $sized
-}
-
 # The ECO's setup margin. The new detailed route moves every net: on the
 # clean build's routed database the ECO's own timing met with a 0.05 ns margin
 # and sign-off then read -0.119 ns on one ring read path.

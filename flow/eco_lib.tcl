@@ -368,3 +368,107 @@ proc delay_buffers {pattern} {
     }
     return $buffers
 }
+
+# Size up the driver of every clock sink whose slew at the typical corner is
+# over eco_clock_slew, to the next buffer of clock_buffers. On the frozen
+# layout a gated leaf buffer (sg13g2_buf_4) that drove 8 registers over
+# 204 x 98 um gave them 154.55 ps at the typical corner, against sign-off's
+# clock slew limit of 150 ps.
+#
+# Where the driver has no larger size, split_clock_net gives its slow sinks a
+# buffer of their own at their centre. On the clean build's routed database a
+# sg13g2_buf_16 of the clk_lite tree gave u_regs.aw_word[5] 0.158 ns at the
+# end of a long leaf wire.
+#
+# The new buffer hangs beside the driver, on the driver's input net, and not
+# behind it. Behind it, the buffer sat at the end of the driver's 700 um wire
+# and its two clk_axil registers arrived 0.16 ns later than before; in the
+# scan shift mode, where the clk_lite tree hangs behind clk_test's mux, they
+# were the latest of clk_test's sinks and set its skew over 0.6 ns. Beside
+# the driver, the buffer's input net comes from the level above and takes
+# the buffer's own wire, not the driver's. The buffer goes behind the driver
+# only where the driver has more than one input (a clock gate: its input net
+# is ungated) or the input net is at the tree's fanout limit.
+proc split_clock_net {driver limit} {
+    global clock_buffers clock_cluster_size
+    set block [ord::get_db_block]
+    set inst [$block findInst $driver]
+    set net [[$inst findITerm X] getNet]
+    set scenes [list [sta::find_scene typ]]
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew 0.0
+        foreach vertex [$pin vertices] {
+            foreach transition {rise fall} {
+                set slew [expr {max($slew, [$vertex slew_scenes_string $transition $scenes max 0 6])}]
+            }
+        }
+        if {$slew <= $limit} continue
+        lappend loads $pin
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {![llength $loads]} {
+        error "no sink of $driver is over $limit ns at the typical corner"
+    }
+    set driver_inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend driver_inputs $iterm
+        }
+    }
+    set parent NULL
+    if {[llength $driver_inputs] == 1} {
+        set parent [[lindex $driver_inputs 0] getNet]
+    }
+    set parent_loads 0
+    if {$parent ne "NULL"} {
+        foreach iterm [$parent getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr parent_loads
+            }
+        }
+    }
+    set count [llength $loads]
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $loads -buffer_name eco_clock_leaf \
+        -location [list [dbu [expr {$sum_x / $count}]] [dbu [expr {$sum_y / $count}]]]
+    set leaf_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    set buffer [[$leaf_net getFirstOutput] getInst]
+    if {$parent eq "NULL" || $parent_loads >= $clock_cluster_size} {
+        return [list [$buffer getName] [$net getName]]
+    }
+    set buffer_input [$buffer findITerm A]
+    if {[$buffer_input getNet] ne $net} {
+        error "the buffer [$buffer getName] inserted for $driver is not fed from [$net getName]"
+    }
+    $buffer_input disconnect
+    $buffer_input connect $parent
+    return [list [$buffer getName] [$parent getName]]
+}
+
+proc size_up_clock_drivers {limit} {
+    global clock_buffers clock_sink_buffer
+    set sizes [concat $clock_sink_buffer $clock_buffers]
+    set sized 0
+    dict for {name slew} [slow_clock_sinks typ $limit] {
+        set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+        set index [lsearch -exact $sizes $master]
+        if {$index < 0 || $index == [llength $sizes] - 1} {
+            lassign [split_clock_net $name $limit] buffer feed
+            progress [format "  clock driver %s (%s) gave %.3f ns at the typical corner, its slow sinks take a buffer of their own, %s, fed from %s" \
+                $name $master $slew $buffer $feed]
+            incr sized
+            continue
+        }
+        set larger [lindex $sizes [expr {$index + 1}]]
+        replace_cell $name $larger
+        progress [format "  clock driver %s %s to %s, sinks at %.3f ns at the typical corner" $name $master $larger $slew]
+        incr sized
+    }
+    return $sized
+}
