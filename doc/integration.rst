@@ -8,16 +8,14 @@ copies are identical, have no connection between them, and each has its own pins
 access port.
 
 Release 1.3 is the current layout: release 1.2's RTL laid out again with antenna diodes at the SRAM macros (Antennas at
-the SRAM macros), signed off by its release run with a worst setup slack of +0.087 ns and a worst hold figure of +0.051
-ns (run record: Release 1.3, build and sign-off). The clock insertion table, the power and drop table and the views
-check's result are release 1.3's and say so; every other figure in these notes comes from release 1.2 (run record:
-Release 1.2, build and sign-off), that is from the final
-layout of its release build, its hand-off views, its clock report and drop maps, and sign-off's release run on that
-layout, unless the text names another source. Sign-off passes on that layout (``signoff run --release``: ``SIGNOFF
-PASS``, 29 checks passed, with lock, frozen, rebuilt, levels and faults not applicable in that run), with a worst setup
-slack of +0.172 ns and a worst hold slack of +0.069 ns over every mode and corner. Of the project's own checks of the
-final results, the clock report fails: ``clk_test`` in the scan shift mode has 0.677 ns of skew at the slow corner,
-over the specification's 0.6 ns (Clocks). Every other one passes in the same build.
+the SRAM macros). Its release run (``signoff run --release``) ended ``SIGNOFF PASS``, with a worst setup slack of +0.087
+ns and a worst hold figure of +0.051 ns (run record: Release 1.3, build and sign-off). The block is not signed off: of
+the project's own checks of the final results, the clock report fails, since ``clk_test`` in the scan shift mode has
+0.673 ns of skew at the slow corner, over the specification's 0.6 ns (Clocks). The clock insertion table, the power and
+drop table and the views check's result are release 1.3's and say so; every other figure in these notes comes from
+release 1.2 (run record: Release 1.2, build and sign-off), that is from the final layout of its release build, its
+hand-off views, its clock report and drop maps, and sign-off's release run on that layout, unless the text names
+another source.
 
 Outline
 =======

@@ -12,19 +12,23 @@ chip carries four copies.
 
 Release 1.3 is the current layout: release 1.2's RTL (commit 9367060) with an antenna diode beside each SRAM input
 and beside each gate that an SRAM output drives, and a last ECO step that sizes up drivers of nets still over a slew
-limit. It was built by `make signoff` in a clean clone of commit 5aaeb1d, with the slew ECO step of commit 0f760be run
-on that build's ECO result (`runs/release_1_3.rst`). Its release run, `signoff run signoff/dpc.toml --release` at commit 79e5345 (which adds the recorded figures to
-that source) on that build's final layout, ended `SIGNOFF PASS dpc: 29 passed; not applicable: lock, frozen, rebuilt,
-levels, faults`, with the `tool:` row below in `signoff/pending`. `signoff lock` passes in the repository. The targets
-table below gives its figures. One target that the project measures itself is not met: the clock skew of `clk_test` in
-the scan shift mode (Open items).
+limit. Its release run, `signoff run signoff/dpc.toml --release` at commit 79e5345 on that layout, ended `SIGNOFF PASS
+dpc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (`runs/release_1_3.rst`). The targets table
+below gives its figures.
+
+The block is not signed off. The project's clock report fails on release 1.3's layout: `clk_test` in the scan shift
+mode has 0.673 ns of skew at the slow corner, against the specification's 0.6 ns (row `clock-report` in
+`signoff/pending`, Open items). And release 1.3's layout is not the result of one `make signoff` run: it is the build
+of commit 5aaeb1d with the slew ECO step run by hand on that build's ECO result, its first pass in an earlier,
+single-pass version of the step.
 
 Sign-off's antenna check does not read the metal and gates inside the SRAM macros, so it stands open in
 `signoff/pending` as a `tool:` row, and the project's strict antenna check of the final GDS (`make antenna-check`,
 `scripts/antenna_check.sh`) stands in. On release 1.3's GDS it ended `ANTENNA CHECK PASS`: no gate over 220, and 6 gates (3 nets) from 201.0 to 204.2
 on Metal4, which stand (Open items).
 
-Release 1.2 was the layout of commit 9367060, signed off by its release run at commit 2e6fe4d (`runs/release_1_2.rst`).
+Release 1.2 was the layout of commit 9367060; its release run at commit 2e6fe4d ended `SIGNOFF PASS`, and its clock
+report failed with the same miss (0.677 ns), so it was not signed off either (`runs/release_1_2.rst`).
 Release 1.2 mends two defects of release 1.1 that the integration notes list (Defects of release 1.1): LINK_DROP missed
 the runs of lines refiled while the extractor was 128 or more line starts behind, and RUN_DROP missed the runs past the
 128th of a line that the extractor never reads. The line sequence counts are now as wide as the line number, and such a
@@ -42,7 +46,7 @@ of 0.4 (`runs/signoff_repaired.rst`), takes the vertical tracks east of the ring
 carried straps' supply vias at the grid stage, and closes timing by ECO rounds that time the input ports as sign-off
 does (`runs/port_hold.rst`, `runs/release_1_1.rst`).
 
-Release 1.0 is the flow of commit cbd85fa at the frozen RTL, signed off by its release run (`runs/release.rst`).
+Release 1.0 is the flow of commit cbd85fa at the frozen RTL; its release run ended `SIGNOFF PASS` (`runs/release.rst`).
 `retired/eco_vias.tcl` is release 1.0's supply via repair after the ECO; it runs at cbd85fa only (`make vias` there),
 and no build or CI of the main line runs it.
 
@@ -56,15 +60,13 @@ Open items:
 - 15 of the 3,141 SRAM pins that get a diode have it more than 25 um away after legalization (27 to 154 um), at the
   east record macro `u_store.rec[0]`; the ECO rounds add another diode for each, which legalization places as far.
 - The slew ECO step sizes drivers only. A net whose largest driver is still over the limit is left to sign-off.
-- Clock skew in the scan shift mode: `clk_test` has 0.673 ns of skew at the slow corner in release 1.3 (0.677 ns in
-  release 1.2), over the specification's 0.6 ns (`scripts/clock_report.sh` ends CLOCK REPORT FAIL), and 2.973 ns
-  insertion, inside 3.0 ns but over the tree redesign's aim of 2.7 ns, as are `clk_test` (2.821 ns) and `clk_axil`
-  (2.714 ns) in the functional mode. The latest sink is `u_regs.ar_word[5]` in both releases: in release 1.2, with two
-  other `clk_axil` registers, it lay about 700 um east of its leaf driver, and the ECO's clock slew repair gave it a
-  buffer of its own at the end of that wire; release 1.3's tree there was not read. Sign-off's slack check passes in the
-  shift mode in both. A trial on a copy of the final database that fed that buffer from the level above gave
-  0.582 ns at the slow corner in the clock report, with the rest of sign-off not run on it; it is not in the released
-  layout (`runs/release_1_2.rst`, The clock report fails).
+- Clock skew in the scan shift mode: `clk_test` has 0.673 ns of skew at the slow corner in release 1.3, over the
+  specification's 0.6 ns (`scripts/clock_report.sh` ends CLOCK REPORT FAIL), and 2.973 ns insertion, inside 3.0 ns but
+  over the tree redesign's aim of 2.7 ns, as are `clk_test` (2.821 ns) and `clk_axil` (2.714 ns) in the functional
+  mode. The latest sink is `u_regs.ar_word[5]`: the ECO's clock slew repair gave it and two other `clk_axil` registers
+  a buffer of their own behind their leaf driver `clkbuf_5_23__f_clk_lite`, at the end of that driver's 700 um wire,
+  and in the shift mode the `clk_lite` tree hangs behind `clk_test`'s clock mux. Since commit 3fc0a02 the ECO hangs
+  such a buffer beside its driver, on the driver's input net; no layout has been built with it yet.
 - An ECO round's detailed route can stall on a crowded spot: on commit 5ed496a's build, 100 shorts at the east mouth of
   the ring channel between banks 4 and 5 held for five iterations and took 92 minutes to clear. Release 1.1's and 1.2's builds did
   not stall (at most eleven iterations a round), and a trial that rerouted the nets around such violations did not converge
@@ -137,17 +139,20 @@ make signoff
 hand-off views and their read-back check, then `signoff run signoff/dpc.toml --record` beside the project's checks of
 the final results (scan shift through every chain, four-state on both netlists, floorplan, clock insertion and skew,
 hold-buffer share, drop maps with their hot spots, the strict antenna check of the GDS). Each part's result and time go to `build/signoff_times.txt`, and the
-target fails if any part failed. Only the sign-off command's SIGNOFF PASS signs the block off.
+target fails if any part failed. The block is signed off when one such run, from a clean checkout, gives SIGNOFF PASS
+at every level and the project's checks pass. Until then each miss stands in `signoff/pending` with its figure.
 
 ## Documents
 
 The specification is in `doc/`: the plan (floorplan, clocking, power and hot spots, sizes), the port interface, the
 design review and the integration notes for the chip team. `runs/` holds a record of each run that decided something,
-`runs/runs.rst` the table of flow runs, and `signoff/pending` every open item of a limit with its reason (one `tool:` row: antennas inside the SRAM macros).
+`runs/runs.rst` the table of flow runs, and `signoff/pending` each miss with its figure and cause: one `tool:` row, antennas inside the SRAM macros, and the
+clock report's `clock-report` row, `clk_test`'s skew in the scan shift mode.
 
 ## Tools
 
-- `signoff`, the machine's sign-off command, which is the project's sign-off. Only SIGNOFF PASS signs the design off.
+- `signoff`, the machine's sign-off command, which is the project's sign-off. Nothing short of its SIGNOFF PASS, in a
+  `make signoff` run whose own checks pass, signs the design off.
 - OpenROAD and OpenSTA
 - Yosys (with its built-in `read_slang`)
 - Verilator
