@@ -29,6 +29,10 @@ for pass in 1 2 3; do
         unchanged)
             exit 0
             ;;
+        stuck)
+            echo "eco_slew: pins over a limit that neither a larger driver nor a buffer mends; sign-off judges them"
+            exit 0
+            ;;
         resized)
             FLOW_OUT=$out FINISH_SOURCE=eco $openroad flow/finish.tcl > "$out/eco_rounds/slew_${pass}_finish.log" 2>&1 \
                 || { tail -20 "$out/eco_rounds/slew_${pass}_finish.log"; exit 1; }

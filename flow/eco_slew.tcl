@@ -4,10 +4,15 @@
 # database on sign-off's parasitics of it (ECO_SPEF), finds every pin over a
 # slew or capacitance limit at the three corners, and sizes up the cell that
 # drives each such net, one drive strength at a time, until the pin is within
-# its limit on the same parasitics or no larger size is left. The resized
-# cells are legalized with every other cell held, their nets are routed
-# again, and the result is saved as the ECO's database for finish.tcl. With
-# no pin over a limit it changes nothing and writes no database.
+# its limit on the same parasitics or no larger size is left. An input pin
+# whose driver has no larger size gets a buffer of its own beside it: in the
+# build of commit 3fc0a02 the A_DIN[24] pins of ring banks 8 and 9 stayed at
+# 0.399 and 0.391 ns against 0.38 ns (fast) behind an sg13g2_buf_16. The new
+# and resized cells are legalized with every other cell held, their nets are
+# routed again, and the result is saved as the ECO's database for finish.tcl.
+# With no pin over a limit it changes nothing and writes no database; with
+# pins over a limit that it cannot mend it writes none either (verdict
+# stuck), and sign-off judges them.
 
 set stage eco_slew
 source flow/lib.tcl
@@ -65,26 +70,49 @@ write_net_pins $out_dir/eco_rounds/slew_nets.txt
 set before [inst_masters]
 global_route -start_incremental
 set sized {}
+set beside {}
 for {set pass 1} {$pass <= 3 && [llength $violators]} {incr pass} {
+    # one drive strength a pass for a driver with several pins over a limit:
+    # in the build of commit 3fc0a02 a single pass took fanout44234 from
+    # sg13g2_buf_1 to sg13g2_buf_16 for five pins of one net
+    set stepped {}
     foreach pin $violators {
         set cell [pin_driver $pin]
         set name [get_full_name $cell]
+        if {[dict exists $stepped $name]} continue
         set master [get_property $cell ref_name]
         set larger [next_size $master]
         if {$larger eq ""} {
-            progress "  $pin: its driver $name ($master) has no larger size"
+            set load [get_pins $pin]
+            if {[get_property $load direction] ne "input" || [dict exists $beside $pin]} {
+                progress "  $pin: its driver $name ($master) has no larger size"
+                continue
+            }
+            set box [[sta::sta_to_db_pin $load] getBBox]
+            insert_buffer -buffer_cell $eco_drive_buffer -load_pins [list $load] -buffer_name eco_slew \
+                -location [list [dbu [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            dict set beside $pin 1
+            progress "  $pin: its driver $name ($master) has no larger size, a $eco_drive_buffer beside the pin takes it"
             continue
         }
         replace_cell $name $larger
         lappend sized $name
+        dict set stepped $name 1
         progress "  $pin: driver $name $master to $larger"
     }
     set violators [electrical_violators]
     progress "pass $pass: [llength $violators] pins over a limit on sign-off's parasitics: $violators"
 }
+if {![llength $sized] && ![dict size $beside]} {
+    global_route -end_incremental -allow_congestion
+    progress "no driver sized and no buffer added, [llength $violators] pins left to sign-off: $violators"
+    puts $channel stuck
+    close $channel
+    exit 0
+}
 set changed [legalize_changed $before]
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/eco_slew_congestion.rpt
-progress "sized up [llength [lsort -unique $sized]] drivers, legalized $changed cells"
+progress "sized up [llength [lsort -unique $sized]] drivers, buffered [dict size $beside] pins beside them, legalized $changed cells"
 progress "destroyed the wires of [destroy_changed_wires $out_dir/eco_rounds/slew_nets.txt] nets whose pins changed"
 detailed_route_with_antennas eco_slew
 save_stage eco
