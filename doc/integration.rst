@@ -168,10 +168,12 @@ derates (earliest early arrival to latest late arrival), in the functional mode 
 Each clock is within the specification's limits of 3.0 ns insertion and 0.6 ns skew in the functional and BIST modes at
 both corners, and within 3.0 ns insertion in the scan shift mode. In the scan shift mode at the slow corner ``clk_test``
 has 2.973 ns insertion and 0.673 ns skew, over the 0.6 ns limit, and its latest sink is ``u_regs.ar_word[5]``, 2.714 ns
-in the functional mode and 2.973 ns behind the shift mode's clock mux. In release 1.2 (0.677 ns) three ``clk_axil``
-registers of the register block (``u_regs.ar_word[5]``, ``u_regs.lite_active``, ``u_regs.w_full``) lay about 700 um
-east of their leaf driver, and the buffer that kept the first two within the clock slew limit made
-``u_regs.ar_word[5]`` the latest sink; release 1.3's tree there was not read. Sign-off's hold and removal checks pass in
+in the functional mode and 2.973 ns behind the shift mode's clock mux. Three ``clk_axil`` registers of the register
+block (``u_regs.ar_word[5]``, ``u_regs.lite_active``, ``u_regs.w_full``) lie about 700 um east of their leaf driver,
+and the buffer that the ECO gave them to keep them within the clock slew limit, behind that driver, made
+``u_regs.ar_word[5]`` the latest sink, in release 1.2 (0.677 ns) and 1.3 alike. A build of the main line whose ECO
+feeds that buffer from the level above meets the target (0.594 ns) but is no release (run record: Build with the
+split clock buffer beside its driver). Sign-off's hold and removal checks pass in
 the shift mode at both corners (+0.051 ns at worst, the removal check of ``u_lite_reset.release_n`` at the fast corner),
 and the shift clock runs at 40 ns. The BIST mode gives the functional mode's figures. Against release 1.2,
 ``clk_core``'s latest arrival at the slow corner is 0.022 ns later and ``clk_axil``'s 0.006 ns earlier, so a chip tree

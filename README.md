@@ -17,10 +17,16 @@ dpc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (`runs/re
 below gives its figures.
 
 The block is not signed off. The project's clock report fails on release 1.3's layout: `clk_test` in the scan shift
-mode has 0.673 ns of skew at the slow corner, against the specification's 0.6 ns (row `clock-report` in
-`signoff/pending`, Open items). And release 1.3's layout is not the result of one `make signoff` run: it is the build
-of commit 5aaeb1d with the slew ECO step run by hand on that build's ECO result, its first pass in an earlier,
-single-pass version of the step.
+mode has 0.673 ns of skew at the slow corner, against the specification's 0.6 ns. And release 1.3's layout is not the
+result of one `make signoff` run: it is the build of commit 5aaeb1d with the slew ECO step run by hand on that build's
+ECO result, its first pass in an earlier, single-pass version of the step.
+
+The one `make signoff` run of the main line, at commit 3fc0a02 from a clean clone (`runs/split_clock_build.rst`), mends
+the skew where it arose, in the ECO's clock slew repair, and its clock report passes: `clk_test` in shift has 0.594 ns
+of skew and 2.892 ns insertion at the slow corner. Its sign-off fails on two SRAM inputs over the slew limit at the
+fast corner, `A_DIN[24]` of ring banks 8 and 9 at 0.399 and 0.391 ns against 0.38 ns, which the slew ECO step of that
+commit could not mend by sizing their driver. That layout is no release. `signoff/pending` lists both misses with their
+figures: `clock-report` (release 1.3) and the three `dpc:electrical` items (the build of 3fc0a02).
 
 Sign-off's antenna check does not read the metal and gates inside the SRAM macros, so it stands open in
 `signoff/pending` as a `tool:` row, and the project's strict antenna check of the final GDS (`make antenna-check`,
@@ -59,14 +65,19 @@ Open items:
   its probe test.
 - 15 of the 3,141 SRAM pins that get a diode have it more than 25 um away after legalization (27 to 154 um), at the
   east record macro `u_store.rec[0]`; the ECO rounds add another diode for each, which legalization places as far.
-- The slew ECO step sizes drivers only. A net whose largest driver is still over the limit is left to sign-off.
-- Clock skew in the scan shift mode: `clk_test` has 0.673 ns of skew at the slow corner in release 1.3, over the
-  specification's 0.6 ns (`scripts/clock_report.sh` ends CLOCK REPORT FAIL), and 2.973 ns insertion, inside 3.0 ns but
-  over the tree redesign's aim of 2.7 ns, as are `clk_test` (2.821 ns) and `clk_axil` (2.714 ns) in the functional
-  mode. The latest sink is `u_regs.ar_word[5]`: the ECO's clock slew repair gave it and two other `clk_axil` registers
-  a buffer of their own behind their leaf driver `clkbuf_5_23__f_clk_lite`, at the end of that driver's 700 um wire,
-  and in the shift mode the `clk_lite` tree hangs behind `clk_test`'s clock mux. Since commit 3fc0a02 the ECO hangs
-  such a buffer beside its driver, on the driver's input net; no layout has been built with it yet.
+- The slew ECO step of commit 3fc0a02 only sized drivers, a step for each pin over a limit, and a pass that changed
+  nothing still routed and finished again. The step now gives an input pin whose driver has no larger size an
+  `sg13g2_buf_8` beside it, steps a driver once a pass, and stops when a pass can change nothing. On a copy of the
+  3fc0a02 build's final database it buffered the two `A_DIN[24]` pins, and sign-off's parasitics, electrical and slack
+  checks then passed (setup +0.145 ns, hold +0.057 ns). No `make signoff` run has used it yet, and its one-step and stop
+  paths have not run.
+- Clock skew in the scan shift mode: release 1.3 has 0.673 ns at the slow corner (CLOCK REPORT FAIL), from the ECO's
+  clock slew repair, which gave `u_regs.ar_word[5]` and two other `clk_axil` registers a buffer behind their leaf driver
+  `clkbuf_5_23__f_clk_lite`, at the end of that driver's 700 um wire; in the shift mode the `clk_lite` tree hangs
+  behind `clk_test`'s clock mux. Since commit 3fc0a02 the buffer hangs beside its driver, on the driver's input net, and
+  the build of that commit has 0.594 ns, 6 ps inside the target: the buffer's own stage still puts that branch 0.068
+  ns after the same registers before the ECO. Insertion at the slow corner is inside 3.0 ns and over the tree
+  redesign's aim of 2.7 ns: `clk_test` 2.892 ns in shift and 2.820 ns in the functional mode, `clk_axil` 2.635 ns.
 - An ECO round's detailed route can stall on a crowded spot: on commit 5ed496a's build, 100 shorts at the east mouth of
   the ring channel between banks 4 and 5 held for five iterations and took 92 minutes to clear. Release 1.1's and 1.2's builds did
   not stall (at most eleven iterations a round), and a trial that rerouted the nets around such violations did not converge
@@ -92,7 +103,8 @@ Open items:
 
 ## Targets and results
 
-The measured figures are release 1.3's, from its build, its own checks and its release run.
+The measured figures are release 1.3's, from its build, its own checks and its release run. The build of commit
+3fc0a02, which is no release, has the clock and slew figures that Status gives.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -146,8 +158,9 @@ at every level and the project's checks pass. Until then each miss stands in `si
 
 The specification is in `doc/`: the plan (floorplan, clocking, power and hot spots, sizes), the port interface, the
 design review and the integration notes for the chip team. `runs/` holds a record of each run that decided something,
-`runs/runs.rst` the table of flow runs, and `signoff/pending` each miss with its figure and cause: one `tool:` row, antennas inside the SRAM macros, and the
-clock report's `clock-report` row, `clk_test`'s skew in the scan shift mode.
+`runs/runs.rst` the table of flow runs, and `signoff/pending` each miss with its figure and cause: one `tool:` row, antennas inside the SRAM macros; the
+clock report's `clock-report` row, `clk_test`'s skew in the scan shift mode in release 1.3; and three `dpc:electrical`
+rows, the two SRAM inputs over the slew limit in the build of commit 3fc0a02.
 
 ## Tools
 
