@@ -117,30 +117,15 @@ cells 0.61% of the standard-cell area (535 ``sg13g2_dlygate4sd3_1``, pass) and t
 virus 91.19 mW, 7.93 mV on VDD and 8.39 mV on VSS; sustained 89.29 mW, 7.61 and 8.02 mV, both in the lower arm's east
 half).
 
-Sign-off's full run in the build (``signoff run signoff/dpc.toml --record``, beside the project's checks) failed its
-electrical check on the same two pins (25 of 28 items), and passed design, size, structure, antenna, bench, placement,
-crossings, equiv, coverage, grid, parasitics, slack (63 of 63), corners, clocks, exceptions, constrained, sdc, routing,
-power, macros, rtl, gatesim, ir, mutants and lvs.
+Sign-off's full run in the build (``signoff run signoff/dpc.toml --record``, beside the project's checks, 3,568 s)
+ended ``SIGNOFF FAIL dpc (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels,
+faults, record``, with the electrical check failing on the same two pins (25 of 28 items). Its figures: setup +0.145 ns,
+hold +0.057 ns, 91.19 mW, cell area 1,424,500 um2. The CSV that it wrote is not committed, since the layout is no
+release. The strict antenna check of the GDS (1,494 s) ended ``ANTENNA CHECK PASS``: no gate over 220, and the same 6
+gates as release 1.3 stand (204.2, 202.7 and 201.0 on Metal4). ``make signoff`` ended at 22:51 UTC after 19,789 s,
+failing on its sign-off part alone; every project check passed.
 
-The slew step's next version
-----------------------------
+Continuous integration
+----------------------
 
-The step now gives an input pin whose driver has no larger size an ``sg13g2_buf_8`` (``eco_drive_buffer``) beside the
-pin, steps a driver at most once a pass, and writes the verdict ``stuck``, with no route, when a pass can neither size
-nor buffer. A trial ran the new ``flow/eco_slew.tcl`` once on a copy of this build's final database, with sign-off's
-parasitics of it, outside the build folder, then ``flow/finish.tcl`` with ``FINISH_SOURCE=eco``:
-
-::
-
-    flow: eco_slew: 2 pins over a slew or capacitance limit on sign-off's parasitics: {u_ring.bank[8]...A_DIN[24]} {u_ring.bank[9]...A_DIN[24]}
-    flow: eco_slew:   u_ring.bank[8].u_bank.u_sram.u_macro/A_DIN[24]: its driver wire44410 (sg13g2_buf_16) has no larger size, a sg13g2_buf_8 beside the pin takes it
-    flow: eco_slew:   u_ring.bank[9].u_bank.u_sram.u_macro/A_DIN[24]: its driver wire44410 (sg13g2_buf_16) has no larger size, a sg13g2_buf_8 beside the pin takes it
-    flow: eco_slew: pass 1: 0 pins over a limit on sign-off's parasitics:
-    flow: eco_slew: sized up 0 drivers, buffered 2 pins beside them, legalized 2 cells
-    flow: eco_slew: antenna round 1: 0 nets over the rule, 0 diodes added within a margin of 20%
-    flow: eco_slew: 0 routing violations left
-
-Sign-off's parasitics, electrical and slack checks on the result (``--only parasitics,electrical,slack``, in a clone
-whose build folder reads the trial's): 3 of 3 passed, electrical 28 of 28 items, setup +0.145 ns and hold +0.057 ns.
-No other check ran on it, and it is no layout of the flow. The step-once-a-pass and ``stuck`` paths did not run in the
-trial.
+``.ci/run`` on a clean clone of commit 9282622, with an empty HOME, passed (exit 0).
